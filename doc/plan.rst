@@ -275,14 +275,18 @@ counts as frozen.
 Otherwise the sample issues an update unless its context is in flight or the issue rule gives it no turn; in both
 cases it counts a skip.
 
-- Interval 2. A free-running phase bit, cleared by reset and toggling every cycle, marks even cycles. Updates issue
-  only in even cycles. A sample whose first S1 cycle is odd waits one cycle in a holding register. Samples arrive at
+- Interval 2. A free-running phase bit, cleared by reset and toggling every cycle, marks even cycles (the first
+  cycle after reset is even). Updates issue only in even cycles. A sample whose first S1 cycle is odd waits one cycle in a holding register. Samples arrive at
   least two cycles apart (the top drops any that do not), so no two samples compete, and every sample gets its turn.
 - Interval 4. An update issues no sooner than four cycles after the previous one. A sample that cannot issue waits in
   the holding register, for at most two cycles. When a waiting and an arriving sample compete for an issue or for the
   holding register, the one whose track was updated less recently wins and the other counts a skip (an older waiting
   sample wins a tie of the same track). A waiting sample that has waited two cycles and still cannot issue counts a
   skip. Each track therefore adapts at the same rate; a fixed phase of four cycles would starve two of the four tracks.
+  The recency order of the four tracks starts, after reset, with track 0 as the least recently updated, then 1, 2
+  and 3, and only an update that actually issues moves its track to the end. The winner is chosen by this order
+  before the in-flight check, so the loser counts a skip even when the winner then skips because its context is in
+  flight. A skip does not restart the four-cycle spacing.
 
 The issue check compares the context of the issuing sample with every update in stages S2 to S17 and with an open
 context operation, in the cycle of issue. An entry exists from issue until the end of its write cycle, so a read never
@@ -309,9 +313,13 @@ word (``ctx_req_sel`` = 1) with ``ctx_req_last``. A request is accepted in a cyc
 ``ctx_rsp_rdata`` exactly two cycles later, with the initial word for an invalid context.
 
 - Port cycles. At interval 2 requests are accepted only in odd cycles, which updates leave free on both macro ports.
-  At interval 4 a request is accepted only in a cycle in which no update can issue and no update writes.
+  At interval 4 a request is accepted only in a cycle in which no update writes and no update can issue, that is
+  either fewer than four cycles have passed since the last issue or no sample (frozen or not) is in S1 or in the
+  holding register.
 - First word. While no context operation is open, ``ctx_req_ready`` stays low for a request whose context has an update
   in flight (stages S1 to S17). Accepting the first word opens the operation for that context.
+- Second word. The second word of an operation is not checked again, and the top always sends it for the same
+  context as the first.
 - Open operation. Samples of that context count a skip until the operation closes. The operation closes when its
   last word is accepted, so no update can fall between the two words of a save or restore.
 - Restore. An accepted write of a last word sets the context's valid bit. An accepted write of a taps word also puts a
@@ -372,7 +380,8 @@ A freeze mask or direction whose payload is on the top port in cycle t reaches t
 t + 2, so it applies to every later sample of the stream. A forgetting factor starts the slice's sequential divider,
 which forms 1/lambda; the pair reaches the slice with ``cfg_load`` in cycle t + 20 and applies to samples on the top
 port from cycle t + 19 on. A second forgetting factor before that restarts the divider, and only the last one takes
-effect. ``cfg_lambda`` and ``cfg_lambda_inv`` always change together.
+effect, provided its payload is on the port by cycle t + 18; a later one takes effect after the first. ``cfg_lambda``
+and ``cfg_lambda_inv`` always change together.
 
 Counters and status
 -------------------
@@ -410,7 +419,8 @@ reserved and dropped), bits 10 to 8 the slice and bits 6 to 0 the context. Data 
 - Restore. The command is followed by the matrix word and the taps word. The engine starts the slice's requests only
   when both data words are on the core side, then writes the matrix word and the taps word (``ctx_req_last``).
 - Save. The engine reads the matrix and taps words from the slice and returns them on ``ctx_out`` in that order, as
-  two data words (bit 63 clear). Both words cross to ``clk_fab`` as one 128-bit FIFO entry, so a reset can never split
+  two data words with bit 63 clear. The unused bits of a restored word (bit 63 aside) are stored as given and come
+  back in a save. Both words cross to ``clk_fab`` as one 128-bit FIFO entry, so a reset can never split
   them.
 - Framing. The engine starts only on a marked word and drops unmarked words outside a command. A command cut short by
   a marked word, or by either reset before its first slice request, is abandoned: it writes nothing and sets the
@@ -424,7 +434,133 @@ Clocks, resets and test
 context ports and the fabric side of their FIFOs. The clocks are asynchronous. They meet only in the three FIFOs
 (Gray pointers through two-flop synchronizers) and in the reset crossings.
 
-RESET-SECTION-TO-BE-WRITTEN
+Resets
+------
+
+Both resets are asserted asynchronously and applied synchronously, so both clocks must run during a reset. Each
+reset input passes through two plain flops of its own clock, and nothing in the design has an asynchronous reset. Each
+domain also receives a synchronized copy of the other domain's reset, and the two domains run a four-phase handshake
+(a request from the core side, an acknowledge from the fabric side) that stops, clears and restarts the three FIFOs.
+Every crossing of the handshake is a two-flop synchronizer, which passes a change in two to three cycles of the
+receiving clock.
+
+- Stop. As soon as a domain sees either reset (its own synchronized input or the copy of the other), its sides of
+  every FIFO stop. A stopped side neither pushes nor pops, its FIFO valid and ready are low, and ``ctx_in_ready`` is
+  low.
+- Clear. The core side raises its request once it has stopped and sees the previous acknowledge low. The fabric
+  side clears its pointers when it has stopped and sees the request. It acknowledges once its own reset has ended,
+  which also lets the handshake settle from an unknown start state. The core side clears its pointers only after it
+  sees the acknowledge, so pointers are cleared only while both sides are stopped.
+- Core logic reset. The top's core logic enters reset when the acknowledge arrives, not when ``rst_core_n`` falls, so
+  that the fabric side has already stopped ``ctx_in`` before the logic behind it is reset. The core logic keeps running
+  for up to 21 ns after ``rst_core_n`` falls, and samples in that time are handled normally. If the core side has seen
+  the fabric reset for two cycles, the fabric side is known to be stopped, and the core logic enters reset at once.
+  Once in reset, the core logic stays there until the handshake has reached the clear state for four cycles and
+  ``rst_core_n`` is high.
+- Restart. The core side leaves the clear state after at least four cycles in it and once neither reset is seen, and
+  then drops its request. The fabric side restarts when the request has dropped and its own reset has ended. When
+  either side restarts, the other side's pointers have been clear for at least four ``clk_core`` cycles, so the
+  pointer synchronizers have settled.
+
+A reset that is shorter than its minimum but still caught by the synchronizer runs the same handshake, because the
+stop state and the pending core reset are held until the handshake completes. Only the restart times given below
+assume the minimum length.
+
+Slice reset
+^^^^^^^^^^^
+
+The top's core logic reset is registered once more for each slice, in a flop of its own, and that flop drives the
+slice's ``rst_n``. A slice therefore enters and leaves reset one ``clk_core`` cycle after the top's core logic and sees
+``rst_n`` low for at least four cycles. A slice must be fully reset after four cycles of ``rst_n``, including any
+buffering it adds to the reset net.
+
+Reset of one domain
+^^^^^^^^^^^^^^^^^^^
+
+A core reset alone does the following:
+
+- It resets the slices (every context then reads as its initial value), the stream decoders, the configuration
+  registers, the counters, the status request queue, every sticky bit of the status word, the context engine and the
+  tap registers.
+- It empties all three FIFOs. Status answers and save answers that the fabric side has not yet taken, and context
+  words that the engine has not yet taken, are discarded. A command in progress is lost, and the abandoned-command
+  bit reads 0 afterwards because the same reset clears it.
+- The fabric side holds one whole status answer and one whole save answer outside the FIFOs. An answer already taken
+  by the fabric side, started or not, survives a core reset and leaves on its port in both beats. Only ``rst_fab_n``
+  clears these holding registers.
+
+A fabric reset alone does the following:
+
+- It resets the holding registers behind ``sts_*`` and ``ctx_out_*``, which drops any answer they hold, including one
+  whose first beat has left, and it holds ``ctx_in_ready`` low.
+- It empties all three FIFOs. The core sides are cleared after the fabric reset has ended.
+- The core logic keeps running. Counters, configuration and the slices are untouched. Queued status requests stay in
+  the queue, and an answer already read is held and pushed after the restart. A context command that has not made its
+  first slice request is abandoned and sets the abandoned-command bit. A command that has made its first slice request
+  completes both slice words, and the answer of such a save is dropped.
+
+Minimum lengths
+^^^^^^^^^^^^^^^
+
+A core reset must be held until the handshake has reached the clear state and spent four cycles there, so that the
+core logic leaves reset at a fixed time after ``rst_core_n`` rises. We count the longest path from the cycle in which
+the synchronized reset rises, with three receiving cycles for each synchronizer. One further ``clk_core`` cycle covers
+the phase of the input against its synchronizer.
+
+.. list-table:: Handshake time that the core reset must cover
+   :header-rows: 1
+
+   * - step
+     - time
+   * - phase of ``rst_core_n`` at its synchronizer
+     - 1 ``clk_core``
+   * - core side stops and raises the request
+     - 1 ``clk_core``
+   * - request reaches the fabric side
+     - 3 ``clk_fab``
+   * - fabric side stops, clears and acknowledges
+     - 2 ``clk_fab``
+   * - acknowledge reaches the core side
+     - 3 ``clk_core``
+   * - core side clears, and its logic stays in reset
+     - 4 ``clk_core``
+   * - total
+     - 9 ``clk_core`` + 5 ``clk_fab`` (21.5 ns)
+
+The fabric reset only has to be caught and to reset the fabric logic, because the acknowledge, the core-side clear
+and the restart follow its end. Its synchronizer needs two ``clk_fab`` cycles and the fabric logic one full cycle,
+and the synchronized request is then at least one ``clk_fab`` cycle (2.5 ``clk_core`` cycles) wide, which the core
+side's synchronizer catches. We specify both lengths with margin:
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``rst_core_n``
+     - 32 cycles of ``clk_core`` and 13 cycles of ``clk_fab`` (32 ns)
+   * - ``rst_fab_n``
+     - 8 cycles of ``clk_fab`` and 20 cycles of ``clk_core`` (20 ns)
+   * - both together
+     - each its own minimum
+
+Restart
+^^^^^^^
+
+With a reset of at least the minimum length, the ports restart at fixed times:
+
+- After a core reset, let E0 be the first rising edge of ``clk_core`` at which ``rst_core_n`` is high. The top's core
+  logic leaves reset after edge E0 + 2, and the first sample accepted is the one on the port at edge E0 + 3. The
+  slices leave reset after edge E0 + 3 and take that sample at E0 + 4.
+- After a core reset alone, ``ctx_in_ready`` rises at most 6 ``clk_fab`` cycles after E0 (4 ``clk_fab`` + 3
+  ``clk_core``).
+- After a fabric reset, alone or with a core reset, ``ctx_in_ready`` rises at most 12 ``clk_fab`` cycles after
+  ``rst_fab_n`` rises (8 ``clk_fab`` + 8 ``clk_core`` through the synchronizers, the acknowledge, four clear cycles
+  and the restart). Until then a word offered on ``ctx_in`` waits.
+- Status requests queued during a fabric reset are answered after the restart, in order.
+
+Scan and clock gating
+---------------------
 
 Scan uses muxed scan flops (``SDFHx*``, which have only QN, so chains invert). Resets are synchronous, so no scan flop
 has an asynchronous reset. Each slice has two chains; the top keeps the slice chains and its own chains apart at its

@@ -1,0 +1,91 @@
+{
+  "top": "npa_slice",
+  "files": [
+    "rtl/npa_pkg.sv",
+    "rtl/npa_clock_gate.sv",
+    "rtl/npa_sram.sv",
+    "rtl/npa_saturate.sv",
+    "rtl/npa_mul.sv",
+    "rtl/npa_normalize.sv",
+    "rtl/npa_recip_seed.sv",
+    "rtl/npa_shift_round.sv",
+    "rtl/npa_slice_datapath.sv",
+    "rtl/npa_flight_match.sv",
+    "rtl/npa_event_queue.sv",
+    "rtl/npa_history.sv",
+    "rtl/npa_issue.sv",
+    "rtl/npa_valid_bits.sv",
+    "rtl/npa_ctx_port.sv",
+    "rtl/npa_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "npa_top_tb",
+    "files": [
+      "rtl/npa_sync.sv",
+      "rtl/npa_reset_ctrl.sv",
+      "rtl/npa_async_fifo.sv",
+      "rtl/npa_stream_decoder.sv",
+      "rtl/npa_config.sv",
+      "rtl/npa_counters.sv",
+      "rtl/npa_status_queue.sv",
+      "rtl/npa_status_port.sv",
+      "rtl/npa_ctx_engine.sv",
+      "rtl/npa_ctx_out.sv",
+      "rtl/npa_top.sv",
+      "tb/npa_ref_pkg.sv",
+      "tb/npa_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/arith_vectors.hex"
+    ],
+    "seconds": 40,
+    "instance": "dut.g_slice[0].u_slice",
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=config",
+      "+test=status",
+      "+test=context",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_min",
+      "+test=vectors"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/npa_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/npa_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,36 @@
+include = "signoff/npa_top.limits.toml"
+design = "designs/npa_top.json"
+patience = 4
+
+[files]
+synth = "build/top/synth.v"
+odb = "build/top/final.odb"
+gds = "build/top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/npa_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/npa_top.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "npa_slice"
+lef = "build/slice/views/npa_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/views/npa_slice_slow.lib", fast = "build/slice/views/npa_slice_fast.lib", typical = "build/slice/views/npa_slice_typical.lib" }
+report = "build/signoff/npa_slice/report.json"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
