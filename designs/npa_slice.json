@@ -5,6 +5,7 @@
     "rtl/npa_clock_gate.sv",
     "rtl/npa_sram.sv",
     "rtl/npa_saturate.sv",
+    "rtl/npa_csa_tree.sv",
     "rtl/npa_mul.sv",
     "rtl/npa_normalize.sv",
     "rtl/npa_recip_seed.sv",

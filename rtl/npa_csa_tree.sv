@@ -28,6 +28,66 @@ module npa_csa_tree #(
 
   localparam int LEVELS = level_count();
 
+  // Previous-level slot for position p of level l (adder g takes 3g to
+  // 3g+2, the rest pass on). Rows are ranked by estimated arrival, in tenths
+  // of an XOR delay, so the latest third of the compressed rows enters each
+  // adder at its last input, one XOR from the sum, and the rows passed on
+  // are the latest of all.
+  function automatic int source(int level, int position);
+    int arrival [ROWS];
+    int next_arrival [ROWS];
+    int order [ROWS];
+    int count;
+    int groups;
+    int key;
+    int slot;
+    int first_arrival;
+    int last_arrival;
+    int found;
+    found = position;
+    count = ROWS;
+    for (int r = 0; r < ROWS; r++) begin
+      arrival[r] = 0;
+    end
+    for (int l = 1; l <= level; l++) begin
+      for (int r = 0; r < count; r++) begin
+        order[r] = r;
+      end
+      for (int r = 1; r < count; r++) begin
+        key = order[r];
+        slot = r;
+        while (slot > 0 && arrival[order[slot-1]] > arrival[key]) begin
+          order[slot] = order[slot-1];
+          slot--;
+        end
+        order[slot] = key;
+      end
+      groups = count / 3;
+      if (l == level) begin
+        if (position < 3 * groups) begin
+          found = (position % 3 == 2) ? order[2*groups + position/3] : order[2*(position/3) + position%3];
+        end else begin
+          found = order[position];
+        end
+        break;
+      end
+      for (int g = 0; g < groups; g++) begin
+        first_arrival = arrival[order[2*g]] > arrival[order[2*g+1]] ? arrival[order[2*g]] : arrival[order[2*g+1]];
+        last_arrival = arrival[order[2*groups+g]];
+        next_arrival[2*g] = (first_arrival + 10 > last_arrival ? first_arrival + 10 : last_arrival) + 10;
+        next_arrival[2*g+1] = (first_arrival > last_arrival ? first_arrival : last_arrival) + 8;
+      end
+      for (int r = 3 * groups; r < count; r++) begin
+        next_arrival[r-groups] = arrival[order[r]];
+      end
+      count = count - groups;
+      for (int r = 0; r < count; r++) begin
+        arrival[r] = next_arrival[r];
+      end
+    end
+    return found;
+  endfunction
+
   if (ROWS < 2) begin : g_rows_check
     $error("npa_csa_tree needs at least two rows");
   end
@@ -44,19 +104,23 @@ module npa_csa_tree #(
       localparam int GROUPS = PREVIOUS / 3;
 
       for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        localparam int FIRST = source(l, 3*g);
+        localparam int SECOND = source(l, 3*g+1);
+        localparam int THIRD = source(l, 3*g+2);
         logic [WIDTH-1:0] first, second, third, majority;
 
-        assign first = g_level[l-1].level_rows[3*g];
-        assign second = g_level[l-1].level_rows[3*g+1];
-        assign third = g_level[l-1].level_rows[3*g+2];
+        assign first = g_level[l-1].level_rows[FIRST];
+        assign second = g_level[l-1].level_rows[SECOND];
+        assign third = g_level[l-1].level_rows[THIRD];
         assign majority = (first & second) | (first & third) | (second & third);
-        assign level_rows[2*g] = first ^ second ^ third;
+        assign level_rows[2*g] = (first ^ second) ^ third;
         assign level_rows[2*g+1] = majority << 1;
       end
 
-      // Rows left over from the groups, often constants, go on unchanged
       for (genvar r = 3 * GROUPS; r < PREVIOUS; r++) begin : g_pass
-        assign level_rows[r-GROUPS] = g_level[l-1].level_rows[r];
+        localparam int PASSED = source(l, r);
+
+        assign level_rows[r-GROUPS] = g_level[l-1].level_rows[PASSED];
       end
     end
   end

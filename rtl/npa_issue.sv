@@ -2,7 +2,7 @@
 module npa_issue
   import npa_pkg::*;
 #(
-  parameter int UPDATE_INTERVAL = 2
+  parameter int UPDATE_INTERVAL = 4
 ) (
   input  logic                    clk_core,
   input  logic                    rst,

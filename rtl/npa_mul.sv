@@ -30,12 +30,17 @@ module npa_mul #(
   end
 
   // OPERAND SELECT
-  always_comb begin
-    a_selected = '0;
-    b_selected = '0;
-    for (int i = 0; i < PRODUCTS; i++) begin
-      a_selected = a_selected | ({A_WIDTH{select[i]}} & operand_a[i]);
-      b_selected = b_selected | ({B_WIDTH{select[i]}} & operand_b[i]);
+  if (PRODUCTS == 1) begin : g_single
+    assign a_selected = operand_a[0];
+    assign b_selected = operand_b[0];
+  end else begin : g_shared
+    always_comb begin
+      a_selected = '0;
+      b_selected = '0;
+      for (int i = 0; i < PRODUCTS; i++) begin
+        a_selected = a_selected | ({A_WIDTH{select[i]}} & operand_a[i]);
+        b_selected = b_selected | ({B_WIDTH{select[i]}} & operand_b[i]);
+      end
     end
   end
 
@@ -104,12 +109,10 @@ module npa_mul #(
 
   // SHARING CHECK
   // The issue rule keeps the start stages of one multiplier exclusive.
-`ifndef SYNTHESIS
   always @(posedge clk) begin
     if (!rst) begin
       assert ((select & (select - 1'b1)) == '0);
     end
   end
-`endif
 
 endmodule

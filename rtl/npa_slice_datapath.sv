@@ -1,6 +1,6 @@
 // Update arithmetic of the slice from the issued sample to the write-back words.
 module npa_slice_datapath #(
-  parameter int UPDATE_INTERVAL = 2
+  parameter int UPDATE_INTERVAL = 4
 ) (
   input  logic              clk_core,
   input  logic              rst,
@@ -181,20 +181,20 @@ module npa_slice_datapath #(
   assign n2_s4 = regressor_stage[4][19:10];
 
   // PRODUCT TERMS
-  // Each product arrives as two partial products from its multiplier. The
-  // terms are cut to the width of the sum they join, which is exact modulo
-  // that width because every sum below fits its width.
-  logic signed [31:0] a1_high, a1_low, a2_high, a2_low, a3_high, a3_low, a4_high, a4_low;
-  logic signed [28:0] b1_high, b1_low, b2_high, b2_low;
-  logic signed [30:0] c1_high, c1_low, c2_high, c2_low;
-  logic signed [39:0] d1_high, d1_low, d2_high, d2_low, d3_high, d3_low;
-  logic signed [33:0] f1_high, f1_low, f2_high, f2_low;
-  logic signed [27:0] h_high, h_low;
-  logic signed [25:0] m1_high, m1_low, m2_high, m2_low;
-  logic signed [41:0] v_high, v_low;
-  logic signed [38:0] k1_high, k1_low, k2_high, k2_low, k3_high, k3_low;
-  logic signed [38:0] l1_high, l1_low, l2_high, l2_low;
-  logic signed [39:0] e1_high, e1_low, e2_high, e2_low, e3_high, e3_low;
+  // Each product arrives as a sum row and a carry row from its multiplier.
+  // The rows are cut to the width of the result they join, which is exact
+  // modulo that width because every result below fits its width.
+  logic [1:0][31:0] a1_rows, a2_rows, a3_rows, a4_rows;
+  logic [1:0][28:0] b1_rows, b2_rows;
+  logic [1:0][30:0] c1_rows, c2_rows;
+  logic [1:0][39:0] d1_rows, d2_rows, d3_rows;
+  logic [1:0][33:0] f1_rows, f2_rows;
+  logic [1:0][27:0] h_rows;
+  logic [1:0][25:0] m1_rows, m2_rows;
+  logic [1:0][41:0] v_rows;
+  logic [1:0][38:0] k1_rows, k2_rows, k3_rows;
+  logic [1:0][38:0] l1_rows, l2_rows;
+  logic [1:0][39:0] e1_rows, e2_rows, e3_rows;
 
   // Operands of later products
   logic signed [19:0] pi0_s4, pi1_s4, pi0_s5, pi1_s5;
@@ -215,25 +215,12 @@ module npa_slice_datapath #(
   if (UPDATE_INTERVAL == 2) begin : g_share_2
 
     // Each multiplier pairs one odd-stage and one even-stage product.
-    // verilator lint_off UNUSEDSIGNAL
-    logic signed [30:0] high_1, high_2;
-    logic signed [19:0] low_1, low_2;
-    logic signed [34:0] high_3, high_4;
-    logic signed [23:0] low_3, low_4, low_5;
-    logic signed [33:0] high_5;
-    logic signed [29:0] high_6;
-    logic signed [19:0] low_6;
-    logic signed [26:0] high_7;
-    logic signed [17:0] low_7;
-    logic signed [27:0] high_8;
-    logic signed [18:0] low_8;
-    logic signed [41:0] high_9, high_10, high_11;
-    logic signed [30:0] low_9, low_10, low_11;
-    logic signed [40:0] high_12, high_13;
-    logic signed [29:0] low_12, low_13;
-    logic signed [43:0] high_14;
-    logic signed [30:0] low_14;
-    // verilator lint_on UNUSEDSIGNAL
+    logic [1:0][31:0] product_1, product_2;
+    logic [1:0][33:0] product_3, product_4;
+    logic [1:0][30:0] product_5, product_6;
+    logic [1:0][25:0] product_7, product_8;
+    logic [1:0][39:0] product_9, product_10, product_11, product_12, product_13;
+    logic [1:0][41:0] product_14;
 
     npa_mul #(.PRODUCTS(2), .A_WIDTH(21), .B_WIDTH(10), .OUT_WIDTH(32)) u_mul_1 (
       .clk          (clk_core),
@@ -404,20 +391,11 @@ module npa_slice_datapath #(
   end else begin : g_share_4
 
     // Each multiplier serves up to four products within three stages.
-    // verilator lint_off UNUSEDSIGNAL
-    logic signed [40:0] high_1, high_2, high_3;
-    logic signed [29:0] low_1, low_2, low_3;
-    logic signed [34:0] high_4;
-    logic signed [23:0] low_4;
-    logic signed [33:0] high_5;
-    logic signed [23:0] low_5;
-    logic signed [27:0] high_6;
-    logic signed [20:0] low_6;
-    logic signed [42:0] high_7;
-    logic signed [29:0] low_7;
-    logic signed [40:0] high_8, high_9, high_10;
-    logic signed [29:0] low_8, low_9, low_10;
-    // verilator lint_on UNUSEDSIGNAL
+    logic [1:0][39:0] product_1, product_2, product_3;
+    logic [1:0][33:0] product_4, product_5;
+    logic [1:0][27:0] product_6;
+    logic [1:0][41:0] product_7;
+    logic [1:0][39:0] product_8, product_9, product_10;
 
     npa_mul #(.PRODUCTS(4), .A_WIDTH(21), .B_WIDTH(20), .OUT_WIDTH(40)) u_mul_1 (
       .clk          (clk_core),
@@ -551,10 +529,21 @@ module npa_slice_datapath #(
   // verilator lint_off UNUSEDSIGNAL
   logic signed [31:0] a0_sum, a1_sum;
   // verilator lint_on UNUSEDSIGNAL
+  logic [1:0][31:0] a0_reduced, a1_reduced;
   logic [19:0] pi0_saturated, pi1_saturated;
 
-  assign a0_sum = a1_high + a1_low + a2_high + a2_low + 1024;
-  assign a1_sum = a3_high + a3_low + a4_high + a4_low + 1024;
+  npa_csa_tree #(.ROWS(5), .WIDTH(32)) u_a0_tree (
+    .rows    ({32'd1024, a2_rows, a1_rows}),
+    .reduced (a0_reduced)
+  );
+
+  npa_csa_tree #(.ROWS(5), .WIDTH(32)) u_a1_tree (
+    .rows    ({32'd1024, a4_rows, a3_rows}),
+    .reduced (a1_reduced)
+  );
+
+  assign a0_sum = a0_reduced[0] + a0_reduced[1];
+  assign a1_sum = a1_reduced[0] + a1_reduced[1];
 
   npa_saturate #(.IN_WIDTH(21), .OUT_WIDTH(20)) u_pi0_clamp (
     .value  (a0_sum[31:11]),
@@ -580,9 +569,17 @@ module npa_slice_datapath #(
   // verilator lint_off UNUSEDSIGNAL
   logic signed [28:0] error_sum;
   // verilator lint_on UNUSEDSIGNAL
+  logic [1:0][28:0] error_reduced;
   logic [13:0] error_saturated;
 
-  assign error_sum = 29'($signed({noise_stage[4], 16'b0})) + 8192 - b1_high - b1_low - b2_high - b2_low;
+  // Each product row is subtracted as its complement plus one, so the
+  // rounding constant 8192 grows by 4 and fills the zero bits below n.
+  npa_csa_tree #(.ROWS(5), .WIDTH(29)) u_error_tree (
+    .rows    ({29'($signed({noise_stage[4], 16'd8196})), ~b2_rows, ~b1_rows}),
+    .reduced (error_reduced)
+  );
+
+  assign error_sum = error_reduced[0] + error_reduced[1];
 
   npa_saturate #(.IN_WIDTH(15), .OUT_WIDTH(14)) u_error_clamp (
     .value  (error_sum[28:14]),
@@ -594,10 +591,16 @@ module npa_slice_datapath #(
   end
 
   // S6 DENOMINATOR
+  logic [1:0][30:0] denominator_reduced;
   logic signed [30:0] denominator_s6;
 
+  npa_csa_tree #(.ROWS(5), .WIDTH(31)) u_denominator_tree (
+    .rows    ({31'({1'b0, lambda_stage[5], 7'b0}), c2_rows, c1_rows}),
+    .reduced (denominator_reduced)
+  );
+
   always_ff @(posedge stage_clk[6]) begin
-    denominator_s6 <= 31'($signed({1'b0, lambda_stage[5], 7'b0})) + c1_high + c1_low + c2_high + c2_low;
+    denominator_s6 <= denominator_reduced[0] + denominator_reduced[1];
   end
 
   // S7 NORMALIZATION AND OUTER PRODUCTS
@@ -616,9 +619,9 @@ module npa_slice_datapath #(
   logic signed [27:0] square_sum;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign g00_sum = d1_high + d1_low;
-  assign g11_sum = d3_high + d3_low;
-  assign square_sum = h_high + h_low;
+  assign g00_sum = d1_rows[0] + d1_rows[1];
+  assign g11_sum = d3_rows[0] + d3_rows[1];
+  assign square_sum = h_rows[0] + h_rows[1];
 
   npa_normalize u_normalize (
     .denominator (denominator_s6),
@@ -630,10 +633,10 @@ module npa_slice_datapath #(
     fraction_s7 <= fraction;
     exponent_s7 <= exponent;
     g00_s7 <= g00_sum[38:0];
-    g01_s7 <= d2_high + d2_low;
+    g01_s7 <= d2_rows[0] + d2_rows[1];
     g11_s7 <= g11_sum[38:0];
-    f0_s7 <= f1_high + f1_low;
-    f1_s7 <= f2_high + f2_low;
+    f0_s7 <= f1_rows[0] + f1_rows[1];
+    f1_s7 <= f2_rows[0] + f2_rows[1];
     square_s7 <= square_sum[26:0];
   end
 
@@ -740,7 +743,7 @@ module npa_slice_datapath #(
   logic [25:0] m1_sum;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign m1_sum = m1_high + m1_low;
+  assign m1_sum = m1_rows[0] + m1_rows[1];
 
   always_ff @(posedge stage_clk[10]) begin
     seed_s10 <= seed_s9;
@@ -751,11 +754,17 @@ module npa_slice_datapath #(
   // verilator lint_off UNUSEDSIGNAL
   logic signed [41:0] variance_sum;
   // verilator lint_on UNUSEDSIGNAL
+  logic [1:0][41:0] variance_reduced;
   logic [23:0] variance_saturated;
   logic [23:0] variance_new_stage [11:16];
   logic [23:0] variance_new_s11, variance_new_s16;
 
-  assign variance_sum = $signed({1'b0, variance_stage[10], 16'b0}) + 32768 + v_high + v_low;
+  npa_csa_tree #(.ROWS(3), .WIDTH(42)) u_variance_tree (
+    .rows    ({42'({1'b0, variance_stage[10], 16'd32768}), v_rows}),
+    .reduced (variance_reduced)
+  );
+
+  assign variance_sum = variance_reduced[0] + variance_reduced[1];
 
   npa_saturate #(.IN_WIDTH(26), .OUT_WIDTH(24), .UNSIGNED_RANGE(1'b1)) u_variance_clamp (
     .value  (variance_sum[41:16]),
@@ -782,8 +791,14 @@ module npa_slice_datapath #(
   // verilator lint_off UNUSEDSIGNAL
   logic [25:0] m2_sum;
   // verilator lint_on UNUSEDSIGNAL
+  logic [1:0][25:0] m2_reduced;
 
-  assign m2_sum = m2_high + m2_low + 256;
+  npa_csa_tree #(.ROWS(3), .WIDTH(26)) u_m2_tree (
+    .rows    ({26'd256, m2_rows}),
+    .reduced (m2_reduced)
+  );
+
+  assign m2_sum = m2_reduced[0] + m2_reduced[1];
 
   always_ff @(posedge stage_clk[12]) begin
     reciprocal_s12 <= m2_sum[24:9];
@@ -797,11 +812,28 @@ module npa_slice_datapath #(
   // verilator lint_off UNUSEDSIGNAL
   logic signed [38:0] q00_sum, q01_sum, q11_sum;
   // verilator lint_on UNUSEDSIGNAL
+  logic [1:0][38:0] q00_reduced, q01_reduced, q11_reduced;
   logic [21:0] q00_saturated, q01_saturated, q11_saturated;
 
-  assign q00_sum = 39'($signed({matrix_stage[13][20:0], 16'b0})) + 32768 - k1_high - k1_low;
-  assign q01_sum = 39'($signed({matrix_stage[13][41:21], 16'b0})) + 32768 - k2_high - k2_low;
-  assign q11_sum = 39'($signed({matrix_stage[13][62:42], 16'b0})) + 32768 - k3_high - k3_low;
+  // The product rows are subtracted as complements, hence 32768 + 2.
+  npa_csa_tree #(.ROWS(3), .WIDTH(39)) u_q00_tree (
+    .rows    ({39'($signed({matrix_stage[13][20:0], 16'd32770})), ~k1_rows}),
+    .reduced (q00_reduced)
+  );
+
+  npa_csa_tree #(.ROWS(3), .WIDTH(39)) u_q01_tree (
+    .rows    ({39'($signed({matrix_stage[13][41:21], 16'd32770})), ~k2_rows}),
+    .reduced (q01_reduced)
+  );
+
+  npa_csa_tree #(.ROWS(3), .WIDTH(39)) u_q11_tree (
+    .rows    ({39'($signed({matrix_stage[13][62:42], 16'd32770})), ~k3_rows}),
+    .reduced (q11_reduced)
+  );
+
+  assign q00_sum = q00_reduced[0] + q00_reduced[1];
+  assign q01_sum = q01_reduced[0] + q01_reduced[1];
+  assign q11_sum = q11_reduced[0] + q11_reduced[1];
 
   npa_saturate #(.IN_WIDTH(23), .OUT_WIDTH(22)) u_q00_clamp (
     .value  (q00_sum[38:16]),
@@ -826,13 +858,24 @@ module npa_slice_datapath #(
   // verilator lint_off UNUSEDSIGNAL
   logic signed [38:0] w0_sum, w1_sum;
   // verilator lint_on UNUSEDSIGNAL
+  logic [1:0][38:0] w0_reduced, w1_reduced;
   logic [17:0] w0_saturated, w1_saturated;
   logic [62:0] fallback;
   logic [35:0] taps_new_s15, taps_new_s16;
   logic [62:0] fallback_s15, fallback_s16;
 
-  assign w0_sum = 39'($signed({taps_stage[14][17:0], 16'b0})) + 32768 + l1_high + l1_low;
-  assign w1_sum = 39'($signed({taps_stage[14][35:18], 16'b0})) + 32768 + l2_high + l2_low;
+  npa_csa_tree #(.ROWS(3), .WIDTH(39)) u_w0_tree (
+    .rows    ({39'($signed({taps_stage[14][17:0], 16'd32768})), l1_rows}),
+    .reduced (w0_reduced)
+  );
+
+  npa_csa_tree #(.ROWS(3), .WIDTH(39)) u_w1_tree (
+    .rows    ({39'($signed({taps_stage[14][35:18], 16'd32768})), l2_rows}),
+    .reduced (w1_reduced)
+  );
+
+  assign w0_sum = w0_reduced[0] + w0_reduced[1];
+  assign w1_sum = w1_reduced[0] + w1_reduced[1];
 
   npa_saturate #(.IN_WIDTH(23), .OUT_WIDTH(18)) u_w0_clamp (
     .value  (w0_sum[38:16]),
@@ -865,13 +908,29 @@ module npa_slice_datapath #(
   // verilator lint_off UNUSEDSIGNAL
   logic signed [39:0] n00_sum, n01_sum, n11_sum;
   // verilator lint_on UNUSEDSIGNAL
+  logic [1:0][39:0] n00_reduced, n01_reduced, n11_reduced;
   logic [2:0]  scaled_fits;
   logic [62:0] scaled_s16;
   logic        scaled_fits_s16;
 
-  assign n00_sum = e1_high + e1_low + 32768;
-  assign n01_sum = e2_high + e2_low + 32768;
-  assign n11_sum = e3_high + e3_low + 32768;
+  npa_csa_tree #(.ROWS(3), .WIDTH(40)) u_n00_tree (
+    .rows    ({40'd32768, e1_rows}),
+    .reduced (n00_reduced)
+  );
+
+  npa_csa_tree #(.ROWS(3), .WIDTH(40)) u_n01_tree (
+    .rows    ({40'd32768, e2_rows}),
+    .reduced (n01_reduced)
+  );
+
+  npa_csa_tree #(.ROWS(3), .WIDTH(40)) u_n11_tree (
+    .rows    ({40'd32768, e3_rows}),
+    .reduced (n11_reduced)
+  );
+
+  assign n00_sum = n00_reduced[0] + n00_reduced[1];
+  assign n01_sum = n01_reduced[0] + n01_reduced[1];
+  assign n11_sum = n11_reduced[0] + n11_reduced[1];
 
   assign scaled_fits[0] = (n00_sum[39:36] == '0) || (n00_sum[39:36] == '1);
   assign scaled_fits[1] = (n01_sum[39:36] == '0) || (n01_sum[39:36] == '1);
