@@ -260,6 +260,14 @@ stages are distinct and span at most three stages. The same stages then need 10 
    * - 10
      - E3 (15)
 
+``UPDATE_INTERVAL`` is a parameter of ``npa_slice`` whose module default is never overridden. The first synthesis
+gave 36,611 cells at interval 4 and 39,732 at interval 2 (``runs/``), so the default is 4, the nearer of the two to
+the planned 27,000 cells. Every slice then takes one update every four cycles, and the bench's throughput figure is
+250. Interval 2 stays in the RTL and is tested by building the same bench with the other value.
+
+A multiplier forms its Booth-recoded rows and reduces them to a carry-save pair in its first cycle. The second
+cycle, written once for each result in the datapath, reduces those pairs together with the result's other terms
+(the other product of a dot product, P or w, the rounding constant) and ends in a single carry-propagate adder.
 A multiplier selects its operands by the valid bit of the stage its product starts in. The issue rule guarantees
 that at most one of those stages is valid in any cycle.
 
@@ -567,9 +575,65 @@ has an asynchronous reset. Each slice has two chains; the top keeps the slice ch
 ports (``scan_in[15:0]`` for the slices, two chains of each slice at bits 2k and 2k+1, ``scan_in[17:16]`` for the top's
 core domain and ``scan_in[19:18]`` for its fabric domain), with a lock-up latch where a chain leaves a slice. Clock gates
 are ``ICGx1`` cells behind a wrapper, enabled by stage valid signals, with the test enable on ``scan_en``.
-``test_mode`` blocks every SRAM read and write, so that shifting never disturbs the context memory.
+``test_mode`` blocks every SRAM read and write, so that shifting never disturbs the context memory. While it is
+high the macros keep their contents and their outputs hold the last word read before, so an update or a save then
+sees that word; the rest of the logic is unchanged.
 
-FLOORPLAN-SECTION-TO-BE-WRITTEN
+Floorplan and clocking
+======================
+
+Slice
+-----
+
+The slice is a 2:1 landscape block routed on M1 to M6. Its core follows from the first synthesis at the module
+default (run 4 in ``runs/``) and the 46% starting utilization:
+
+- Standard cells 5,094 um2, tap cells 47 um2 and the two macros 562 um2 give 5,703 um2 of placed area, so the
+  core is 5,703 / 0.46 = 12,400 um2.
+- A 2:1 core of that area is 157.5 x 78.7 um; on the row and track grid it is 157.14 x 78.57 um.
+- A macro is 8.36 x 33.6 um, so the two cannot stack in 78.6 um of height with room for routing, and they sit apart
+  along the data flow.
+
+The matrix macro is placed against the west edge, mirrored (MY) so that its pins face east. The taps macro stands
+about two thirds across, unmirrored, so its pins face west. The multiplier array fills the region between the two
+pin walls, which is where the matrix read, the gain and the write-back meet and where congestion is expected. The
+issue logic, history, in-flight compare, configuration and output stage sit in the strip east of the taps macro,
+next to the ports, and reach the datapath around and over the taps macro on M5 and M6.
+
+Every signal port and ``clk_core`` is on the east edge, which faces the top's spine. In front of each pin wall a
+band of partial placement blockage keeps general logic out, so that the hold buffers on the macro inputs (about
+50 ps at every corner) find room next to the pins.
+
+Top
+---
+
+The top is a 3:2 landscape block with signals on M1 to M7 and power on M8 and M9. Two columns of four slices face a
+vertical spine, and every slice's port edge touches the spine, so the east column is mirrored (MY).
+
+- Height. Four slice rows (each slice die is 159.30 x 80.73 um, its core plus a 1.08 um margin) and three
+  channels of 6.0 um rounded down to the row pitch (5.94 um) give the core height, 341.0 um. A channel carries no bus, so a few microns are enough, well under the 12 um limit.
+- Width. The 3:2 outline gives 511.5 um, of which the two slice columns take 318.6 um. The spine is the remaining
+  192.9 um, about 2.4 slice heights.
+- The spine holds, from north to south, the sample and tap registers with the configuration decoders (their pins
+  on the north edge over the spine, grouped by slice in slice order), the counters and the status request queue,
+  then the FIFOs and the fabric logic with the context pins on the south edge. The status pins leave west through
+  the channel between slice rows two and three.
+
+Clocks
+------
+
+``clk_core`` enters at the north edge of the spine, and its trunk runs down the spine with a tap at each slice row.
+The insertion delay to every flop and macro clock pin is at most 595 ps with at most 100 ps of skew, which matches
+the detector's clock latency. We split it as at most 250 ps from ``clk_core`` to the slice clock pins and at most
+300 ps inside a slice, and balance the top's own registers to the slice registers. The macro clock pins hang on the
+register tree, not on a tree of their own. ``clk_fab`` has its own tree in the south part of the spine.
+
+Power
+-----
+
+The slice has M1 and M2 rails and M5 and M6 straps, with its power pins on M6. The top has an M8 and M9 mesh fed
+from bump-like sources on M9 and M7 straps down to the slice pins. The static IR drop budget of 3% per rail is shared
+out as 1.0% in the slice and 2.0% at the top, because the drops of the two levels add, with 1.2 mW for each macro.
 
 Late changes
 ============

@@ -26,3 +26,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
+
+# PORT BUDGETS
+# The slice's own budgets, derived from the top in constraints/npa_slice.sdc: a top register drives each input
+# and captures each output across the spine, leaving 250 ps outside the slice in mode func. Shift mode adds
+# 0.5 ns for the spine and the lock-up latch to the top's 3.0 ns.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -34,3 +34,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
+
+# TEST PORT BUDGETS
+# In mode func the scan ports carry nothing, so they get a small budget of their own.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]

@@ -1,0 +1,160 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+YOSYS := yosys -c
+OPENROAD := openroad -no_init -exit
+RTL := $(sort $(wildcard rtl/*.sv))
+SLICE := build/slice
+TOP := build/top
+# The RTL's own UPDATE_INTERVAL and the other planned value, for the cell counts.
+INTERVAL := $(shell sed -n 's/.*parameter int UPDATE_INTERVAL = \([0-9]*\).*/\1/p' rtl/npa_slice.sv)
+OTHER_INTERVAL := $(if $(filter 2,$(INTERVAL)),4,2)
+SLICE_OTHER := build/slice_interval_$(OTHER_INTERVAL)
+OPENROAD_TCL := flow/platform.tcl flow/load.tcl flow/checks.tcl flow/reports.tcl
+
+.PHONY: all slice top ci ci-flow cells check-floorplan check-floorplan-top check-floorplan-test clean-slice clean-top FORCE \
+	slice-synth slice-floorplan slice-global-place slice-place slice-abstract \
+	top-synth top-floorplan top-global-place top-place
+
+all: slice top
+slice: slice-place slice-abstract
+top: top-place
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a stage's inputs and is rewritten only when one of them changes,
+# so a stage runs again after a change of content and never for a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A stage runs with its own log. When it fails, its output is removed and the log's end shown.
+define run_stage
+	@echo "$(1) $(2) ..."
+	@start=$$(date +%s); \
+	if DESIGN=$(1) BUILD_DIR=$(3) $(4) > $(3)/$(2).log 2>&1; then \
+		echo "$(1) $(2) done in $$(( $$(date +%s) - start )) s" | tee -a $(3)/runs.log; \
+	else \
+		rm -f $@; tail -n 30 $(3)/$(2).log; echo "$(1) $(2) failed, see $(3)/$(2).log"; exit 1; \
+	fi
+endef
+
+# SLICE
+$(SLICE)/synth.stamp: $(RTL) flow/synth.tcl flow/platform.tcl flow/settings/npa_slice.tcl FORCE
+	$(stamp)
+$(SLICE)/synth.v: $(SLICE)/synth.stamp
+	$(call run_stage,npa_slice,synth,$(SLICE),$(YOSYS) flow/synth.tcl)
+
+$(SLICE)/floorplan.stamp: $(SLICE)/synth.v constraints/npa_slice.sdc flow/floorplan_slice.tcl \
+		flow/pdn_slice.tcl flow/pins_slice.tcl flow/scan_replace.tcl flow/settings/npa_slice.tcl \
+		$(OPENROAD_TCL) FORCE
+	$(stamp)
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
+	$(call run_stage,npa_slice,floorplan,$(SLICE),$(OPENROAD) flow/floorplan_slice.tcl)
+
+$(SLICE)/global_place.stamp: $(SLICE)/floorplan.odb flow/global_place.tcl flow/scan_chains.tcl \
+		flow/pins_slice.tcl flow/settings/npa_slice.tcl FORCE
+	$(stamp)
+$(SLICE)/global_place.odb: $(SLICE)/global_place.stamp
+	$(call run_stage,npa_slice,global_place,$(SLICE),$(OPENROAD) flow/global_place.tcl)
+
+$(SLICE)/place.stamp: $(SLICE)/global_place.odb flow/place.tcl flow/settings/npa_slice.tcl FORCE
+	$(stamp)
+$(SLICE)/place.odb: $(SLICE)/place.stamp
+	$(call run_stage,npa_slice,place,$(SLICE),$(OPENROAD) flow/place.tcl)
+
+$(SLICE)/abstract.stamp: $(SLICE)/place.odb flow/abstract.tcl constraints/npa_slice.sdc FORCE
+	$(stamp)
+# One session for each corner, since with several loaded every view gets the slow clock to output.
+$(SLICE)/views/npa_slice.lef: $(SLICE)/abstract.stamp
+	$(call run_stage,npa_slice,abstract_ss,$(SLICE),VIEW_CORNER=ss $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,npa_slice,abstract_tt,$(SLICE),VIEW_CORNER=tt $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,npa_slice,abstract_ff,$(SLICE),VIEW_CORNER=ff $(OPENROAD) flow/abstract.tcl)
+
+$(SLICE)/views/npa_slice_slow.lib $(SLICE)/views/npa_slice_fast.lib: $(SLICE)/views/npa_slice.lef
+	@test -f $@
+
+slice-synth: $(SLICE)/synth.v
+slice-floorplan: $(SLICE)/floorplan.odb
+slice-global-place: $(SLICE)/global_place.odb
+slice-place: $(SLICE)/place.odb
+slice-abstract: $(SLICE)/views/npa_slice.lef
+
+# TOP
+$(TOP)/synth.stamp: $(RTL) flow/synth.tcl flow/platform.tcl flow/settings/npa_top.tcl FORCE
+	$(stamp)
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call run_stage,npa_top,synth,$(TOP),$(YOSYS) flow/synth.tcl)
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(SLICE)/views/npa_slice.lef $(SLICE)/views/npa_slice_slow.lib $(SLICE)/views/npa_slice_fast.lib constraints/npa_top.sdc \
+		flow/floorplan_top.tcl flow/pdn_top.tcl flow/pins_top.tcl flow/scan_replace.tcl \
+		flow/settings/npa_top.tcl $(OPENROAD_TCL) FORCE
+	$(stamp)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(call run_stage,npa_top,floorplan,$(TOP),$(OPENROAD) flow/floorplan_top.tcl)
+
+$(TOP)/global_place.stamp: $(TOP)/floorplan.odb flow/global_place.tcl flow/scan_chains.tcl \
+		flow/pins_top.tcl flow/settings/npa_top.tcl FORCE
+	$(stamp)
+$(TOP)/global_place.odb: $(TOP)/global_place.stamp
+	$(call run_stage,npa_top,global_place,$(TOP),$(OPENROAD) flow/global_place.tcl)
+
+$(TOP)/place.stamp: $(TOP)/global_place.odb flow/place.tcl flow/settings/npa_top.tcl FORCE
+	$(stamp)
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(call run_stage,npa_top,place,$(TOP),$(OPENROAD) flow/place.tcl)
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-global-place: $(TOP)/global_place.odb
+top-place: $(TOP)/place.odb
+
+# CI
+# The README's test command: every check of a landing, with a closing count.
+ci:
+	bash scripts/ci.sh
+
+ci-flow: slice-global-place check-floorplan
+
+check-floorplan: $(SLICE)/global_place.odb
+	CHECK_DB=$(SLICE)/global_place.odb CHECK_FLOORPLAN=$(SLICE)/floorplan.odb CHECK_SETTINGS=flow/settings/npa_slice.tcl \
+		$(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP)/global_place.odb
+	CHECK_DB=$(TOP)/global_place.odb CHECK_FLOORPLAN=$(TOP)/floorplan.odb CHECK_SETTINGS=flow/settings/npa_top.tcl \
+		$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a slice whose taps macro is turned by a quarter.
+check-floorplan-test: $(SLICE)/global_place.odb
+	DESIGN=npa_slice BUILD_DIR=$(SLICE) $(OPENROAD) tests/cases/floorplan_rotated_macro.tcl
+	if CHECK_DB=$(SLICE)/rotated_macro.odb CHECK_FLOORPLAN=$(SLICE)/floorplan.odb CHECK_SETTINGS=flow/settings/npa_slice.tcl \
+		$(OPENROAD) scripts/check_floorplan.tcl; then echo "check_floorplan passed a rotated macro"; exit 1; fi
+
+# CELL COUNTS
+# The slice is synthesized at both update intervals. The copy of the RTL for the other interval
+# differs only in the slice's parameter default.
+$(SLICE_OTHER)/rtl.stamp: $(RTL) FORCE
+	@mkdir -p $(SLICE_OTHER)/rtl
+	@cp $(RTL) $(SLICE_OTHER)/rtl/
+	@sed -i 's/parameter int UPDATE_INTERVAL = $(INTERVAL)/parameter int UPDATE_INTERVAL = $(OTHER_INTERVAL)/' $(SLICE_OTHER)/rtl/npa_slice.sv
+	@grep -q 'parameter int UPDATE_INTERVAL = $(OTHER_INTERVAL)' $(SLICE_OTHER)/rtl/npa_slice.sv
+	@sha256sum $(SLICE_OTHER)/rtl/*.sv flow/synth.tcl flow/settings/npa_slice.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(SLICE_OTHER)/synth.v: $(SLICE_OTHER)/rtl.stamp
+	$(call run_stage,npa_slice,synth,$(SLICE_OTHER),RTL_FILES="$$(ls $(SLICE_OTHER)/rtl/*.sv)" $(YOSYS) flow/synth.tcl)
+
+# Yosys's count of cells, less any hardened block that it holds.
+cell_count = awk '$$NF == "cells" {total = $$1} $$NF == "$(2)" {blocks = $$1} END {print total - blocks}' $(1)
+
+cells: $(SLICE)/synth.v $(SLICE_OTHER)/synth.v $(TOP)/synth.v
+	@echo "slice, UPDATE_INTERVAL $(INTERVAL) (RTL default): $$($(call cell_count,$(SLICE)/synth_cells.rpt,none)) cells"
+	@echo "slice, UPDATE_INTERVAL $(OTHER_INTERVAL): $$($(call cell_count,$(SLICE_OTHER)/synth_cells.rpt,none)) cells"
+	@echo "top, own logic: $$($(call cell_count,$(TOP)/synth_cells.rpt,npa_slice)) cells"
+
+clean-slice:
+	rm -rf $(SLICE)/*.stamp $(SLICE)/*.odb $(SLICE)/synth.v
+clean-top:
+	rm -rf $(TOP)/*.stamp $(TOP)/*.odb $(TOP)/synth.v

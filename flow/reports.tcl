@@ -1,0 +1,101 @@
+# Area figures of the current database, in um2. Taps and macros count toward utilization.
+proc area_figures {{block ""}} {
+  if {$block eq ""} {
+    set block [ord::get_db_block]
+  }
+  set cells 0.0
+  set taps 0.0
+  set macros 0.0
+  set count 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
+      set taps [expr {$taps + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+      incr count
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+  return [dict create core_width [expr {[$core dx] / 1000.0}] core_height [expr {[$core dy] / 1000.0}] \
+    core_area $core_area cell_area $cells tap_area $taps macro_area $macros cells $count \
+    slvt_pct [expr {$count ? 100.0 * $slvt / $count : 0}] \
+    utilization_pct [expr {100.0 * ($cells + $taps + $macros) / $core_area}]]
+}
+
+proc write_figures {file figures} {
+  set handle [open $file w]
+  dict for {key value} $figures {
+    if {[string is double -strict $value] && ![string is integer -strict $value]} {
+      set value [format %.3f $value]
+    }
+    puts $handle "$key $value"
+  }
+  close $handle
+}
+
+proc report_floorplan {file} {
+  set figures [area_figures]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+      dict incr figures "pins_[pin_side [$pin getBBox]]"
+    }
+  }
+  write_figures $file $figures
+  puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%" \
+    [dict get $figures core_width] [dict get $figures core_height] [dict get $figures utilization_pct]]
+}
+
+# The die edge that a pin box touches.
+proc pin_side {box} {
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+
+# Worst and total negative slack at the slow corner, worst hold at the fast one, and the worst paths.
+proc report_timing_summary {prefix} {
+  set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+  set handle [open $prefix.timing w]
+  puts $handle [format "setup_wns_ss_ps %.1f\nsetup_tns_ss_ps %.1f\nhold_wns_ff_ps %.1f" $wns $tns $hold]
+  close $handle
+  puts [format "timing: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF" $wns $tns $hold]
+  report_checks -path_delay max -scenes ss -group_path_count 200 -format end -digits 1 > $prefix.setup_ends.rpt
+  report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $prefix.hold.rpt
+}
+
+# Global routing with congestion allowed, for an overflow estimate of the placement.
+proc report_congestion {prefix} {
+  global signal_layers
+  set_global_routing_layer_adjustment [lindex $signal_layers 0]-[lindex $signal_layers 1] 0.3
+  global_route -allow_congestion -congestion_report_file $prefix.congestion.rpt -verbose
+}
+
+proc save_layout_image {file} {
+  set options {}
+  foreach control {Nets/Power Nets/Ground} {
+    lappend options -display_option [list $control false]
+  }
+  # Cells are drawn only when they span a few pixels, so the image is made 1,200 pixels wide and then halved.
+  set resolution [expr {[[[ord::get_db_block] getDieArea] dx] / 1000.0 / 1200}]
+  if {[catch {save_image -resolution $resolution {*}$options $file.full.png} message]} {
+    error "layout image: $message"
+  }
+  exec convert $file.full.png -resize 50% $file
+  file delete $file.full.png
+}

@@ -1,0 +1,42 @@
+set design npa_slice
+set level slice
+set sdc_file constraints/npa_slice.sdc
+set thread_count 4
+
+# SYNTHESIS
+# ABC aims 150 ps inside the clock, which placement loses to wires, uncertainty and derates.
+set synth_period_ps 850
+set synth_blackboxes {fakeregfile_128x64}
+set synth_instances {fakeregfile_128x64 2}
+# Flops are LVT. ABC picks among the three Vts, and the placement stage fails above 32% SLVT.
+set synth_vts {L R SL}
+set flop_vt L
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+}
+
+# FLOORPLAN
+set core_utilization 0.46
+set core_aspect 0.5
+set core_margin 1.08
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set matrix_macro {u_mat_ram[./]u_macro$}
+set taps_macro {u_tap_ram[./]u_macro$}
+# Fraction of the core width at which the taps macro's west edge lies.
+set taps_macro_position 0.66
+set macro_halo 1.0
+# Room for about five hold buffers on each macro input, screened from general placement.
+set hold_band_width 4.0
+set hold_band_density 0.2
+set tap_distance 25
+
+# PLACEMENT
+set place_density 0.62
+set scan_chains {clk_core {0 1}}
+set hold_margin_ps 10
+set setup_margin_ps 0
+set max_utilization 75

@@ -1,0 +1,124 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the commit or working RTL named, with the figures as the flow's own reports gave
+them. Timing is at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and ideal clocks before the clock tree;
+hold is at FF. The macros have a typical view only, so every figure that crosses a macro rests on that view,
+derated by 10%, and is an estimate. A blank means the stage did not produce the figure.
+
+.. list-table:: Slice runs
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - synth cells
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - core um
+     - util %
+   * - 0a
+     - first datapath, interval 2
+     - placement
+     - 45,884
+     - -308.4
+     - -127,313
+     - +10.2
+     -
+     -
+     - 171.40 x 85.86
+     - 46.2 / 52.0
+   * - 0b
+     - same, SLVT allowed
+     - placement
+     - 46,647
+     - -174.3
+     - -37,745
+     - +10.0
+     -
+     -
+     - 172.42 x 86.40
+     - 51.8 placed
+   * - 0c
+     - same, ABC delay 850 ps
+     - placement
+     - 46,155
+     - -150.3
+     - -29,208
+     - +9.8
+     -
+     -
+     - 171.94 x 86.13
+     - 51.3 placed
+   * - 1
+     - carry-save multipliers, interval 2
+     - placement
+     - 38,793
+     - +8.9
+     - 0
+     - +10.3
+     - 0 (estimate)
+     -
+     - 160.92 x 80.46
+     - 46.3 / 46.3
+   * - 2
+     - same, ABC delay 850 ps
+     - placement
+     - 39,859
+     - +0.7
+     - 0
+     - +10.2
+     - 0 (estimate)
+     -
+     - 162.59 x 81.54
+     - 46.2 / 46.2
+   * - 4
+     - interval 4 (module default), commit fb5a038
+     - placement
+     - 36,611
+     - +8.8
+     - 0
+     - +10.0
+     - 0 (estimate)
+     -
+     - 157.14 x 78.57
+     - 46.3 / 46.2
+
+Run 3 repeated run 2 with the same settings and gave the same figures to the last digit.
+
+.. list-table:: Top runs
+   :header-rows: 1
+
+   * - run
+     - slice views
+     - stage reached
+     - own cells
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - core um
+     - util %
+   * - T1
+     - slice run 1, placed
+     - placement
+     - 30,234
+     - -340.4
+     - -543,362
+     - +11.1
+     -
+     -
+     - 511.54 x 341.01
+     - 61.6
+
+Records
+=======
+
+- ``first-synthesis.rst``: cell counts at both update intervals and the choice of the default.
+- ``slice-placement.rst``: the multiplier structure that set the slice's placed timing.
+- ``top-placement.rst``: the first placement of the top.
