@@ -492,7 +492,7 @@ budgets for them. The partition budgets are derived from the top's in the constr
    * - ``ctx_req_ready``
      - 1
      - out
-     - request can be accepted (depends on the request's context)
+     - request can be accepted (from registers only, depends on the request's context)
    * - ``ctx_req_write``
      - 1
      - in
@@ -590,7 +590,10 @@ The top moves a context as two requests, the matrix word (``ctx_req_sel`` = 0) a
 (``ctx_req_sel`` = 1, ``ctx_req_last`` = 1). Both requests have the same ``ctx_req_write`` and ``ctx_req_addr``.
 
 - A request is accepted in a cycle in which ``ctx_req_valid`` and ``ctx_req_ready`` are both high. Its macro access
-  happens in that cycle.
+  happens in that cycle. ``ctx_req_ready`` comes from registers only, so a request is never accepted in the cycle
+  in which it is first presented, and every word takes at least two cycles.
+- The top holds ``ctx_req_valid`` and the fields of a request (``ctx_req_wdata`` for a write) stable until it is
+  accepted. Only a reset that abandons a command can withdraw a first word before it is accepted.
 - A read answers on ``ctx_rsp_valid`` and ``ctx_rsp_rdata`` two cycles after it is accepted, with the initial word for
   a context whose valid bit is clear.
 - An accepted taps write puts the restored taps word on ``tap_valid`` and ``tap_data`` in the next cycle. An accepted
@@ -625,17 +628,7 @@ fabric side has acknowledged, up to 21 ns after ``rst_core_n`` falls, and sample
 Each slice's ``rst_n`` follows the top's core logic reset by one ``clk_core`` cycle and stays low for at least four
 cycles.
 
-.. list-table:: Minimum reset lengths
-   :header-rows: 1
-
-   * - reset
-     - minimum low time
-   * - ``rst_core_n``
-     - 32 cycles of ``clk_core`` and 13 cycles of ``clk_fab`` (32 ns)
-   * - ``rst_fab_n``
-     - 16 cycles of ``clk_fab`` and 40 cycles of ``clk_core`` (40 ns)
-   * - both together
-     - each its own minimum
+The minimum length of each reset is given once, in the design specification (Resets, Minimum lengths).
 
 .. list-table:: What each reset clears
    :header-rows: 1
@@ -672,13 +665,9 @@ cycles.
      - kept
 
 A stopped FIFO side has its FIFO valid and ready low, and ``ctx_in_ready`` is low from the stop until the restart.
-With resets of at least the minimum length the ports restart at these times:
+With resets of at least the minimum length the ports restart at the times given in the design specification
+(Resets, Restart).
 
-- Let E0 be the first rising edge of ``clk_core`` at which ``rst_core_n`` is high. The top's core logic leaves reset
-  after edge E0 + 2, and the first sample accepted is the one on the port at edge E0 + 3. The slice leaves reset after
-  edge E0 + 3 and takes that sample at E0 + 4.
-- ``ctx_in_ready`` rises at most 9 ``clk_fab`` cycles after the later of the two resets ends. A word offered before
-  then waits.
 - Status requests queued during a fabric reset are answered after the restart, in order.
 
 A reset shorter than its minimum but still caught by its synchronizer runs the same handshake. Only the restart

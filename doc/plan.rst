@@ -320,6 +320,13 @@ word (``ctx_req_sel`` = 1) with ``ctx_req_last``. A request is accepted in a cyc
 ``ctx_req_ready`` are both high. Its macro access takes place in that cycle, and a read answers on ``ctx_rsp_valid`` and
 ``ctx_rsp_rdata`` exactly two cycles later, with the initial word for an invalid context.
 
+``ctx_req_ready`` depends only on registered state, so a request is accepted no earlier than the cycle after it is
+first presented. The top holds ``ctx_req_valid`` and the fields of a request (``ctx_req_wdata`` for a write) stable
+until the request is accepted. The only exception is a command abandoned by a reset (see Context save and restore),
+whose first word can be withdrawn before it is accepted. The in-flight check of a first word is made one cycle ahead,
+against the update issuing in that cycle and the updates in S2 to S16, which are the contents of S2 to S17 in the
+next cycle.
+
 - Port cycles. At interval 2 requests are accepted only in odd cycles, which updates leave free on both macro ports.
   At interval 4 a request is accepted only in a cycle in which no update writes and no update can issue, that is
   either fewer than four cycles have passed since the last issue or no sample (frozen or not) is in S1 or in the

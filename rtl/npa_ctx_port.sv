@@ -4,13 +4,15 @@ module npa_ctx_port
 (
   input  logic              clk_core,
   input  logic              rst,
+  input  logic              rst_next,         // rst one cycle ahead
   input  logic              scan_en,
 
   // MACRO PORT USE BY UPDATES
   input  logic              port_cycle,
-  input  logic              update_write,
-  input  logic [15:0]       flight_valid,
-  input  logic [15:0][6:0]  flight_ctx,
+  input  logic              issue_valid,
+  input  logic [6:0]        issue_ctx,
+  input  logic [14:0]       flight_valid,     // S2 to S16
+  input  logic [14:0][6:0]  flight_ctx,
 
   // REQUESTS
   input  logic              ctx_req_valid,
@@ -41,12 +43,25 @@ module npa_ctx_port
 );
 
   // HAZARD AND READY
-  // The first word waits while its context has an update in flight. An update in its
-  // issue cycle needs no compare, since no request is taken in a cycle where one can issue.
+  // Ready comes from registers only, to keep the top's request path short. The top holds a
+  // request until it is accepted, so its hazard is taken one cycle early, against the update
+  // issuing now and those in S2 to S16, which are S2 to S17 in the next cycle. A request is
+  // never accepted in the first cycle it is on the port.
+  logic update_write;     // copy of the S17 valid bit, kept off its wide fanout
   logic port_free;
-  logic flight_hit;
+  logic next_hit;
+  logic waiting;          // the request on the port was there and not taken in the previous cycle
+  logic waiting_hit;      // its context is in flight in this cycle
   logic refused;
   logic accept;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      update_write <= 1'b0;
+    end else begin
+      update_write <= flight_valid[14];
+    end
+  end
 
   assign port_free = port_cycle & ~update_write;
 
@@ -54,18 +69,31 @@ module npa_ctx_port
     .ENTRIES (16)
   ) u_match (
     .ctx         (ctx_req_addr),
-    .entry_valid (flight_valid),
-    .entry_ctx   (flight_ctx),
-    .hit         (flight_hit)
+    .entry_valid ({flight_valid, issue_valid}),
+    .entry_ctx   ({flight_ctx, issue_ctx}),
+    .hit         (next_hit)
   );
 
-  assign refused = ~open_valid & ctx_req_valid & flight_hit;
-  assign ctx_req_ready = ~rst & port_free & ~refused;
+  // Clearing waiting one cycle ahead of rst keeps the reset tree out of ready.
+  always_ff @(posedge clk_core) begin
+    if (rst | rst_next) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= ctx_req_valid & ~accept;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    waiting_hit <= next_hit;
+  end
+
+  assign refused = ~open_valid & waiting_hit;
+  assign ctx_req_ready = port_free & waiting & ~refused;
   assign accept = ctx_req_valid & ctx_req_ready;
 
   // MACRO ACCESS
-  // A read is started for any request in a free port cycle, so the read enable does not
-  // wait for the hazard compare. Data of a refused read is never used.
+  // A read is started for any request in a free port cycle. Data of a read that is not
+  // accepted is never used.
   assign mat_read = port_free & ctx_req_valid & ~ctx_req_write & ~ctx_req_sel;
   assign tap_read = port_free & ctx_req_valid & ~ctx_req_write & ctx_req_sel;
   assign mat_write = accept & ctx_req_write & ~ctx_req_sel;
