@@ -256,9 +256,9 @@ before that restarts the divider, and only the last one takes effect. Until then
    * - 1/lambda
      - 0x10101 (65793)
    * - freeze mask
-     - not specified
+     - 0 (no track frozen)
    * - direction
-     - not specified
+     - 0
 
 Taps streams
 ============
@@ -385,7 +385,7 @@ of each save. Bit 63 tells the two kinds of word apart.
      - {direction, track[1:0], pattern[3:0]}
    * - 59:11, 7
      -
-     - not specified
+     - ignored
 
 .. list-table:: Data words (bit 63 clear)
    :header-rows: 1

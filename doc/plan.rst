@@ -346,7 +346,8 @@ Configuration
 -------------
 
 The slice holds its working configuration (lambda, 1/lambda, freeze, direction), loaded all at once when ``cfg_load``
-is high, with the reset values in the table above. A new value is in force from the cycle after ``cfg_load``.
+is high, with the reset values in the table above. The freeze mask and the direction reset to 0 in the slice and in
+the top's configuration registers. A new value is in force from the cycle after ``cfg_load``.
 
 Outputs
 -------

@@ -47,3 +47,14 @@ output_ns = [0.0, 3.5]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# COVERAGE
+[[coverage.exclude]]
+module = "npa_event_queue"
+text = ["if (first_valid) begin", "end else if (second_valid) begin"]
+reason = "a second pending event exists only after two decisions in one cycle, and no decision can follow in the next cycle, since the holding register is then empty and samples arrive two cycles apart"
+
+[[coverage.exclude]]
+module = "npa_saturate"
+text = ["assign result = negative ? '0"]
+reason = "the unsigned clamps take e*e and the variance update with its rounding constant, which are never negative"

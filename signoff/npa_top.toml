@@ -42,3 +42,14 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.05]
 output_ns = [0.0, 0.05]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "npa_event_queue"
+text = ["if (first_valid) begin", "end else if (second_valid) begin"]
+reason = "a second pending event exists only after two decisions in one cycle, and no decision can follow in the next cycle, since the holding register is then empty and samples arrive two cycles apart"
+
+[[coverage.exclude]]
+module = "npa_saturate"
+text = ["assign result = negative ? '0"]
+reason = "the unsigned clamps take e*e and the variance update with its rounding constant, which are never negative"

@@ -19,6 +19,7 @@ module npa_top_tb;
   localparam real FAB_MIN_NS = 20.0;         // 8 clk_fab and 20 clk_core cycles
   localparam int READY_AFTER_CORE = 6;       // ctx_in_ready after a core reset alone, clk_fab cycles after E0
   localparam int READY_AFTER_FAB = 12;       // after a fabric reset, clk_fab cycles after rst_fab_n rises
+  localparam int DIRECTION_RESET = 0;        // cfg_dir after a core reset, before any set-direction packet
 
   string test_name;
   int interval = 0;
@@ -166,6 +167,9 @@ module npa_top_tb;
     bit forbidden;          // a reset discarded the answer
     bit done;
     int epoch;
+    bit fixed;              // taken under test_mode, so the answer is the last word each macro read
+    logic [63:0] fixed_matrix;
+    logic [63:0] fixed_taps;
   } operation_t;
 
   typedef struct {
@@ -188,6 +192,7 @@ module npa_top_tb;
 
   // contexts
   context_t context_state [SLICES][128];
+  bit context_valid [SLICES][128];
   int last_update [SLICES][128];
   version_t versions [SLICES * 128][$];
 
@@ -207,6 +212,7 @@ module npa_top_tb;
   bit lambda_pending [SLICES] = '{default: 0};
   int freeze_mask [SLICES] = '{default: 0};
   int direction [SLICES] = '{default: 0};
+  bit direction_unset [SLICES] = '{default: 1};   // no set-direction packet since the core reset
   bit config_known [SLICES] = '{default: 0};
 
   // stream decoding
@@ -228,6 +234,12 @@ module npa_top_tb;
   logic [54:0] recent_restore_taps [$];
   int count_window_low = 0;
   int count_window_high = 0;
+
+  // test_mode: macros neither read nor written, outputs hold the last word read
+  int blocked_low = 2000000000;
+  int blocked_high = 2000000000;
+  logic [63:0] held_matrix [SLICES];
+  logic [63:0] held_taps [SLICES];
 
   // core reset tracking
   bit core_in_reset = 0;
@@ -281,6 +293,7 @@ module npa_top_tb;
     for (int k = 0; k < SLICES; k++) begin
       for (int index = 0; index < 128; index++) begin
         context_state[k][index] = initial_context();
+        context_valid[k][index] = 1'b0;
         last_update[k][index] = NEVER;
         push_version(k, index, core_cycle, MATRIX_INIT, TAPS_INIT);
       end
@@ -298,6 +311,8 @@ module npa_top_tb;
       lambda_now[k] = LAMBDA_RESET;
       lambda_pending[k] = 1'b0;
       config_known[k] = 1'b0;
+      direction[k] = DIRECTION_RESET;
+      direction_unset[k] = 1'b1;
       previous_valid[k] = 1'b0;
       pending_opcode[k] = -1;
       stream_error_cycle[k] = NEVER;
@@ -320,7 +335,10 @@ module npa_top_tb;
         freeze_mask[k] = payload & 15;
         config_known[k] = 1'b1;
       end
-      2: direction[k] = payload & 1;
+      2: begin
+        direction[k] = payload & 1;
+        direction_unset[k] = 1'b0;
+      end
       3: begin
         request_t request;
         int outstanding = 0;
@@ -405,8 +423,19 @@ module npa_top_tb;
     return 1'b0;
   endfunction
 
-  function automatic logic [51:0] expected_taps(sample_t sample, output update_t result);
-    result = update(context_state[sample.slice][sample.index], sample.n, sample.n1, sample.n2, sample.lambda,
+  function automatic bit memory_blocked(int c);
+    return c >= blocked_low && c < blocked_high;
+  endfunction
+
+  // Under test_mode an update reads the words the macros last put out, or the initial words of an invalid context.
+  function automatic context_t context_read(int k, int index, int c);
+    if (!memory_blocked(c)) return context_state[k][index];
+    if (!context_valid[k][index]) return initial_context();
+    return unpack(held_matrix[k], held_taps[k]);
+  endfunction
+
+  function automatic logic [51:0] expected_taps(sample_t sample, int c, output update_t result);
+    result = update(context_read(sample.slice, sample.index, c), sample.n, sample.n1, sample.n2, sample.lambda,
                     sample.lambda_inv);
     return tap_output(sample.index[6:0], result.next);
   endfunction
@@ -419,11 +448,14 @@ module npa_top_tb;
 
   function automatic void commit_update(sample_t sample, update_t result, int c);
     int k = sample.slice;
-    context_state[k][sample.index] = result.next;
+    if (!memory_blocked(c)) begin
+      context_state[k][sample.index] = result.next;
+      context_valid[k][sample.index] = 1'b1;
+      push_version(k, sample.index, c + FLIGHT, matrix_word(result.next), taps_word(result.next));
+    end
     last_update[k][sample.index] = c;
     track_updated[k][sample.track] = c;
     last_issue[k] = c;
-    push_version(k, sample.index, c + FLIGHT, matrix_word(result.next), taps_word(result.next));
     record_event(k, sample.track, 0, c);
     update_taps_seen[k]++;
     last_update_taps[k] = tap_output(sample.index[6:0], result.next);
@@ -435,7 +467,7 @@ module npa_top_tb;
   function automatic bit attempt(sample_t sample, int c, bit observed, logic [51:0] observed_taps,
                                  bit must_issue, ref bit claimed);
     update_t result;
-    logic [51:0] taps = expected_taps(sample, result);
+    logic [51:0] taps = expected_taps(sample, c, result);
     bit ambiguous = sample.optional || operation_open(sample.slice, sample.index, c);
     if (in_flight(sample.slice, sample.index, c)) begin
       if (!ambiguous) strict_skips++;
@@ -443,6 +475,12 @@ module npa_top_tb;
         fail($sformatf("slice %0d context %0d issued in cycle %0d while in flight since %0d", sample.slice,
                        sample.index, c, last_update[sample.slice][sample.index]));
       end
+      return 1'b0;
+    end
+    if (must_issue && !ambiguous && observed && !claimed && observed_taps[51] != taps[51] &&
+        observed_taps[50:0] == taps[50:0]) begin
+      fail($sformatf("slice %0d: taps of context %0d carry direction %0d, expected %0d", sample.slice,
+                     sample.index, observed_taps[51], taps[51]));
       return 1'b0;
     end
     if (observed && !claimed && observed_taps == taps) begin
@@ -480,12 +518,16 @@ module npa_top_tb;
       if (sample.first > c) break;
       if (!parity_known[k]) begin
         update_t result;
-        logic [51:0] taps = expected_taps(sample, result);
+        logic [51:0] taps = expected_taps(sample, sample.first, result);
         if (sample.first == c) begin
           if (in_flight(k, sample.index, c) || operation_open(k, sample.index, c) || sample.optional) begin
             fail("bench: the first sample after reset cannot set the issue phase");
             void'(arrivals[k].pop_front());
             continue;
+          end
+          if (observed && observed_taps[51] != taps[51] && observed_taps[50:0] == taps[50:0]) begin
+            fail($sformatf("slice %0d: taps of context %0d carry direction %0d, expected %0d", k, sample.index,
+                           observed_taps[51], taps[51]));
           end
           parity_base[k] = (observed && observed_taps == taps) ? c : c + 1;
           parity_known[k] = 1'b1;
@@ -526,7 +568,7 @@ module npa_top_tb;
     if (!slot) begin
       foreach (candidates[i]) begin
         update_t result;
-        if (observed && !claimed && observed_taps == expected_taps(candidates[i], result)) begin
+        if (observed && !claimed && observed_taps == expected_taps(candidates[i], c, result)) begin
           fail($sformatf("slice %0d issued in cycle %0d, %0d cycles after the previous update", k, c,
                          c - last_issue[k]));
         end
@@ -581,6 +623,7 @@ module npa_top_tb;
         context_t restored = unpack(operations[i].matrix, operations[i].taps);
         if (tap_output(operations[i].index[6:0], restored) == observed_taps) begin
           context_state[k][operations[i].index] = restored;
+          context_valid[k][operations[i].index] = 1'b1;
           last_update[k][operations[i].index] = NEVER;
           push_version(k, operations[i].index, u - 2, operations[i].matrix, operations[i].taps);
           operations[i].finish = u - 2;
@@ -770,6 +813,12 @@ module npa_top_tb;
     operation.forbidden = 1'b0;
     operation.done = 1'b0;
     operation.epoch = core_epoch;
+    operation.fixed = 1'b0;
+    if (operation.kind == 0 && test_mode) begin
+      operation.fixed = 1'b1;
+      operation.fixed_matrix = context_valid[operation.slice][operation.index] ? held_matrix[operation.slice] : MATRIX_INIT;
+      operation.fixed_taps = context_valid[operation.slice][operation.index] ? held_taps[operation.slice] : TAPS_INIT;
+    end
     if (!rst_core_n || core_in_reset || !rst_fab_n) begin
       operation.optional = 1'b1;
       abandon_maybe = 1'b1;
@@ -820,6 +869,7 @@ module npa_top_tb;
     int k = operation.slice;
     int index = operation.index;
     int last_before = -1;
+    if (operation.fixed) return matrix == operation.fixed_matrix && taps == operation.fixed_taps;
     for (int i = 0; i < versions[k * 128 + index].size(); i++) if (versions[k * 128 + index][i].cycle <= operation.start) last_before = i;
     for (int i = 0; i < versions[k * 128 + index].size(); i++) begin
       if (i < last_before || versions[k * 128 + index][i].cycle > operation.finish) continue;
@@ -1135,6 +1185,69 @@ module npa_top_tb;
     return word;
   endfunction
 
+  // Words back to back: valid stays high and the next word follows in the cycle after each transfer.
+  task automatic context_burst(logic [63:0] words [$], output bit taken, input int limit = 4000);
+    taken = 1'b1;
+    @(negedge clk_fab);
+    foreach (words[i]) begin
+      int waited = 0;
+      bit accepted = 1'b0;
+      ctx_in_valid = 1'b1;
+      ctx_in_data = words[i];
+      while (!accepted && waited < limit) begin
+        @(posedge clk_fab);
+        accepted = ctx_in_ready === 1'b1;
+        waited++;
+        @(negedge clk_fab);
+      end
+      if (!accepted) begin
+        taken = 1'b0;
+        break;
+      end
+    end
+    ctx_in_valid = 1'b0;
+    ctx_in_data = '0;
+  endtask
+
+  function automatic void restore_words(int k, int index, logic [63:0] matrix, logic [63:0] taps,
+                                        ref logic [63:0] words [$]);
+    recent_restore_taps.push_back({3'(k), tap_output(7'(index), unpack(matrix, taps))});
+    if (recent_restore_taps.size() > 32) void'(recent_restore_taps.pop_front());
+    words.push_back(command(1, k, index));
+    words.push_back(matrix);
+    words.push_back(taps);
+  endfunction
+
+  // Restores on every slice, one command after another; waits for all their taps words.
+  task automatic restore_all(int index [SLICES], logic [63:0] matrix [SLICES], logic [63:0] taps [SLICES]);
+    logic [63:0] words [$];
+    int restores [SLICES];
+    bit taken;
+    for (int k = 0; k < SLICES; k++) begin
+      restores[k] = restore_taps_seen[k];
+      restore_words(k, index[k], matrix[k], taps[k], words);
+    end
+    context_port_lock();
+    context_burst(words, taken);
+    context_port_unlock();
+    if (!taken) fail("restores on every slice: ctx_in_ready never rose");
+    for (int k = 0; k < SLICES; k++) wait_restores(k, restores[k] + 1);
+  endtask
+
+  // Saves on every slice, one command after another; returns the answers.
+  task automatic save_all(int index [SLICES], output logic [63:0] matrix [SLICES], output logic [63:0] taps [SLICES]);
+    logic [63:0] words [$];
+    int first_id;
+    bit taken;
+    for (int k = 0; k < SLICES; k++) words.push_back(command(0, k, index[k]));
+    context_port_lock();
+    first_id = operation_count;
+    context_burst(words, taken);
+    context_port_unlock();
+    if (!taken) fail("saves on every slice: ctx_in_ready never rose");
+    for (int k = 0; k < SLICES; k++) wait_save(first_id + k, matrix[k], taps[k]);
+  endtask
+
   task automatic context_restore(int k, int index, logic [63:0] matrix, logic [63:0] taps);
     bit taken;
     recent_restore_taps.push_back({3'(k), tap_output(7'(index), unpack(matrix, taps))});
@@ -1199,6 +1312,8 @@ module npa_top_tb;
     while (!rst_core_n || core_in_reset || core_cycle < core_release_cycle + core_exit_cycles - 2) @(negedge clk_core);
   endtask
 
+  // The first sample after a core reset goes ahead of the direction packet, so its taps word shows the
+  // direction that the reset left.
   task automatic configure_all(int freeze, int dir);
     int group = 0;
     for (int k = 0; k < SLICES; k++) begin
@@ -1206,10 +1321,20 @@ module npa_top_tb;
       group++;
       fork
         begin
+          bit probe = direction_unset[slice];
+          int updates = update_taps_seen[slice];
+          int limit;
           stream_config(slice, 1, freeze);
-          stream_config(slice, 2, dir);
           // one sample of a context no test uses sets the issue phase before any traffic
-          if (!parity_known[slice]) stream_sample(slice, 0, 15, 0);
+          if (probe || !parity_known[slice]) stream_sample(slice, 0, 15, 0);
+          stream_config(slice, 2, dir);
+          if (probe && !freeze[0]) begin
+            limit = core_cycle + TAPS_DELAY + 8;
+            while (update_taps_seen[slice] == updates && core_cycle < limit) @(negedge clk_core);
+            expect_true(update_taps_seen[slice] > updates && last_update_taps[slice][51] == 1'(DIRECTION_RESET),
+                        $sformatf("slice %0d: first taps word after reset is missing or its direction is not %0d",
+                                  slice, DIRECTION_RESET));
+          end
           group--;
         end
       join_none
@@ -1334,7 +1459,7 @@ module npa_top_tb;
   // WATCHDOG
   initial begin
     int limit_ns;
-    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) limit_ns = 60000;
+    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) limit_ns = $test$plusargs("test=vectors") ? 400000 : 60000;
     #(limit_ns * 1.0);
     $display("watchdog expired at core cycle %0d", core_cycle);
     $display("BENCH FAIL");

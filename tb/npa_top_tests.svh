@@ -339,6 +339,146 @@
 
   // CONTEXT
 
+  // Saves and restores on every slice while samples wait out the spacing of updates. The samples use direction
+  // 0 and the context port direction 1, so a save that read the waiting sample's context would not match. One
+  // extra cycle after the first sample puts later arrivals between issue cycles, so from then on every issue
+  // takes a waiting sample and a sample is in S1 or waiting in every cycle between issues. Contexts repeat only
+  // every 64 cycles, so no sample meets its own update in flight and the pattern holds.
+  task automatic port_during_spacing();
+    int group = 0;
+    bit done = 1'b0;
+    int indexes [SLICES];
+    logic [63:0] matrix [SLICES];
+    logic [63:0] taps [SLICES];
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        indexes[k] = 'h48 + j;
+        matrix[k] = plausible_matrix_word();
+        taps[k] = plausible_taps_word();
+      end
+      restore_all(indexes, matrix, taps);
+    end
+    wait_quiet();
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      group++;
+      fork
+        begin
+          int sample = 1;
+          stream_sample(slice, 0, 0, random_noise());
+          stream_gap(1);
+          while (!done) begin
+            stream_sample(slice, sample % 4, (sample / 4) % 8, random_noise());
+            sample++;
+          end
+          group--;
+        end
+      join_none
+    end
+    stream_gap(40);
+    for (int round = 0; round < 9; round++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        indexes[k] = 'h48 + urand(0, 3);
+        matrix[k] = plausible_matrix_word();
+        taps[k] = plausible_taps_word();
+      end
+      repeat (round % 5) @(negedge clk_fab);
+      if (round % 3 == 1) restore_all(indexes, matrix, taps);
+      else save_all(indexes, matrix, taps);
+    end
+    done = 1'b1;
+    while (group > 0) @(negedge clk_core);
+    wait_quiet();
+    $display("CASE saves and restores on every slice while a sample waits for its issue slot");
+  endtask
+
+  // test_mode blocks both macros. Context A is read last, so its words stay on the macro outputs; updates and a
+  // save of B then see them, and no context changes.
+  task automatic test_mode_case();
+    int group = 0;
+    int contexts [4] = '{'h3A, 'h3B, 'h3C, 'h2C};
+    logic [63:0] restored_matrix [4][SLICES];
+    logic [63:0] restored_taps [4][SLICES];
+    int indexes [SLICES];
+    logic [63:0] matrix [SLICES];
+    logic [63:0] taps [SLICES];
+
+    wait_quiet();
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        indexes[k] = contexts[i];
+        restored_matrix[i][k] = plausible_matrix_word();
+        restored_taps[i][k] = plausible_taps_word();
+      end
+      restore_all(indexes, restored_matrix[i], restored_taps[i]);
+    end
+    for (int k = 0; k < SLICES; k++) indexes[k] = contexts[0];
+    save_all(indexes, matrix, taps);
+    stream_gap(4);
+
+    // raised with no traffic
+    @(negedge clk_core);
+    for (int k = 0; k < SLICES; k++) begin
+      held_matrix[k] = restored_matrix[0][k];
+      held_taps[k] = restored_taps[0][k];
+    end
+    test_mode = 1'b1;
+    blocked_low = core_cycle;
+    stream_gap(4);
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      group++;
+      fork
+        begin
+          stream_sample(slice, 3, 12, random_noise());
+          stream_sample(slice, 2, 12, random_noise());
+          stream_gap(24);
+          stream_sample(slice, 3, 12, random_noise());
+          stream_sample(slice, 2, 12, random_noise());
+          group--;
+        end
+      join_none
+    end
+    while (group > 0) @(negedge clk_core);
+    for (int k = 0; k < SLICES; k++) indexes[k] = contexts[1];
+    save_all(indexes, matrix, taps);
+    for (int k = 0; k < SLICES; k++) begin
+      expect_true(matrix[k] == restored_matrix[0][k] && taps[k] == restored_taps[0][k],
+                  $sformatf("slice %0d: save under test_mode returned %h %h, not the last words read", k, matrix[k],
+                            taps[k]));
+    end
+    wait_quiet();
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    blocked_high = core_cycle;
+    stream_gap(4);
+
+    // contents unchanged, then normal updates
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < SLICES; k++) indexes[k] = contexts[i];
+      save_all(indexes, matrix, taps);
+      for (int k = 0; k < SLICES; k++) begin
+        expect_true(matrix[k] == restored_matrix[i][k] && taps[k] == restored_taps[i][k],
+                    $sformatf("slice %0d context %0d changed under test_mode: %h %h", k, contexts[i], matrix[k],
+                              taps[k]));
+      end
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      group++;
+      fork
+        begin
+          stream_sample(slice, 3, 12, random_noise());
+          stream_sample(slice, 2, 12, random_noise());
+          group--;
+        end
+      join_none
+    end
+    while (group > 0) @(negedge clk_core);
+    wait_quiet();
+    $display("CASE test_mode keeps every context and holds the macro outputs; updates resume afterwards");
+  endtask
+
   task automatic test_context();
     int group = 0;
     int stop;
@@ -392,6 +532,9 @@
     $display("CASE R3 saves return whole versions, restores are never mixed with an update");
     $display("CASE S2 first context word held off while the context has an update in flight");
 
+    port_during_spacing();
+    test_mode_case();
+
     // framing: reserved operation, unmarked words, restore cut short by a marked word
     context_port_lock();
     begin
@@ -418,45 +561,155 @@
   // VECTORS
 
   logic [63:0] vector_words [0:8191];
+  int vector_lambda = LAMBDA_RESET;
+  int vector_lambda_ready = 0;
 
+  // Every vector runs on all eight slices at once, on the same context of each.
   task automatic run_vector(int v);
     int base = 1 + v * 11;
-    int k = int'(vector_words[base]);
     int index = int'(vector_words[base + 1]);
     int track = (index >> 4) & 3;
     int pattern = index & 15;
-    int restores;
-    int updates;
-    int id;
-    logic [63:0] matrix;
-    logic [63:0] taps;
-    stream_config(k, 0, int'(vector_words[base + 4]));
-    stream_config(k, 2, index >> 6);
-    restores = restore_taps_seen[k];
-    context_restore(k, index, vector_words[base + 2], vector_words[base + 3]);
-    wait_restores(k, restores + 1);
-    stream_config(k, 1, 1 << track);
-    stream_gap(20);
-    stream_sample(k, track, pattern, int'(vector_words[base + 5]));
-    stream_sample(k, track, pattern, int'(vector_words[base + 6]));
-    stream_config(k, 1, 0);
-    updates = update_taps_seen[k];
-    stream_sample(k, track, pattern, int'(vector_words[base + 7]));
-    while (update_taps_seen[k] == updates && core_cycle < 2000000) begin
-      @(negedge clk_core);
-      if (arrivals[k].size() == 0 && update_taps_seen[k] == updates) break;
+    int lambda = int'(vector_words[base + 4]);
+    int group = 0;
+    int indexes [SLICES];
+    logic [63:0] matrix [SLICES];
+    logic [63:0] taps [SLICES];
+    int updates [SLICES];
+    int limit;
+
+    // forgetting factor and direction
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      group++;
+      fork
+        begin
+          if (lambda != vector_lambda) stream_config(slice, 0, lambda);
+          stream_config(slice, 2, index >> 6);
+          group--;
+        end
+      join_none
     end
-    expect_true(update_taps_seen[k] == updates + 1 && last_update_taps[k] == vector_words[base + 8][51:0],
-                $sformatf("vector %0d: taps %h, expected %h", v, last_update_taps[k], vector_words[base + 8][51:0]));
-    context_save(k, index, id);
-    wait_save(id, matrix, taps);
-    expect_true(matrix == vector_words[base + 9] && taps == vector_words[base + 10],
-                $sformatf("vector %0d: saved %h %h, expected %h %h", v, matrix, taps, vector_words[base + 9],
-                          vector_words[base + 10]));
+    while (group > 0) @(negedge clk_core);
+    if (lambda != vector_lambda) begin
+      vector_lambda = lambda;
+      vector_lambda_ready = core_cycle + 19;
+    end
+
+    // starting context
+    for (int k = 0; k < SLICES; k++) begin
+      indexes[k] = index;
+      matrix[k] = vector_words[base + 2];
+      taps[k] = vector_words[base + 3];
+    end
+    restore_all(indexes, matrix, taps);
+
+    // two frozen samples set the history, the third updates
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      group++;
+      fork
+        begin
+          stream_config(slice, 1, 1 << track);
+          stream_sample(slice, track, pattern, int'(vector_words[base + 5]));
+          stream_sample(slice, track, pattern, int'(vector_words[base + 6]));
+          stream_config(slice, 1, 0);
+          while (core_cycle < vector_lambda_ready) @(negedge clk_core);
+          updates[slice] = update_taps_seen[slice];
+          stream_sample(slice, track, pattern, int'(vector_words[base + 7]));
+          group--;
+        end
+      join_none
+    end
+    while (group > 0) @(negedge clk_core);
+    limit = core_cycle + TAPS_DELAY + 16;
+    while (core_cycle < limit) begin
+      bit waiting = 1'b0;
+      for (int k = 0; k < SLICES; k++) if (update_taps_seen[k] == updates[k]) waiting = 1'b1;
+      if (!waiting) break;
+      @(negedge clk_core);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      expect_true(update_taps_seen[k] == updates[k] + 1 && last_update_taps[k] == vector_words[base + 8][51:0],
+                  $sformatf("vector %0d slice %0d: taps %h, expected %h", v, k, last_update_taps[k],
+                            vector_words[base + 8][51:0]));
+    end
+
+    // saved context against the file
+    save_all(indexes, matrix, taps);
+    for (int k = 0; k < SLICES; k++) begin
+      expect_true(matrix[k] == vector_words[base + 9] && taps[k] == vector_words[base + 10],
+                  $sformatf("vector %0d slice %0d: saved %h %h, expected %h %h", v, k, matrix[k], taps[k],
+                            vector_words[base + 9], vector_words[base + 10]));
+    end
+  endtask
+
+  // Prediction errors over the whole range on every slice. With w0 = -2 and w1 = 0 the error is e = 4 (n + 2 n1),
+  // so a history sample h and a sample n give any multiple of four up to 4 * 1533.
+  task automatic error_sweep();
+    int group = 0;
+    int indexes [SLICES];
+    logic [63:0] matrix [SLICES];
+    logic [63:0] taps [SLICES];
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      group++;
+      fork
+        begin
+          stream_config(slice, 0, LAMBDA_RESET);
+          stream_config(slice, 2, 0);
+          group--;
+        end
+      join_none
+    end
+    while (group > 0) @(negedge clk_core);
+    vector_lambda = LAMBDA_RESET;
+    stream_gap(20);
+
+    for (int track = 0; track < 4; track++) begin
+      for (int pattern = 0; pattern < 15; pattern++) begin
+        for (int k = 0; k < SLICES; k++) begin
+          indexes[k] = track * 16 + pattern;
+          matrix[k] = MATRIX_INIT;
+          taps[k] = {4'b0, 18'd0, 18'h20000, 24'h040000};
+        end
+        restore_all(indexes, matrix, taps);
+      end
+    end
+
+    for (int track = 0; track < 4; track++) begin
+      for (int pattern = 0; pattern < 15; pattern++) begin
+        int quarter = 50 * (track * 15 + pattern) - 1475;    // e from -5900 to 5900 in steps of 200
+        int history = quarter / 2;
+        int noise;
+        if (history > 511) history = 511;
+        if (history < -511) history = -511;
+        noise = quarter - 2 * history;
+        for (int k = 0; k < SLICES; k++) begin
+          automatic int slice = k;
+          automatic int n1 = history;
+          automatic int n = noise;
+          automatic int t = track;
+          automatic int c = pattern;
+          group++;
+          fork
+            begin
+              stream_sample(slice, t, 15, n1 & 'h3FF);
+              stream_gap(2);
+              stream_sample(slice, t, c, n & 'h3FF);
+              stream_gap(2);
+              group--;
+            end
+          join_none
+        end
+        while (group > 0) @(negedge clk_core);
+      end
+    end
+    wait_quiet();
+    $display("CASE prediction errors from -5900 to 5900 LSB on every slice, variance clamp included");
   endtask
 
   task automatic test_vectors();
-    int group = 0;
     int count;
     for (int i = 0; i < 8192; i++) vector_words[i] = 'x;
     $readmemh("tests/cases/arith_vectors.hex", vector_words);
@@ -470,20 +723,9 @@
       return;
     end
     start_run();
-    for (int k = 0; k < SLICES; k++) begin
-      automatic int slice = k;
-      group++;
-      fork
-        begin
-          for (int v = 0; v < count; v++) begin
-            if (int'(vector_words[1 + v * 11]) == slice) run_vector(v);
-          end
-          group--;
-        end
-      join_none
-    end
-    while (group > 0) @(negedge clk_core);
-    $display("%0d vectors driven through the ports", count);
+    for (int v = 0; v < count; v++) run_vector(v);
+    $display("%0d vectors driven through the ports of all eight slices", count);
+    error_sweep();
     $display("CASE R7 normalization over every exponent and seed index, range floor and clamp cases");
     $display("CASE S1 dropout saturation writes all three elements from Q, p01 stays below the bound");
     check_counters();
