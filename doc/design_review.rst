@@ -134,3 +134,34 @@ show each fix holds.
      - Fixed in the reset design. The core logic enters reset only after the fabric side has stopped its ports.
      - bench runs test=reset_min (reset in each cycle of a transfer) and test=reset_core (access right after
        reset)
+
+Open findings
+=============
+
+These were found by probing the design after the reviews and are not yet fixed.
+
+.. list-table:: Open findings
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - state
+     - cover
+   * - P1
+     - A reset shorter than its minimum (2.6 to 7.6 ns) that arrives just as the previous reset handshake ends lets
+       the fabric side restart before the new handshake, because its acknowledge is still held. ``ctx_in_ready``
+       rises for one to three fabric cycles, and a save accepted then is discarded and never answered. Example: a
+       fabric reset of minimum length, then 9.75 to 14.5 ns later a fabric reset of 5.1 ns. The specification says
+       that such a reset runs the same handshake.
+     - serious
+     - Open. The fabric side must not reuse an acknowledge from the previous handshake. No bench run covers it yet,
+       since a run that checks it fails on the current RTL.
+     - none yet
+   * - P2
+     - In ``npa_ctx_port`` the first-word hazard compare includes the update issuing in the same cycle. At interval 2
+       a copy of the RTL without that term passes every bench run.
+     - minor
+     - Open: the bench has no case where a context's first word waits while an update of the same context issues.
+     - none yet
