@@ -87,8 +87,19 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      -
      - 157.14 x 78.57
      - 46.3 / 46.2
+   * - 5
+     - ready from registers, commit ebcbb28
+     - placement
+     - 36,404
+     - +4.0
+     - 0
+     - +8.9
+     - 0 (estimate)
+     -
+     - 156.82 x 78.57
+     - 46.9 placed
 
-Run 3 repeated run 2 with the same settings and gave the same figures to the last digit.
+ with the same settings and gave the same figures to the last digit.
 
 .. list-table:: Top runs
    :header-rows: 1
@@ -115,10 +126,24 @@ Run 3 repeated run 2 with the same settings and gave the same figures to the las
      -
      - 511.54 x 341.01
      - 61.6
+   * - T2
+     - slice run 5, placed
+     - placement
+     - 30,242
+     - -1.1
+     - -9.8
+     - +10.1
+     -
+     -
+     - 511.54 x 341.01
+     - 61.6
+
+Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
+from a clean checkout of commit ebcbb28 in a build folder of their own.
 
 Records
 =======
 
 - ``first-synthesis.rst``: cell counts at both update intervals and the choice of the default.
 - ``slice-placement.rst``: the multiplier structure that set the slice's placed timing.
-- ``top-placement.rst``: the first placement of the top.
+- ``top-placement.rst``: the first placements of the top and the context-port fix.

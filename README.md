@@ -10,34 +10,40 @@ is ASAP7 at 1.0 GHz.
 ![Placed slice](runs/npa_slice_place.png)
 
 The picture is the placed slice of run 4 (matrix macro on the west edge, taps macro two thirds across, ports on the
-east edge).
+east edge). The placed top is in `runs/npa_top_place.png`.
 
 ## Targets and results
 
-Figures come from commit fb5a038 and the runs named in `runs/README.rst`. Timing is placed, before the clock tree,
+Figures come from commit ebcbb28 (runs 5 and T2) and the earlier runs named in `runs/README.rst`. Timing is placed, before the clock tree,
 at SS with 5% OCV and 30 ps uncertainty; macro timing rests on a typical-only view and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz core, 400 MHz fabric | slice placed WNS +8.8 ps; top placed WNS -340 ps | runs 4, T1 |
-| slice cells | 27,000 planned, 54,000 locked | 36,611 (interval 4), 39,732 (interval 2) | first synthesis |
-| top own cells | 12,000 planned, 24,000 locked | 30,234 | first synthesis |
+| clock | 1.0 GHz core, 400 MHz fabric | placed WNS +4.0 ps slice, -1.1 ps top (before the clock tree) | runs 5, T2 |
+| slice cells | 27,000 planned, 54,000 locked | 36,611 (interval 4), 39,732 (interval 2); 36,404 at run 5 | first synthesis |
+| top own cells | 12,000 planned, 24,000 locked | 30,242 (size check allows 36,000) | run T2 |
 | throughput | updates_per_kcycle >= 250 | 250 at interval 4 (500 at interval 2) | bench workload |
 | turnaround | at most 20 cycles | 17 plus at most 2 of wait | specification, bench |
-| slice outline | 2:1, 46% starting utilization | 157.14 x 78.57 um core, 46.3% | run 4 |
-| top outline | 3:2, channels at most 12 um | 511.54 x 341.01 um core, 5.94 um channels | run T1 |
-| SLVT share | at most 32% of cells | 12.9% slice (placed) | run 4 |
+| slice outline | 2:1, 46% starting utilization | 157.14 x 78.57 um core, 46.3% at floorplan | run 4 |
+| top outline | 3:2, channels at most 12 um | 511.54 x 341.01 um core, 5.94 um channels | run T2 |
+| SLVT share | at most 32% of cells | 10.6% slice, 13.1% top (placed) | runs 5, T2 |
 | insertion, skew | at most 595 ps, 100 ps | not yet built | |
 | IR drop | 1.0% slice, 2.0% top | not yet run | |
+| bench | self-checking, mutants, coverage | 9 runs pass; mutants 30/30 and 19/20; lines and branches 98.7% | bench |
 | sign-off | SIGNOFF PASS at both levels | not signed off | |
 
 ## Status
 
 Closed: specification, reference model, full RTL of both levels, the top-level bench with nine runs passing at both
-update intervals, the mutant check of the bench, synthesis, floorplan and placement of both levels.
+update intervals, the mutant and coverage checks of the bench, synthesis, floorplan, scan replacement and stitching,
+and placement of both levels within the placed timing target.
 
-Open: scan stitching at the top, clock trees, routing, GDS, the hand-off views, the full sign-off runs and both
-ECOs. The design is not signed off. Items that fail are listed in `signoff/pending`.
+Open: clock trees, routing, GDS, the hand-off views, the full sign-off runs, the project's own flat-timing, scan
+shift and four-state scripts, and both ECOs. The design is not signed off. Two findings from probing the design are
+open (`doc/design_review.rst`, P1 and P2): a reset shorter than its minimum that arrives as the previous handshake
+ends lets the fabric side restart early and lose a save, and one term of the context hazard check has no bench case.
+The top's own logic (30,242 cells) is above its locked figure of 24,000, within the 1.5 times that the size check
+allows, and 2.5 times the estimate.
 
 ## Use
 
