@@ -15,11 +15,11 @@ SLICE_OTHER := build/slice_interval_$(OTHER_INTERVAL)
 OPENROAD_TCL := flow/platform.tcl flow/load.tcl flow/checks.tcl flow/reports.tcl
 
 .PHONY: all slice top ci ci-flow cells check-floorplan check-floorplan-top check-floorplan-test clean-slice clean-top FORCE \
-	slice-synth slice-floorplan slice-global-place slice-place slice-abstract \
+	slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-route slice-abstract \
 	top-synth top-floorplan top-global-place top-place
 
 all: slice top
-slice: slice-place slice-abstract
+slice: slice-route slice-abstract
 top: top-place
 
 # CONTENT STAMPS
@@ -66,7 +66,23 @@ $(SLICE)/place.stamp: $(SLICE)/global_place.odb flow/place.tcl flow/settings/npa
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(call run_stage,npa_slice,place,$(SLICE),$(OPENROAD) flow/place.tcl)
 
-$(SLICE)/abstract.stamp: $(SLICE)/place.odb flow/abstract.tcl constraints/npa_slice.sdc FORCE
+$(SLICE)/cts.stamp: $(SLICE)/place.odb flow/cts.tcl flow/settings/npa_slice.tcl constraints/npa_slice.sdc \
+		$(OPENROAD_TCL) FORCE
+	$(stamp)
+$(SLICE)/cts.odb: $(SLICE)/cts.stamp
+	$(call run_stage,npa_slice,cts,$(SLICE),$(OPENROAD) flow/cts.tcl)
+
+# The route stage runs on the eight threads that the settings give it.
+$(SLICE)/route.stamp: $(SLICE)/cts.odb flow/route.tcl flow/settings/npa_slice.tcl constraints/npa_slice.sdc \
+		$(OPENROAD_TCL) FORCE
+	$(stamp)
+$(SLICE)/final.odb: $(SLICE)/route.stamp
+	$(call run_stage,npa_slice,route,$(SLICE),$(OPENROAD) flow/route.tcl)
+
+$(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/final.spef: $(SLICE)/final.odb
+	@test -f $@
+
+$(SLICE)/abstract.stamp: $(SLICE)/final.odb $(SLICE)/final.spef flow/abstract.tcl constraints/npa_slice.sdc FORCE
 	$(stamp)
 # One session for each corner, since with several loaded every view gets the slow clock to output.
 $(SLICE)/views/npa_slice.lef: $(SLICE)/abstract.stamp
@@ -74,13 +90,16 @@ $(SLICE)/views/npa_slice.lef: $(SLICE)/abstract.stamp
 	$(call run_stage,npa_slice,abstract_tt,$(SLICE),VIEW_CORNER=tt $(OPENROAD) flow/abstract.tcl)
 	$(call run_stage,npa_slice,abstract_ff,$(SLICE),VIEW_CORNER=ff $(OPENROAD) flow/abstract.tcl)
 
-$(SLICE)/views/npa_slice_slow.lib $(SLICE)/views/npa_slice_fast.lib: $(SLICE)/views/npa_slice.lef
+$(SLICE)/views/npa_slice_slow.lib $(SLICE)/views/npa_slice_typical.lib $(SLICE)/views/npa_slice_fast.lib: \
+		$(SLICE)/views/npa_slice.lef
 	@test -f $@
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-global-place: $(SLICE)/global_place.odb
 slice-place: $(SLICE)/place.odb
+slice-cts: $(SLICE)/cts.odb
+slice-route: $(SLICE)/final.odb $(SLICE)/final.gds
 slice-abstract: $(SLICE)/views/npa_slice.lef
 
 # TOP
@@ -155,6 +174,6 @@ cells: $(SLICE)/synth.v $(SLICE_OTHER)/synth.v $(TOP)/synth.v
 	@echo "top, own logic: $$($(call cell_count,$(TOP)/synth_cells.rpt,npa_slice)) cells"
 
 clean-slice:
-	rm -rf $(SLICE)/*.stamp $(SLICE)/*.odb $(SLICE)/synth.v
+	rm -rf $(SLICE)/*.stamp $(SLICE)/*.odb $(SLICE)/synth.v $(SLICE)/final.*
 clean-top:
 	rm -rf $(TOP)/*.stamp $(TOP)/*.odb $(TOP)/synth.v

@@ -30,10 +30,10 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-# The session that writes the slice's timing model sets view_model. The clock port then has no
-# driving cell, because write_timing_model would count its delay into every arc of the model.
+# The session that writes the slice's timing model sets view_model. No port then has a driving
+# cell, because write_timing_model would count the driver's delay into every arc of the model.
 if {![info exists ::view_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
 }
 set_load 4 [all_outputs]

@@ -1,15 +1,19 @@
 source flow/load.tcl
 source flow/checks.tcl
-read_db $out/place.odb
-set view_model 1
-read_constraints $sdc_file
-set_wire_estimates
-estimate_parasitics -placement
+read_db $out/final.odb
 set corner $::env(VIEW_CORNER)
 set role [dict get {ss slow tt typical ff fast} $corner]
-file mkdir $out/views
+
+# CONSTRAINTS
+# With view_model set, the SDC puts no driving cell on any port, because write_timing_model
+# would count the driver's delay into every arc of the model.
+set view_model 1
+set ::clock_tree_built 1
+read_constraints $sdc_file
+read_spef -corner $corner $out/final.spef
 
 # VIEWS
+file mkdir $out/views
 write_timing_model -scene $corner -library_name ${design}_$role -cell_name $design $out/views/${design}_$role.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$design.lef

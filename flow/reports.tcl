@@ -99,3 +99,67 @@ proc save_layout_image {file} {
   exec convert $file.full.png -resize 50% $file
   file delete $file.full.png
 }
+
+# Clock arrival at every register and macro clock pin, late at the slow corner and early at the
+# fast one. Skew here is the spread of arrivals at one corner. Insertion counts from the clock
+# port, since the driver that the SDC puts on the port stands for the top's last clock buffer.
+proc report_clock_sinks {prefix} {
+  global macro_clock_pins
+  set port_net [[[ord::get_db_block] findBTerm clk_core] getNet]
+  set port_loads [get_pins -of_objects [get_nets [$port_net getName]]]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    lappend pins [get_full_name $pin]
+  }
+  foreach macro [find_blocks .] {
+    foreach pin $macro_clock_pins {
+      lappend pins "[$macro getName]/$pin"
+    }
+  }
+  set figures [dict create sinks 0]
+  set corners {ss arrival_max_rise ff arrival_min_rise}
+  foreach {corner property} $corners {
+    set arrivals($corner) {}
+  }
+  set handle [open $prefix.clock_sinks.rpt w]
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins $name]
+    set line $name
+    foreach {corner property} $corners {
+      set arrival [get_property $pin $property]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "no clock arrival at $name"
+      }
+      lappend arrivals($corner) $arrival
+      append line [format " %.1f" $arrival]
+    }
+    puts $handle $line
+    dict incr figures sinks
+  }
+  close $handle
+  foreach {corner property} $corners {
+    set port [tcl::mathfunc::min {*}[lmap pin $port_loads {get_property $pin $property}]]
+    set values $arrivals($corner)
+    set high [tcl::mathfunc::max {*}$values]
+    set low [tcl::mathfunc::min {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set figures port_arrival_${corner}_ps $port
+    dict set figures insertion_max_${corner}_ps [expr {$high - $port}]
+    dict set figures insertion_min_${corner}_ps [expr {$low - $port}]
+    dict set figures insertion_mean_${corner}_ps [expr {$mean - $port}]
+    dict set figures skew_${corner}_ps [expr {$high - $low}]
+  }
+  foreach macro [find_blocks .] {
+    foreach pin $macro_clock_pins {
+      dict set figures "[$macro getName]/${pin}_arrival_ss_ps" [get_property [get_pins "[$macro getName]/$pin"] arrival_max_rise]
+    }
+  }
+  write_figures $prefix.clock $figures
+  report_clock_latency -digits 1 > $prefix.clock_latency.rpt
+  report_clock_skew -digits 1 >> $prefix.clock_latency.rpt
+  puts [format "clock: %d sinks, insertion %.1f to %.1f ps and skew %.1f ps at SS, skew %.1f ps at FF" \
+    [dict get $figures sinks] [dict get $figures insertion_min_ss_ps] [dict get $figures insertion_max_ss_ps] \
+    [dict get $figures skew_ss_ps] [dict get $figures skew_ff_ps]]
+  return [dict create insertion_max_ps [dict get $figures insertion_max_ss_ps] \
+    skew_ps [tcl::mathfunc::max [dict get $figures skew_ss_ps] [dict get $figures skew_ff_ps]]]
+}

@@ -40,3 +40,26 @@ set scan_chains {clk_core {0 1}}
 set hold_margin_ps 10
 set setup_margin_ps 0
 set max_utilization 75
+
+# CLOCK TREE
+# Insertion and skew inside the slice, its share of the whole design's 595 ps and 100 ps.
+# SLVT clock buffers take about 40 ps off the LVT tree's insertion.
+set cts_root_buffer BUFx12_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set macro_clock_pins {rclk wclk}
+set cts_cluster_size 20
+set cts_cluster_diameter 30
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_tolerance_ps 20
+set max_insertion_ps 300
+set max_skew_ps 100
+
+# ROUTING
+set route_threads 8
+set route_layer_adjustment 0.25
+# One filler of each width for each Vt, since the filler placer matches the implant of the rows.
+set filler_cells {
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+}
