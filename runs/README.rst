@@ -98,6 +98,17 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      -
      - 156.82 x 78.57
      - 46.9 placed
+   * - 6
+     - ready from registers, commit ebcbb28
+     - global route
+     - 36,404
+     - +0.3
+     - 0
+     - +10.0
+     - 0
+     -
+     - 156.82 x 78.57
+     - 49.9 after the tree
 
  with the same settings and gave the same figures to the last digit.
 
@@ -146,4 +157,5 @@ Records
 
 - ``first-synthesis.rst``: cell counts at both update intervals and the choice of the default.
 - ``slice-placement.rst``: the multiplier structure that set the slice's placed timing.
+- ``slice-clock-tree.rst``: the slice's clock tree and global route.
 - ``top-placement.rst``: the first placements of the top and the context-port fix.
