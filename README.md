@@ -27,7 +27,7 @@ at SS with 5% OCV and 30 ps uncertainty; macro timing rests on a typical-only vi
 | slice outline | 2:1, 46% starting utilization | 157.14 x 78.57 um core, 46.3% at floorplan | run 4 |
 | top outline | 3:2, channels at most 12 um | 511.54 x 341.01 um core, 5.94 um channels | run T2 |
 | SLVT share | at most 32% of cells | 10.6% slice, 13.1% top (placed) | runs 5, T2 |
-| insertion, skew | at most 595 ps, 100 ps | not yet built | |
+| insertion, skew | at most 595 ps, 100 ps | slice tree 229 to 283 ps, 55 ps skew at SS; top tree not yet built | run 6 |
 | IR drop | 1.0% slice, 2.0% top | not yet run | |
 | bench | self-checking, mutants, coverage | 9 runs pass; mutants 30/30 and 19/20; lines and branches 98.7% | bench |
 | sign-off | SIGNOFF PASS at both levels | not signed off | |
@@ -36,9 +36,9 @@ at SS with 5% OCV and 30 ps uncertainty; macro timing rests on a typical-only vi
 
 Closed: specification, reference model, full RTL of both levels, the top-level bench with nine runs passing at both
 update intervals, the mutant and coverage checks of the bench, synthesis, floorplan, scan replacement and stitching,
-and placement of both levels within the placed timing target.
+placement of both levels within the placed timing target, and the slice's clock tree.
 
-Open: clock trees, routing, GDS, the hand-off views, the full sign-off runs, the project's own flat-timing, scan
+Open: the top's clock tree, routing of both levels (the slice's global route has no overflow), GDS, the hand-off views, the full sign-off runs, the project's own flat-timing, scan
 shift and four-state scripts, and both ECOs. The design is not signed off. Two findings from probing the design are
 open (`doc/design_review.rst`, P1 and P2): a reset shorter than its minimum that arrives as the previous handshake
 ends lets the fabric side restart early and lose a save, and one term of the context hazard check has no bench case.
@@ -68,6 +68,6 @@ placed slice to its floorplan and scan targets.
 | `tests/` | generated vectors with their generator, the other-interval test |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations and locked limits |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and records |
