@@ -89,10 +89,10 @@ set summary [dict create \
   setup_wns_ff_ps [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] max]] \
   hold_wns_ss_ps [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]] \
   hold_tns_ff_ps [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ff] min]]]
-regexp {Total wire length = ([0-9.]+)} $route_messages -> wire_length
+set wire_length [lindex [regexp -all -inline {Total wire length = ([0-9.]+)} $route_messages] end]
 dict set summary wire_length_um $wire_length
 write_figures $out/route_summary.rpt [dict merge $summary $area]
-report_wire_length -summary -detailed_route > $out/route_wire_length.rpt
+tee -quiet -file $out/route_wire_length.rpt [list report_wire_length -summary -detailed_route]
 save_layout_image $out/final.png
 
 # GDS

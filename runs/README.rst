@@ -109,6 +109,17 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      -
      - 156.82 x 78.57
      - 49.9 after the tree
+   * - 7
+     - commit ebcbb28
+     - GDS, sign-off
+     - 36,404
+     - +3.2
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 156.82 x 78.57
+     - 50.2
 
  with the same settings and gave the same figures to the last digit.
 
@@ -158,4 +169,5 @@ Records
 - ``first-synthesis.rst``: cell counts at both update intervals and the choice of the default.
 - ``slice-placement.rst``: the multiplier structure that set the slice's placed timing.
 - ``slice-clock-tree.rst``: the slice's clock tree and global route.
+- ``slice-routed.rst``: the first routed slice and its sign-off run.
 - ``top-placement.rst``: the first placements of the top and the context-port fix.

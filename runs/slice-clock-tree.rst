@@ -35,6 +35,4 @@ After the tree, with the SDC read again and setup and hold repaired on placement
 parasitics first read -91.2 ps of setup and -10.5 ps of hold, and two repair rounds brought them to +0.3 ps and
 +10.0 ps.
 
-Detailed routing was still running when this record was written: its first pass left 13,724 violations and the
-first optimization pass 2,183, on eight threads in 15 GB. Extraction, GDS and the slice's full sign-off run had not
-started, so no routed figure is recorded yet.
+The routed slice and its sign-off run are in ``slice-routed.rst``.

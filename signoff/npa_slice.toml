@@ -58,3 +58,9 @@ reason = "a second pending event exists only after two decisions in one cycle, a
 module = "npa_saturate"
 text = ["assign result = negative ? '0"]
 reason = "the unsigned clamps take e*e and the variance update with its rounding constant, which are never negative"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "driven low until the second ECO uses them; the top already carries bit 0 into the status word"

@@ -30,15 +30,17 @@ at SS with 5% OCV and 30 ps uncertainty; macro timing rests on a typical-only vi
 | insertion, skew | at most 595 ps, 100 ps | slice tree 229 to 283 ps, 55 ps skew at SS; top tree not yet built | run 6 |
 | IR drop | 1.0% slice, 2.0% top | not yet run | |
 | bench | self-checking, mutants, coverage | 9 runs pass; mutants 30/30 and 19/20; lines and branches 98.7% | bench |
-| sign-off | SIGNOFF PASS at both levels | not signed off | |
+| slice routed | no DRC, IR drop within 1.0% | 0 router violations, 0 DRC, 0.85% IR, setup +3.2 ps, hold +3.2 ps | run 7 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL (gatesim, structure, record); top not run | run 7 |
 
 ## Status
 
 Closed: specification, reference model, full RTL of both levels, the top-level bench with nine runs passing at both
 update intervals, the mutant and coverage checks of the bench, synthesis, floorplan, scan replacement and stitching,
-placement of both levels within the placed timing target, and the slice's clock tree.
+placement of both levels within the placed timing target, and the slice's clock tree, routing and GDS.
 
-Open: the top's clock tree, routing of both levels (the slice's global route has no overflow), GDS, the hand-off views, the full sign-off runs, the project's own flat-timing, scan
+Open: the slice's failing sign-off checks (gatesim fails from random starts, see `runs/slice-routed.rst`), the top's
+clock tree, routing and GDS, the hand-off views, the full sign-off runs, the project's own flat-timing, scan
 shift and four-state scripts, and both ECOs. The design is not signed off. Two findings from probing the design are
 open (`doc/design_review.rst`, P1 and P2): a reset shorter than its minimum that arrives as the previous handshake
 ends lets the fabric side restart early and lose a save, and one term of the context hazard check has no bench case.
