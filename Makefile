@@ -15,12 +15,12 @@ SLICE_OTHER := build/slice_interval_$(OTHER_INTERVAL)
 OPENROAD_TCL := flow/platform.tcl flow/load.tcl flow/checks.tcl flow/reports.tcl
 
 .PHONY: all slice top ci ci-flow cells check-floorplan check-floorplan-top check-floorplan-test clean-slice clean-top FORCE \
-	slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-route slice-abstract \
-	top-synth top-floorplan top-global-place top-place
+	slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-route slice-closure slice-abstract \
+	top-synth top-floorplan top-global-place top-place top-cts top-route top-closure top-abstract handoff signoff
 
 all: slice top
-slice: slice-route slice-abstract
-top: top-place
+slice: slice-closure slice-abstract
+top: top-closure top-abstract
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and is rewritten only when one of them changes,
@@ -66,14 +66,14 @@ $(SLICE)/place.stamp: $(SLICE)/global_place.odb flow/place.tcl flow/settings/npa
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(call run_stage,npa_slice,place,$(SLICE),$(OPENROAD) flow/place.tcl)
 
-$(SLICE)/cts.stamp: $(SLICE)/place.odb flow/cts.tcl flow/settings/npa_slice.tcl constraints/npa_slice.sdc \
+$(SLICE)/cts.stamp: $(SLICE)/place.odb flow/cts.tcl flow/scan_enable.tcl flow/settings/npa_slice.tcl constraints/npa_slice.sdc \
 		$(OPENROAD_TCL) FORCE
 	$(stamp)
 $(SLICE)/cts.odb: $(SLICE)/cts.stamp
 	$(call run_stage,npa_slice,cts,$(SLICE),$(OPENROAD) flow/cts.tcl)
 
 # The route stage runs on the eight threads that the settings give it.
-$(SLICE)/route.stamp: $(SLICE)/cts.odb flow/route.tcl flow/settings/npa_slice.tcl constraints/npa_slice.sdc \
+$(SLICE)/route.stamp: $(SLICE)/cts.odb flow/route.tcl flow/scan_enable.tcl flow/settings/npa_slice.tcl constraints/npa_slice.sdc \
 		$(OPENROAD_TCL) FORCE
 	$(stamp)
 $(SLICE)/final.odb: $(SLICE)/route.stamp
@@ -82,7 +82,19 @@ $(SLICE)/final.odb: $(SLICE)/route.stamp
 $(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/final.spef: $(SLICE)/final.odb
 	@test -f $@
 
-$(SLICE)/abstract.stamp: $(SLICE)/final.odb $(SLICE)/final.spef flow/abstract.tcl constraints/npa_slice.sdc FORCE
+# CLOSURE
+# The last setup, slew and hold misses are repaired on the routed database, and only the nets
+# that the repair touched are routed again.
+$(SLICE)/closure.stamp: $(SLICE)/final.odb $(SLICE)/final.spef flow/closure.tcl flow/stream.tcl flow/scan_enable.tcl \
+		flow/settings/npa_slice.tcl constraints/npa_slice.sdc $(OPENROAD_TCL) FORCE
+	$(stamp)
+$(SLICE)/closed.odb: $(SLICE)/closure.stamp
+	$(call run_stage,npa_slice,closure,$(SLICE),$(OPENROAD) flow/closure.tcl)
+
+$(SLICE)/closed.gds $(SLICE)/closed.def $(SLICE)/closed.spef $(SLICE)/closed.v: $(SLICE)/closed.odb
+	@test -f $@
+
+$(SLICE)/abstract.stamp: $(SLICE)/closed.odb $(SLICE)/closed.spef flow/abstract.tcl constraints/npa_slice.sdc FORCE
 	$(stamp)
 # One session for each corner, since with several loaded every view gets the slow clock to output.
 $(SLICE)/views/npa_slice.lef: $(SLICE)/abstract.stamp
@@ -100,6 +112,7 @@ slice-global-place: $(SLICE)/global_place.odb
 slice-place: $(SLICE)/place.odb
 slice-cts: $(SLICE)/cts.odb
 slice-route: $(SLICE)/final.odb $(SLICE)/final.gds
+slice-closure: $(SLICE)/closed.odb $(SLICE)/closed.gds
 slice-abstract: $(SLICE)/views/npa_slice.lef
 
 # TOP
@@ -126,10 +139,68 @@ $(TOP)/place.stamp: $(TOP)/global_place.odb flow/place.tcl flow/settings/npa_top
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_stage,npa_top,place,$(TOP),$(OPENROAD) flow/place.tcl)
 
+# The top's tree is balanced to the slice's clock window in its slow and fast views.
+$(TOP)/cts.stamp: $(TOP)/place.odb flow/cts.tcl flow/scan_enable.tcl flow/block_clock.tcl flow/settings/npa_top.tcl constraints/npa_top.sdc \
+		$(SLICE)/views/npa_slice_slow.lib $(SLICE)/views/npa_slice_fast.lib $(OPENROAD_TCL) FORCE
+	$(stamp)
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call run_stage,npa_top,cts,$(TOP),$(OPENROAD) flow/cts.tcl)
+
+$(TOP)/route.stamp: $(TOP)/cts.odb flow/route.tcl flow/scan_enable.tcl flow/settings/npa_top.tcl constraints/npa_top.sdc \
+		$(SLICE)/closed.gds $(OPENROAD_TCL) FORCE
+	$(stamp)
+$(TOP)/final.odb: $(TOP)/route.stamp
+	$(call run_stage,npa_top,route,$(TOP),$(OPENROAD) flow/route.tcl)
+
+$(TOP)/final.gds $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v: $(TOP)/final.odb
+	@test -f $@
+
+$(TOP)/closure.stamp: $(TOP)/final.odb $(TOP)/final.spef flow/closure.tcl flow/stream.tcl flow/scan_enable.tcl \
+		flow/settings/npa_top.tcl constraints/npa_top.sdc $(SLICE)/closed.gds $(OPENROAD_TCL) FORCE
+	$(stamp)
+$(TOP)/closed.odb: $(TOP)/closure.stamp
+	$(call run_stage,npa_top,closure,$(TOP),$(OPENROAD) flow/closure.tcl)
+
+$(TOP)/closed.gds $(TOP)/closed.def $(TOP)/closed.spef $(TOP)/closed.v: $(TOP)/closed.odb
+	@test -f $@
+
+$(TOP)/abstract.stamp: $(TOP)/closed.odb $(TOP)/closed.spef flow/abstract.tcl constraints/npa_top.sdc FORCE
+	$(stamp)
+$(TOP)/views/npa_top.lef: $(TOP)/abstract.stamp
+	$(call run_stage,npa_top,abstract_ss,$(TOP),VIEW_CORNER=ss $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,npa_top,abstract_tt,$(TOP),VIEW_CORNER=tt $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,npa_top,abstract_ff,$(TOP),VIEW_CORNER=ff $(OPENROAD) flow/abstract.tcl)
+
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-global-place: $(TOP)/global_place.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/final.odb $(TOP)/final.gds
+top-closure: $(TOP)/closed.odb $(TOP)/closed.gds
+top-abstract: $(TOP)/views/npa_top.lef
+
+# HAND-OFF
+# Each level's GDS, LEF, Liberty for the three corners, netlist, SPEF and SDC, copied under build/handoff.
+HANDOFF := build/handoff
+handoff: slice-closure slice-abstract top-closure top-abstract
+	@for level in slice top; do \
+		design=npa_$$level; source=build/$$level; target=$(HANDOFF)/$$design; \
+		mkdir -p $$target; \
+		cp $$source/closed.gds $$source/closed.v $$source/closed.spef $$target/; \
+		cp $$source/views/$$design.lef $$source/views/$${design}_slow.lib $$source/views/$${design}_typical.lib \
+			$$source/views/$${design}_fast.lib $$target/; \
+		cp constraints/$$design.sdc $$target/; \
+		echo "$$target: $$(ls $$target | tr '\n' ' ')"; \
+	done
+
+# SIGN-OFF
+# Both levels from a clean build, the sign-off command on each, and the project's own checks.
+signoff: clean-slice clean-top
+	$(MAKE) handoff
+	signoff run signoff/npa_slice.toml -j 8
+	signoff run signoff/npa_top.toml -j 8
+	$(MAKE) check-own
 
 # CI
 # The README's test command: every check of a landing, with a closing count.
@@ -174,6 +245,7 @@ cells: $(SLICE)/synth.v $(SLICE_OTHER)/synth.v $(TOP)/synth.v
 	@echo "top, own logic: $$($(call cell_count,$(TOP)/synth_cells.rpt,npa_slice)) cells"
 
 clean-slice:
-	rm -rf $(SLICE)/*.stamp $(SLICE)/*.odb $(SLICE)/synth.v $(SLICE)/final.*
+	rm -rf $(SLICE)/*.stamp $(SLICE)/*.odb $(SLICE)/synth.v $(SLICE)/final.* $(SLICE)/closed.* $(SLICE)/views
 clean-top:
-	rm -rf $(TOP)/*.stamp $(TOP)/*.odb $(TOP)/synth.v
+	rm -rf $(TOP)/*.stamp $(TOP)/*.odb $(TOP)/synth.v $(TOP)/final.* $(TOP)/closed.* $(TOP)/views
+include scripts/checks.mk

@@ -66,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_min",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=reset_short"
     ]
   },
   "spec": "doc/plan.rst",

@@ -135,12 +135,12 @@ show each fix holds.
      - bench runs test=reset_min (reset in each cycle of a transfer) and test=reset_core (access right after
        reset)
 
-Open findings
-=============
+Findings after the reviews
+==========================
 
-These were found by probing the design after the reviews and are not yet fixed.
+These were found by probing the design after the reviews.
 
-.. list-table:: Open findings
+.. list-table:: Findings after the reviews
    :header-rows: 1
    :widths: 5 40 9 28 18
 
@@ -156,12 +156,24 @@ These were found by probing the design after the reviews and are not yet fixed.
        fabric reset of minimum length, then 9.75 to 14.5 ns later a fabric reset of 5.1 ns. The specification says
        that such a reset runs the same handshake.
      - serious
-     - Open. The fabric side must not reuse an acknowledge from the previous handshake. No bench run covers it yet,
-       since a run that checks it fails on the current RTL.
-     - none yet
+     - Fixed in ``npa_reset_ctrl``. The fabric side holds its own reset for eight ``clk_fab`` cycles, so a short
+       fabric reset no longer ends while the previous request is still crossing and that request is not
+       acknowledged twice. A core reset seen after the request has dropped cancels the held acknowledge. Before
+       the fix the case lost saves after a short reset of either domain, and in some phases the core side took the
+       second acknowledge as its own and cleared early, so one save answer left the port twice::
+
+         ERROR core cycle 988 fab cycle 396: save answer 2000000000080000 0000000000040000 with no save outstanding
+         ERROR core cycle 2794 fab cycle 1118: P1 fabric reset 9.75 ns after a minimum fabric reset, 2.60 ns long: save taken in fab cycle 958 never answered
+         ERROR core cycle 1272 fab cycle 509: P1 core reset 11.15 ns after a minimum fabric reset, 2.60 ns long: save taken in fab cycle 349 never answered
+         ERROR core cycle 3917 fab cycle 1567: P1 fabric reset 0.65 ns after a minimum core reset, 2.60 ns long: save taken in fab cycle 1407 never answered
+         ERROR core cycle 7999 fab cycle 3200: P1 core reset 0.65 ns after a minimum core reset, 2.60 ns long: save taken in fab cycle 3040 never answered
+
+     - bench run test=reset_short (both orders of the two resets, widths 2.6 and 5.1 ns, gaps in 0.45 ns steps)
    * - P2
      - In ``npa_ctx_port`` the first-word hazard compare includes the update issuing in the same cycle. At interval 2
-       a copy of the RTL without that term passes every bench run.
+       a copy of the RTL without that term passed every bench run.
      - minor
-     - Open: the bench has no case where a context's first word waits while an update of the same context issues.
-     - none yet
+     - Covered, no fault. A restore of a context meets a sample of the same context moved one core cycle per round,
+       so its first word reaches the slice port in the cycle the update issues. The RTL passes. The copy without
+       the term fails at interval 2 with ``unexpected taps word`` and a save that matches no whole version.
+     - bench run test=context (restore against a same-cycle issue), at both intervals

@@ -479,8 +479,15 @@ receiving clock.
   pointer synchronizers have settled.
 
 A reset that is shorter than its minimum but still caught by the synchronizer runs the same handshake, because the
-stop state and the pending core reset are held until the handshake completes. Only the restart times given below
-assume the minimum length.
+stop state and the pending core reset are held until the handshake completes. Such a reset can arrive while the
+request of the previous handshake is still dropping through its synchronizer, so two further rules apply:
+
+- The fabric side holds its own reset for at least eight ``clk_fab`` cycles, the minimum length, before it
+  acknowledges again. The falling request is then seen low first, and it is never acknowledged a second time.
+- A core reset that the fabric side sees after the request has dropped cancels the acknowledge it still holds, so
+  the fabric side restarts only after the new request.
+
+Only the restart times given below assume the minimum length.
 
 Slice reset
 ^^^^^^^^^^^

@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/checks.tcl
-read_db $out/final.odb
+read_db $out/closed.odb
 set corner $::env(VIEW_CORNER)
 set role [dict get {ss slow tt typical ff fast} $corner]
 
@@ -10,7 +10,7 @@ set role [dict get {ss slow tt typical ff fast} $corner]
 set view_model 1
 set ::clock_tree_built 1
 read_constraints $sdc_file
-read_spef -corner $corner $out/final.spef
+read_spef -corner $corner $out/closed.spef
 
 # VIEWS
 file mkdir $out/views

@@ -13,7 +13,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # the flops. Their clock pins leave the clock net here and join the register tree once it is built.
 set root_net [[[ord::get_db_block] findBTerm clk_core] getNet]
 set macro_iterms {}
-foreach macro [find_blocks .] {
+foreach macro [expr {[llength $macro_clock_pins] ? [find_blocks .] : {}}] {
   foreach pin $macro_clock_pins {
     set iterm [$macro findITerm $pin]
     if {[$iterm getNet] ne $root_net} {
@@ -22,6 +22,15 @@ foreach macro [find_blocks .] {
     $iterm disconnect
     lappend macro_iterms $iterm
   }
+}
+
+# BLOCK CLOCK PINS
+# A top keeps its blocks' clock pins off the tree builder's net, which would balance them coarsely
+# against the registers through the views' clock tree paths.
+set block_iterms {}
+if {[info exists block_clock_pin]} {
+  source flow/block_clock.tcl
+  set block_iterms [disconnect_block_clocks $root_net]
 }
 
 # CLOCK TREE
@@ -73,7 +82,7 @@ proc net_driver {net} {
 set leaf_nets [ungated_leaf_nets $root_net]
 set macro_buffers {}
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach macro [find_blocks .] {
+foreach macro [expr {[llength $macro_clock_pins] ? [find_blocks .] : {}}] {
   set macro_pins [lmap iterm $macro_iterms {expr {[$iterm getInst] eq $macro ? $iterm : [continue]}}]
   set box [[lindex $macro_pins 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -112,11 +121,7 @@ foreach macro [find_blocks .] {
 # from the built tree once clock_tree_built is set.
 set ::clock_tree_built 1
 read_constraints $sdc_file
-unset_case_analysis [get_ports scan_en]
-# Sign-off holds scan enable constant in both modes, so its paths to the SE pins are never
-# timed there. The flow leaves the port free so that D and SI paths are both repaired, and
-# drops the port's setup budget, which would only grow the enable's buffer tree.
-set_input_delay 0 {*}[at_mean_arrival clk_core] -max [get_ports scan_en]
+source flow/scan_enable.tcl
 estimate_parasitics -placement
 
 # MACRO CLOCK ARRIVAL
@@ -149,6 +154,13 @@ foreach buffer $macro_buffers {
     estimate_parasitics -placement
   }
 }
+# BLOCK CLOCK FEEDS
+if {[llength $block_iterms]} {
+  feed_block_clocks $root_net $block_iterms
+  estimate_parasitics -placement
+  balance_block_clocks $root_net $block_iterms clk_core [view_clock_window $block_view_slow $block_clock_pin] \
+    $block_clock_tolerance_ps
+}
 report_clock_sinks $out/cts_pre_repair
 report_timing_summary $out/cts_pre_repair
 
@@ -156,7 +168,7 @@ report_timing_summary $out/cts_pre_repair
 # Hold is repaired with a margin at the fast corner, since timing across the hierarchy reads
 # hold inside a slice a few picoseconds worse than the slice alone.
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $route_hold_margin_ps
 detailed_placement
 optimize_mirroring
 
@@ -164,7 +176,7 @@ optimize_mirroring
 # second, smaller round of repair follows them.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $route_hold_margin_ps
 detailed_placement
 check_placement
 

@@ -18,7 +18,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M2}
+# The spine's rows are sparsely filled, so the rails are joined every 0.54 um rather than by
+# pdngen's dense default, which took the detailed router past 30 GB.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The deck wants more space between V6 cuts than pdngen's default array gives.

@@ -100,21 +100,44 @@ proc save_layout_image {file} {
   file delete $file.full.png
 }
 
-# Clock arrival at every register and macro clock pin, late at the slow corner and early at the
-# fast one. Skew here is the spread of arrivals at one corner. Insertion counts from the clock
-# port, since the driver that the SDC puts on the port stands for the top's last clock buffer.
+# A block view's clock tree paths, rising edge, in ps.
+proc view_clock_window {lib pin} {
+  set text [read [set channel [open $lib]]]
+  close $channel
+  set window {}
+  foreach kind {min max} {
+    set pattern [format {pin\("%s"\).*?timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} \
+      $pin $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "no ${kind}_clock_tree_path on $pin in $lib"
+    }
+    lappend window $value
+  }
+  return $window
+}
+
+# Clock arrival at every register and macro clock pin of clk_core, late at the slow corner and
+# early at the fast one. Skew here is the spread of arrivals at one corner. Insertion counts from
+# the clock port, since the driver that the SDC puts on the port stands for the top's last clock
+# buffer. A block's clock pin stands for its own registers, whose arrivals span the pin's arrival
+# plus the view's clock tree paths.
 proc report_clock_sinks {prefix} {
-  global macro_clock_pins
+  global macro_clock_pins block_clock_pin block_view_slow block_view_fast
   set port_net [[[ord::get_db_block] findBTerm clk_core] getNet]
   set port_loads [get_pins -of_objects [get_nets [$port_net getName]]]
   set pins {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock_pins -clock clk_core] {
     lappend pins [get_full_name $pin]
   }
   foreach macro [find_blocks .] {
     foreach pin $macro_clock_pins {
       lappend pins "[$macro getName]/$pin"
     }
+  }
+  set windows {ss {0 0} ff {0 0}}
+  if {[info exists block_clock_pin]} {
+    set windows [dict create ss [view_clock_window $block_view_slow $block_clock_pin] \
+      ff [view_clock_window $block_view_fast $block_clock_pin]]
   }
   set figures [dict create sinks 0]
   set corners {ss arrival_max_rise ff arrival_min_rise}
@@ -124,14 +147,22 @@ proc report_clock_sinks {prefix} {
   set handle [open $prefix.clock_sinks.rpt w]
   foreach name [lsort -unique $pins] {
     set pin [get_pins $name]
+    set block [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
     set line $name
     foreach {corner property} $corners {
       set arrival [get_property $pin $property]
       if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         error "no clock arrival at $name"
       }
-      lappend arrivals($corner) $arrival
-      append line [format " %.1f" $arrival]
+      if {[$block isBlock] && [info exists block_clock_pin]} {
+        foreach offset [dict get $windows $corner] {
+          lappend arrivals($corner) [expr {$arrival + $offset}]
+          append line [format " %.1f" [expr {$arrival + $offset}]]
+        }
+      } else {
+        lappend arrivals($corner) $arrival
+        append line [format " %.1f" $arrival]
+      }
     }
     puts $handle $line
     dict incr figures sinks

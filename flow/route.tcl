@@ -4,11 +4,7 @@ source flow/reports.tcl
 read_db $out/cts.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
-unset_case_analysis [get_ports scan_en]
-# Sign-off holds scan enable constant in both modes, so its paths to the SE pins are never
-# timed there. The flow leaves the port free so that D and SI paths are both repaired, and
-# drops the port's setup budget, which would only grow the enable's buffer tree.
-set_input_delay 0 {*}[at_mean_arrival clk_core] -max [get_ports scan_en]
+source flow/scan_enable.tcl
 set_wire_estimates
 set_dont_use $dont_use_cells
 set_thread_count $route_threads
@@ -27,11 +23,11 @@ report_timing_summary $out/global_route
 # Legalizing the hold buffers and rerouting their nets moves the macro input paths by up to
 # 20 ps, so the repair runs a second round on the new routes.
 proc repair_round {name} {
-  global setup_margin_ps hold_margin_ps out
+  global setup_margin_ps route_hold_margin_ps out
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin_ps
-  repair_timing -hold -hold_margin $hold_margin_ps
+  repair_timing -hold -hold_margin $route_hold_margin_ps
   detailed_placement
   check_placement
   global_route -end_incremental -congestion_report_file $out/route_congestion_$name.rpt
@@ -71,6 +67,7 @@ set power_grid passed
 # Both are written before extraction, which drops the router's patches.
 write_db $out/final.odb
 write_def $out/final.def
+write_verilog $out/final.v
 
 # EXTRACTION AND TIMING
 define_process_corner -ext_model_index 0 X
@@ -96,11 +93,18 @@ tee -quiet -file $out/route_wire_length.rpt [list report_wire_length -summary -d
 save_layout_image $out/final.png
 
 # GDS
-# The register file has no layout of its own, so its cell may stay empty in the stream.
+# The register file has no layout of its own, so its cell may stay empty in the stream. A top
+# merges the routed layout of each block whose abstract it placed.
+foreach name {extra_lefs extra_gds} {
+  if {![info exists $name]} {
+    set $name {}
+  }
+}
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform_dir/KLayout/asap7.lyt --output $out/klayout.lyt \
-  --lef-files $tech_lef {*}$cell_lefs $macro_lef --reference-dir $out
+  --lef-files $tech_lef {*}$cell_lefs $macro_lef {*}$extra_lefs --reference-dir $out
 set gds_files [lmap vt {L R SL} {expr {"$platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds"}}]
+lappend gds_files {*}$extra_gds
 set ::env(GDS_ALLOW_EMPTY) {fakeregfile_.*}
 if {[catch {exec klayout -zz -rd design_name=$design -rd in_def=$out/final.def -rd in_files=[join $gds_files] \
     -rd seal_file= -rd out_file=$out/final.gds -rd tech_file=$out/klayout.lyt -rd layer_map= \

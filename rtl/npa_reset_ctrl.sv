@@ -38,10 +38,13 @@ module npa_reset_ctrl (
   logic       clear_done;
   logic       either_reset;
 
-  logic fab_state;
-  logic fab_state_next;
-  logic fab_ack;
-  logic fab_acked;
+  logic       fab_reset_long;
+  logic       fab_hold;
+  logic [7:0] fab_reset_age;    // cycles of fabric reset so far, as a thermometer code
+  logic       fab_state;
+  logic       fab_state_next;
+  logic       fab_ack;
+  logic       fab_acked;
 
   // CORE DOMAIN SYNCHRONIZERS
   npa_sync u_sync_core_reset (
@@ -118,19 +121,36 @@ module npa_reset_ctrl (
     .q   (core_request_seen)
   );
 
+  // FABRIC RESET STRETCH
+  // A fabric reset acts here for eight cycles at least, so a short one cannot end while the previous
+  // request is still crossing and acknowledge it a second time. The core side keeps the synchronizer
+  // flop itself as its source. The age is a thermometer code rather than a count, so a reset of the
+  // minimum length settles it from an unknown start.
+  assign fab_reset_long = fab_reset_request | fab_hold;
+  assign fab_hold = (|fab_reset_age) & ~fab_reset_age[7];
+
+  always_ff @(posedge clk_fab) begin
+    if (fab_reset_long) begin
+      fab_reset_age <= {fab_reset_age[6:0], 1'b1};
+    end else begin
+      fab_reset_age <= '0;
+    end
+  end
+
   // FABRIC HANDSHAKE
   // Once stopped, the fabric side stays stopped until it has cleared its pointers for a core
   // request and that request has ended, so a short reset still runs the whole handshake. The
   // acknowledge waits for the end of the fabric reset, which also settles a start from unknown
-  // state in both domains.
-  assign fab_state_next = fab_reset_request | core_reset_seen | core_request_seen | (fab_state & ~fab_acked);
+  // state in both domains. A core reset seen after the request has dropped needs a new request,
+  // so it cancels the acknowledge of the previous one.
+  assign fab_state_next = fab_reset_long | core_reset_seen | core_request_seen | (fab_state & ~fab_acked);
   assign fab_clear = fab_state & core_request_seen;
 
   always_ff @(posedge clk_fab) begin
     fab_state <= fab_state_next;
-    fab_ack <= fab_clear & ~fab_reset_request;
-    fab_acked <= fab_state_next & (fab_clear | (fab_state & fab_acked));
-    fab_reset <= fab_reset_request;
+    fab_ack <= fab_clear & ~fab_reset_long;
+    fab_acked <= fab_state_next & (fab_clear | (fab_state & fab_acked & (core_request_seen | ~core_reset_seen)));
+    fab_reset <= fab_reset_long;
   end
 
   assign fab_stop = fab_state;

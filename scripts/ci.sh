@@ -42,6 +42,10 @@ signoff_step top_function signoff/npa_top.toml --only lock,design,bench,mutants 
 signoff_step slice_function signoff/npa_slice.toml --only lock,design,bench -j "$JOBS" --out "$OUT/slice_function"
 step other_interval sh tests/other_interval/run.sh
 
+# COVERAGE
+signoff_step top_coverage signoff/npa_top.toml --only coverage -j "$JOBS" --out "$OUT/top_coverage"
+signoff_step slice_coverage signoff/npa_slice.toml --only coverage -j "$JOBS" --out "$OUT/slice_coverage"
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step slice_flow make ci-flow
 step floorplan_check_fails_on_bad_input make check-floorplan-test

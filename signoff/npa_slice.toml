@@ -3,8 +3,8 @@ design = "designs/npa_slice.json"
 
 [files]
 synth = "build/slice/synth.v"
-odb = "build/slice/final.odb"
-gds = "build/slice/final.gds"
+odb = "build/slice/closed.odb"
+gds = "build/slice/closed.gds"
 
 # MODES
 [[mode]]

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/top/synth.v"
-odb = "build/top/final.odb"
-gds = "build/top/final.gds"
+odb = "build/top/closed.odb"
+gds = "build/top/closed.gds"
 
 # MODES
 [[mode]]
@@ -24,7 +24,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "npa_slice"
 lef = "build/slice/views/npa_slice.lef"
-gds = "build/slice/final.gds"
+gds = "build/slice/closed.gds"
 lib = { slow = "build/slice/views/npa_slice_slow.lib", fast = "build/slice/views/npa_slice_fast.lib", typical = "build/slice/views/npa_slice_typical.lib" }
 report = "build/signoff/npa_slice/report.json"
 

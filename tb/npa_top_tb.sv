@@ -713,6 +713,8 @@ module npa_top_tb;
       if (tap_valid[k] !== 1'b0 && tap_valid[k] !== 1'b1 && rst_core_n && core_cycle > core_release_cycle + 2) begin
         fail($sformatf("tap_valid[%0d] is unknown", k));
       end
+      // The power-up state is arbitrary, so no word is judged before the first reset has reached the slices.
+      if (core_epoch == 0 && core_cycle <= core_reset_start + CORE_ENTRY_CYCLES) continue;
       if (core_in_reset && core_cycle > core_reset_start + CORE_ENTRY_CYCLES) begin
         if (observed) fail($sformatf("slice %0d sends taps during core reset", k));
         continue;
@@ -790,6 +792,8 @@ module npa_top_tb;
   // FABRIC MONITOR
 
   bit fab_in_reset = 0;
+  bit fab_entry_pending = 0;
+  int ctx_taken_cycle = 0;
   bit ready_check_armed = 0;
   int ready_deadline = 2000000000;
   int held_status_beats = 0;
@@ -977,6 +981,7 @@ module npa_top_tb;
 
     if (!rst_fab_n && !fab_in_reset) begin
       fab_in_reset = 1'b1;
+      fab_entry_pending = 1'b1;
       fab_reset_start = fab_cycle;
       if (ready_check_armed) ready_deadline = 2000000000;
       foreach (operations[i]) begin
@@ -987,8 +992,9 @@ module npa_top_tb;
       foreach (requests[i]) requests[i].optional = 1'b1;
     end
     // Transfers go on until the synchronized reset reaches the holding registers, which then drop a half
-    // delivered answer.
-    if (fab_in_reset && fab_cycle == fab_reset_start + FAB_ENTRY_CYCLES) begin
+    // delivered answer. A pulse shorter than that still reaches them once the synchronizer has caught it.
+    if (fab_entry_pending && fab_cycle == fab_reset_start + FAB_ENTRY_CYCLES) begin
+      fab_entry_pending = 1'b0;
       if (framer_open) abandon_definite = 1'b1;
       framer_open = 1'b0;
       status_half = 1'b0;
@@ -1042,7 +1048,10 @@ module npa_top_tb;
 
     // transfers
     if (run_started) begin
-      if (ctx_in_valid && ctx_in_ready === 1'b1) framer_word(ctx_in_data);
+      if (ctx_in_valid && ctx_in_ready === 1'b1) begin
+        ctx_taken_cycle = fab_cycle;
+        framer_word(ctx_in_data);
+      end
       if (ctx_out_valid === 1'b1 && ctx_out_ready && answer_allow > 0) answer_allow--;
       if (sts_valid === 1'b1 && sts_ready && status_allow > 0) status_allow--;
       if (ctx_out_valid === 1'b1 && ctx_out_ready) begin
@@ -1446,6 +1455,7 @@ module npa_top_tb;
       "reset_fab": test_reset_fab();
       "reset_min": test_reset_min();
       "vectors": test_vectors();
+      "reset_short": test_reset_short();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("updates checked %0d, skips checked %0d, open outcomes %0d, restores %0d", strict_updates, strict_skips,
@@ -1459,7 +1469,9 @@ module npa_top_tb;
   // WATCHDOG
   initial begin
     int limit_ns;
-    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) limit_ns = $test$plusargs("test=vectors") ? 400000 : 60000;
+    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) begin
+      limit_ns = $test$plusargs("test=vectors") ? 400000 : $test$plusargs("test=reset_short") ? 100000 : 60000;
+    end
     #(limit_ns * 1.0);
     $display("watchdog expired at core cycle %0d", core_cycle);
     $display("BENCH FAIL");

@@ -479,6 +479,67 @@
     $display("CASE test_mode keeps every context and holds the macro outputs; updates resume afterwards");
   endtask
 
+  // A restore of a context while an update of the same context issues. The sample moves one core cycle per
+  // round against the restore, so in some rounds the first word reaches the slice port in the cycle the update
+  // issues, and it must wait for that update's write. Both outcomes are checked by the reference through the
+  // taps stream and the save that follows.
+  task automatic issue_hazard_case();
+    int id;
+    logic [63:0] matrix;
+    logic [63:0] taps;
+    wait_quiet();
+    for (int offset = 0; offset < 48; offset++) begin
+      int k = offset % SLICES;
+      int pattern = 8 + offset % 8;
+      logic [63:0] restored_matrix = plausible_matrix_word();
+      logic [63:0] restored_taps = plausible_taps_word();
+      fork
+        context_restore(k, 3 * 16 + pattern, restored_matrix, restored_taps);
+        begin
+          stream_gap(offset);
+          stream_sample(k, 3, pattern, random_noise());
+        end
+      join
+      stream_gap(TAPS_DELAY + 4);
+      context_save(k, 3 * 16 + pattern, id);
+      wait_save(id, matrix, taps);
+    end
+    wait_quiet();
+    $display("CASE P2 restore first word against an update of the same context issuing in the same cycle");
+  endtask
+
+  // A save of a busy context follows a save of a context no sample uses. The port then saw no hazard in the cycle
+  // before the second save's first request, while its own context is updated every few cycles.
+  task automatic first_request_case();
+    int group = 0;
+    int stop = core_cycle + 1600;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      group++;
+      fork
+        begin
+          while (core_cycle < stop) stream_sample(slice, urand(0, 3), urand(0, 1), random_noise());
+          group--;
+        end
+      join_none
+    end
+    for (int round = 0; round < 64; round++) begin
+      logic [63:0] words [$];
+      bit taken;
+      int k = round % SLICES;
+      words.push_back(command(0, k, 64 + 16 * urand(0, 3) + 8));
+      words.push_back(command(0, k, 16 * urand(0, 3) + urand(0, 1)));
+      context_port_lock();
+      context_burst(words, taken);
+      context_port_unlock();
+      if (!taken) fail("two saves back to back: ctx_in_ready never rose");
+      repeat (urand(2, 6)) @(negedge clk_fab);
+    end
+    while (group > 0) @(negedge clk_core);
+    wait_quiet();
+    $display("CASE S2 first request of a save after a save of an idle context, its own context in flight");
+  endtask
+
   task automatic test_context();
     int group = 0;
     int stop;
@@ -533,6 +594,8 @@
     $display("CASE S2 first context word held off while the context has an update in flight");
 
     port_during_spacing();
+    issue_hazard_case();
+    first_request_case();
     test_mode_case();
 
     // framing: reserved operation, unmarked words, restore cut short by a marked word
@@ -1042,4 +1105,68 @@
     $display("CASE R6 minimum resets in each cycle of a restore and a status answer crossing the clocks");
     samples_first_cycle();
     check_counters();
+  endtask
+
+  // SHORT RESETS
+
+  // A minimum reset, then after a gap a reset far below the minimum. A save offered once the synchronizers have
+  // caught the short reset must be taken and answered.
+  task automatic short_reset_round(bit first_core, bit second_core, real gap_ns, real width_ns, int index);
+    string first_name = first_core ? "core" : "fabric";
+    string second_name = second_core ? "core" : "fabric";
+    int id;
+    int limit;
+    bit taken;
+
+    @(negedge clk_fab);
+    if (first_core) rst_core_n = 1'b0;
+    else rst_fab_n = 1'b0;
+    #(first_core ? CORE_MIN_NS : FAB_MIN_NS);
+    if (first_core) rst_core_n = 1'b1;
+    else rst_fab_n = 1'b1;
+    #(gap_ns);
+    if (second_core) rst_core_n = 1'b0;
+    else rst_fab_n = 1'b0;
+    #(width_ns);
+    if (second_core) rst_core_n = 1'b1;
+    else rst_fab_n = 1'b1;
+
+    // A word taken before the synchronizers can have caught the pulse belongs to the time before it.
+    if (second_core) while (fab_cycle < core_reset_start_fab + FAB_SEES_CORE_CYCLES) @(negedge clk_fab);
+    else while (fab_cycle < fab_reset_start + FAB_ENTRY_CYCLES - 1) @(negedge clk_fab);
+
+    context_port_lock();
+    id = operation_count;
+    context_word(command(0, index % SLICES, index), taken, 400);
+    context_port_unlock();
+    if (!taken) begin
+      fail($sformatf("P1 %0s reset %.2f ns after a minimum %0s reset, %.2f ns long: save never taken", second_name,
+                     gap_ns, first_name, width_ns));
+      return;
+    end
+    limit = core_cycle + 400;
+    while (!save_answer_matrix.exists(id) && core_cycle < limit) @(negedge clk_core);
+    if (!save_answer_matrix.exists(id)) begin
+      fail($sformatf("P1 %0s reset %.2f ns after a minimum %0s reset, %.2f ns long: save taken in fab cycle %0d never answered",
+                     second_name, gap_ns, first_name, width_ns, ctx_taken_cycle));
+    end
+    repeat (12) @(negedge clk_fab);
+  endtask
+
+  // The gap ranges cover every phase at which the previous handshake ends, for each order of the two resets.
+  task automatic test_reset_short();
+    real widths [2] = '{2.6, 5.1};
+    real gap_low [4] = '{3.0, 8.0, 0.2, 0.2};
+    real gap_high [4] = '{16.0, 15.0, 6.0, 5.0};
+    int round = 0;
+    start_run();
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int w = 0; w < 2; w++) begin
+        for (int step = 0; gap_low[pair] + step * 0.45 < gap_high[pair]; step++) begin
+          short_reset_round(pair[1], pair[0], gap_low[pair] + step * 0.45, widths[w], round % 128);
+          round++;
+        end
+      end
+    end
+    $display("CASE P1 %0d saves taken after a short reset that follows a minimum reset, all answered", round);
   endtask

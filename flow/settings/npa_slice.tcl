@@ -52,6 +52,9 @@ set cts_cluster_diameter 30
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_tolerance_ps 20
 set max_insertion_ps 300
+# Hold after the tree is repaired 20 ps beyond zero. Extraction took 7 ps of a 10 ps margin, and timing
+# across the hierarchy reads hold inside a slice 4 to 6 ps worse than the slice alone.
+set route_hold_margin_ps 20
 set max_skew_ps 100
 
 # ROUTING

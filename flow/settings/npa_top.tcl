@@ -19,6 +19,7 @@ set dont_use_cells {
 # SLICE VIEWS
 set extra_lefs {build/slice/views/npa_slice.lef}
 set extra_libs {ss build/slice/views/npa_slice_slow.lib ff build/slice/views/npa_slice_fast.lib}
+set extra_gds {build/slice/closed.gds}
 
 # FLOORPLAN
 set core_aspect [expr {2.0 / 3.0}]
@@ -36,3 +37,34 @@ set scan_chains {clk_core {16 17} clk_fab {18 19}}
 set hold_margin_ps 10
 set setup_margin_ps 0
 set max_utilization 75
+
+# CLOCK TREE
+set cts_root_buffer BUFx12_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_cluster_size 20
+set cts_cluster_diameter 30
+set macro_clock_pins {}
+# Each slice's clock pin gets a repeater chain from the port, with a repeater about every 110 um,
+# and its insertion window is centred on the top's registers. Early leaves of the top's tree are
+# trimmed first, so that its registers fit inside the slices' window.
+set block_clock_pin clk_core
+set block_clock_buffer BUFx16f_ASAP7_75t_SL
+set block_clock_spacing 110.0
+set block_trim_buffer BUFx2_ASAP7_75t_SL
+set block_trim_tolerance_ps 25
+set block_trim_rounds 4
+set block_view_slow build/slice/views/npa_slice_slow.lib
+set block_view_fast build/slice/views/npa_slice_fast.lib
+set block_clock_tolerance_ps 5
+set max_insertion_ps 595
+set max_skew_ps 100
+set route_hold_margin_ps 20
+
+# ROUTING
+set route_threads 8
+set route_layer_adjustment 0.25
+set filler_cells {
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+}

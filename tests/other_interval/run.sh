@@ -1,11 +1,11 @@
 #!/bin/sh
 # Runs the top-level bench with every slice at the other UPDATE_INTERVAL, 2, than the module default of 4.
-# Usage: tests/other_interval/run.sh [rtl-directory]
+# Usage: tests/other_interval/run.sh [rtl-directory], with OTHER_INTERVAL_BUILD to move the build folder
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 SOURCE=${1:-$ROOT/rtl}
-BUILD=$ROOT/build/bench/other_interval
+BUILD=${OTHER_INTERVAL_BUILD:-$ROOT/build/bench/other_interval}
 CELLS=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 fail() {

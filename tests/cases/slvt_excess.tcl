@@ -1,0 +1,15 @@
+# Bad input for scripts/check_slvt.tcl: every RVT cell of a database swapped for its SLVT twin.
+read_db $::env(CASE_DB)
+set db [ord::get_db]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_R$} $name _ASAP7_75t_SL twin]} {
+    set master [$db findMaster $twin]
+    if {$master ne "NULL" && [$inst swapMaster $master]} {
+      incr swapped
+    }
+  }
+}
+puts "swapped $swapped cells to SLVT"
+write_db $::env(CASE_OUT)
