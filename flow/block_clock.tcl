@@ -72,6 +72,14 @@ proc feed_block_clocks {root_net iterms} {
     set longest [expr {max($longest, abs($x - $port_x) + abs($y - $port_y))}]
   }
   set stages [expr {int(ceil($longest / ($block_clock_spacing * $dbu)))}]
+
+  # A root buffer at the port drives the tree and the chains, so that padding a chain later
+  # hardly changes the load on the port.
+  set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set root_buffer [add_clock_buffer $block_clock_buffer clkbuf_root $root_net $loads \
+    [list $port_x [expr {$port_y - 2 * $dbu}]]]
+  set root_net [[$root_buffer findITerm Y] getNet]
+  set ::block_root_net $root_net
   foreach iterm $iterms {
     lassign [iterm_centre $iterm] x y
     set vertical [expr {abs($y - $port_y)}]
@@ -98,7 +106,7 @@ proc feed_block_clocks {root_net iterms} {
 # buffer in front of its driver, in a few rounds, until the registers' window is narrow enough
 # to sit inside the slices' own.
 proc trim_register_leaves {clock tolerance rounds} {
-  global block_trim_buffer
+  global block_trim_buffer block_split_buffer
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     set latest [dict create]
@@ -123,16 +131,28 @@ proc trim_register_leaves {clock tolerance rounds} {
         }
       }
       if {$driver eq ""} continue
-      set master [[$driver getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV)} $master]} {
-        set input [$driver findITerm A]
-      } elseif {[regexp {^ICG} $master]} {
-        set input [$driver findITerm CLK]
-      } else {
-        continue
+      # A net that also feeds further clock buffers or gates keeps them: only its registers move
+      # behind a buffer of their own. Otherwise the buffer goes in front of the driver.
+      set registers {}
+      set others 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^(SDF|DFF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend registers $iterm
+        } else {
+          incr others
+        }
       }
-      lassign [$driver getLocation] x y
-      add_clock_buffer $block_trim_buffer clkbuf_trim_$added [$input getNet] [list $input] [list $x $y]
+      set master [[$driver getMaster] getName]
+      if {$others || ![regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+        if {![llength $registers]} continue
+        lassign [iterm_centre [lindex $registers 0]] x y
+        add_clock_buffer $block_split_buffer clkbuf_trim_$added $net $registers [list $x $y]
+      } else {
+        set input [$driver findITerm [expr {[regexp {^ICG} $master] ? "CLK" : "A"}]]
+        lassign [$driver getLocation] x y
+        add_clock_buffer $block_trim_buffer clkbuf_trim_$added [$input getNet] [list $input] [list $x $y]
+      }
       incr added
       incr count
     }
@@ -145,45 +165,89 @@ proc trim_register_leaves {clock tolerance rounds} {
 }
 
 # BALANCE
-# The top's registers are delayed as a whole by buffers ahead of the tree's roots when the blocks
-# arrive late, and each early block gets buffers in front of its pin.
-proc balance_block_clocks {root_net iterms clock window tolerance} {
-  global block_clock_buffer block_trim_buffer block_trim_tolerance_ps block_trim_rounds
-  trim_register_leaves $clock $block_trim_tolerance_ps $block_trim_rounds
-  set middle [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
-  set feeds [lmap iterm $iterms {expr {"clkbuf_feed_[regsub -all {\W+} [[$iterm getInst] getName] _]_1"}}]
-  for {set step 0} {$step < 12} {incr step} {
-    lassign [register_window $clock] low high
-    set target [expr {($low + $high) / 2.0}]
-    set latest -inf
-    foreach iterm $iterms {
-      set latest [expr {max($latest, [get_property [iterm_pin $iterm] arrival_max_rise] + $middle)}]
-    }
-    puts [format "registers %.1f to %.1f ps, latest block middle %.1f ps" $low $high $latest]
-    if {$latest - $target <= $tolerance} break
-    set roots {}
-    foreach iterm [$root_net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $feeds} {
-        lappend roots $iterm
+# The chains are padded at their heads to the latest slice pin, and the top's registers are then
+# delayed as a whole by buffers ahead of the tree's roots until the middle of their window meets
+# the middle of the slices' internal window. Registers that end up late move every chain instead.
+# A pad is a chain repeater too, so that the root buffer's load stays as it was.
+proc pad_chain {iterm name} {
+  global block_clock_buffer
+  set head ""
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
       }
     }
-    set port_box [[[ord::get_db_block] findBTerm [$root_net getName]] getBBox]
-    add_clock_buffer $block_clock_buffer clkbuf_delay_$step $root_net $roots \
-      [list [$port_box xMin] [expr {[$port_box yMin] - 4 * [[ord::get_db_block] getDbUnitsPerMicron]}]]
-    estimate_parasitics -placement
+    if {$driver eq "" || ![regexp {^clkbuf_(feed|pad)_} [$driver getName]]} break
+    set head $driver
+    set net [[$driver findITerm A] getNet]
   }
-  lassign [register_window $clock] low high
-  set target [expr {($low + $high) / 2.0}]
-  foreach iterm $iterms {
-    set name [regsub -all {\W+} [[$iterm getInst] getName] _]
-    for {set step 0} {$step < 12} {incr step} {
-      set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
-      if {$target - ($arrival + $middle) <= $tolerance} break
-      add_clock_buffer $block_trim_buffer clkbuf_pad_${name}_$step [$iterm getNet] [list $iterm] [iterm_centre $iterm]
+  set input [$head findITerm A]
+  set count [llength [lsearch -all -regexp [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] "^clkbuf_pad_${name}_"]]
+  add_clock_buffer $block_clock_buffer clkbuf_pad_${name}_$count [$input getNet] [list $input] [$head getLocation]
+}
+
+proc block_middles {iterms middle} {
+  lmap iterm $iterms {expr {[get_property [iterm_pin $iterm] arrival_max_rise] + $middle}}
+}
+
+proc balance_block_clocks {port_net iterms clock window tolerance} {
+  global block_trim_buffer block_trim_tolerance_ps block_trim_rounds
+  set root_net $::block_root_net
+  trim_register_leaves $clock $block_trim_tolerance_ps $block_trim_rounds
+  set middle [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
+  set names [lmap iterm $iterms {regsub -all {\W+} [[$iterm getInst] getName] _}]
+
+  # SLICE PINS
+  set latest [tcl::mathfunc::max {*}[block_middles $iterms 0]]
+  puts [format "slice pins %s ps" [lmap value [block_middles $iterms 0] {format %.1f $value}]]
+  foreach iterm $iterms name $names {
+    for {set step 0} {$step < 8} {incr step} {
+      if {$latest - [get_property [iterm_pin $iterm] arrival_max_rise] <= $tolerance} break
+      pad_chain $iterm $name
       estimate_parasitics -placement
     }
-    puts [format "%s: pin %.1f ps, internal %.1f to %.1f ps, registers' middle %.1f ps" [[$iterm getInst] getName] \
-      [get_property [iterm_pin $iterm] arrival_max_rise] [expr {[get_property [iterm_pin $iterm] arrival_max_rise] + [lindex $window 0]}] \
-      [expr {[get_property [iterm_pin $iterm] arrival_max_rise] + [lindex $window 1]}] $target]
+  }
+  puts [format "slice pins %s ps after padding" [lmap value [block_middles $iterms 0] {format %.1f $value}]]
+
+  # REGISTERS
+  set port_box [[[ord::get_db_block] findBTerm [$port_net getName]] getBBox]
+  set location [list [$port_box xMin] [expr {[$port_box yMin] - 4 * [[ord::get_db_block] getDbUnitsPerMicron]}]]
+  for {set step 0} {$step < 16} {incr step} {
+    lassign [register_window $clock] low high
+    set target [expr {($low + $high) / 2.0}]
+    set blocks [block_middles $iterms $middle]
+    set mean [expr {[tcl::mathop::+ {*}$blocks] / [llength $blocks]}]
+    puts [format "registers %.1f to %.1f ps, slice middles %.1f to %.1f ps" $low $high \
+      [tcl::mathfunc::min {*}$blocks] [tcl::mathfunc::max {*}$blocks]]
+    if {abs($mean - $target) <= $tolerance} break
+    if {$mean > $target} {
+      set roots {}
+      foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^clkbuf_(feed|pad)_} [[$iterm getInst] getName]]} {
+          lappend roots $iterm
+        }
+      }
+      add_clock_buffer $block_trim_buffer clkbuf_delay_$step $root_net $roots $location
+    } else {
+      foreach iterm $iterms name $names {
+        pad_chain $iterm $name
+      }
+    }
+    estimate_parasitics -placement
+  }
+  # The tree builder's non-default rules come off, since with them the incremental global router
+  # met a negative edge usage during repair.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+  foreach iterm $iterms {
+    set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+    puts [format "%s: pin %.1f ps, internal %.1f to %.1f ps" [[$iterm getInst] getName] $arrival \
+      [expr {$arrival + [lindex $window 0]}] [expr {$arrival + [lindex $window 1]}]]
   }
 }

@@ -45,10 +45,28 @@ proc net_signatures {} {
 set start [net_signatures]
 remove_fillers
 global_route -start_incremental
+
+# Every placed cell is locked through the repair, so that legalization moves only new and resized
+# cells. Moving the others changed a thousand nets, and the router then found no access to a pin.
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters $inst [[$inst getMaster] getName]
+    $inst setPlacementStatus LOCKED
+  }
+}
 repair_design -slew_margin $closure_slew_margin_pct -cap_margin $closure_slew_margin_pct
 repair_timing -setup -setup_margin $closure_setup_margin_ps
 repair_timing -hold -hold_margin $closure_hold_margin_ps
+dict for {inst master} $masters {
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+dict for {inst master} $masters {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 set changed 0
 dict for {name pins} [net_signatures] {
@@ -64,7 +82,22 @@ puts "closure: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $out/closure_congestion.rpt
 
 # DETAILED ROUTE
-tee -variable route_messages [list detailed_route -output_drc $out/closure_drc.rpt -verbose 1]
+# A pin that the router finds no access to after the repair loses the wires of its instance's
+# nets, and the route runs again, at most three times.
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {tee -variable route_messages [list detailed_route -output_drc $out/closure_drc.rpt -verbose 1]} message]} break
+  if {$attempt >= 2 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error $message
+  }
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  puts "closure: no access to $pin, routing the nets of [$inst getName] again"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set violations [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $route_messages] end]
 if {$violations eq ""} {
   error "the detailed router reported no violation count"

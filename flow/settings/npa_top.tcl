@@ -51,6 +51,7 @@ set block_clock_pin clk_core
 set block_clock_buffer BUFx16f_ASAP7_75t_SL
 set block_clock_spacing 110.0
 set block_trim_buffer BUFx2_ASAP7_75t_SL
+set block_split_buffer BUFx4_ASAP7_75t_SL
 set block_trim_tolerance_ps 25
 set block_trim_rounds 4
 set block_view_slow build/slice/views/npa_slice_slow.lib
@@ -61,6 +62,9 @@ set max_skew_ps 100
 set route_hold_margin_ps 20
 
 # ROUTING
+# Buffer removal during the repair on global routes left a negative edge usage in the
+# incremental router (GRT-0228), so the top's repair only adds and resizes.
+set route_repair_options {-skip_buffer_removal}
 set route_threads 8
 set route_layer_adjustment 0.25
 set filler_cells {
