@@ -85,7 +85,7 @@ $(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/final.spef: $(SLICE)/final.odb
 # CLOSURE
 # The last setup, slew and hold misses are repaired on the routed database, and only the nets
 # that the repair touched are routed again.
-$(SLICE)/closure.stamp: $(SLICE)/final.odb $(SLICE)/final.spef flow/closure.tcl flow/stream.tcl flow/scan_enable.tcl \
+$(SLICE)/closure.stamp: $(SLICE)/final.odb $(SLICE)/final.spef flow/closure.tcl flow/closure_write.tcl flow/stream.tcl flow/scan_enable.tcl \
 		flow/settings/npa_slice.tcl constraints/npa_slice.sdc $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(SLICE)/closed.odb: $(SLICE)/closure.stamp
@@ -155,7 +155,7 @@ $(TOP)/final.odb: $(TOP)/route.stamp
 $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v: $(TOP)/final.odb
 	@test -f $@
 
-$(TOP)/closure.stamp: $(TOP)/final.odb $(TOP)/final.spef flow/closure.tcl flow/stream.tcl flow/scan_enable.tcl \
+$(TOP)/closure.stamp: $(TOP)/final.odb $(TOP)/final.spef flow/closure.tcl flow/closure_write.tcl flow/stream.tcl flow/scan_enable.tcl \
 		flow/settings/npa_top.tcl constraints/npa_top.sdc $(SLICE)/closed.gds $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(TOP)/closed.odb: $(TOP)/closure.stamp

@@ -637,11 +637,25 @@ vertical spine, and every slice's port edge touches the spine, so the east colum
 Clocks
 ------
 
-``clk_core`` enters at the north edge of the spine, and its trunk runs down the spine with a tap at each slice row.
-The insertion delay to every flop and macro clock pin is at most 595 ps with at most 100 ps of skew, which matches
-the detector's clock latency. We split it as at most 250 ps from ``clk_core`` to the slice clock pins and at most
-300 ps inside a slice, and balance the top's own registers to the slice registers. The macro clock pins hang on the
-register tree, not on a tree of their own. ``clk_fab`` has its own tree in the south part of the spine.
+``clk_core`` enters at the north edge of the spine. The insertion delay to every flop and macro clock pin is at most
+595 ps with at most 100 ps of skew, which matches the detector's clock latency. We planned it as at most 250 ps from
+``clk_core`` to the slice clock pins and at most 300 ps inside a slice, with the top's own registers balanced to the
+slice registers.
+
+- Inside a slice the tree builder clocks the flops, and each register file's clock pins hang on a buffer of their own
+  fed from the register tree, not on a macro tree.
+- At the top a root buffer at the port drives the tree builder's register tree and one repeater chain for each slice
+  pin. Every chain has four BUFx16f repeaters spread along a path down the spine and across to its pin, so the
+  chains start nearly equal, and the tree builder never sees the slice pins.
+- The register tree's early leaves get a small buffer in front of their driver until every leaf's latest register
+  is within 25 ps of the latest one.
+- The chains are padded to the latest pin, and the registers are delayed at the root until the middle of their
+  window meets the middle of the slices' internal window, which the slice's slow view gives as its clock tree
+  paths (195 to 269 ps).
+
+The farthest slice pin lies 414 um from the port, and a repeated wire takes about 60 ps per 100 um at SS, so the
+slice pins see about 260 ps, a little over the 250 ps planned. The total stays well inside 595 ps. ``clk_fab`` has
+its own tree in the south part of the spine.
 
 Power
 -----

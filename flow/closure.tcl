@@ -10,11 +10,7 @@ set_wire_estimates
 set_dont_use $dont_use_cells
 set_thread_count $route_threads
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-# MARGINS
-set closure_slew_margin_pct 10
 set closure_setup_margin_ps 5
-set closure_hold_margin_ps 10
 
 # EXTRACTED PARASITICS
 foreach corner {ss ff} {
@@ -22,115 +18,145 @@ foreach corner {ss ff} {
 }
 report_timing_summary $out/closure_start
 
-# NET SIGNATURES
-# A net whose pins change or move loses its wires before detailed routing, so that the router
-# connects it afresh. Every other wire stays as routed.
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-# REPAIR
-# Slew is repaired with a margin against the limits, since the extracted wires are longer than
-# the router's estimates, and setup with a small margin at the slow corner. Hold keeps its margin.
-set start [net_signatures]
-remove_fillers
+# The last misses are mended by swapping cells to a faster threshold voltage only. A swap keeps
+# the footprint and the pins, so every wire can stay as routed and no detailed routing is needed. An
+# incremental route of a dozen nets took the router 25 minutes and left it without access to a pin.
+# The resizer's swaps also rip up the wires of the swapped cells' nets in this session, so the
+# swaps are only chosen here and applied to the routed DEF, which a second session reads.
+set block [ord::get_db_block]
+# The resizer's swaps notify the global router, which crashes unless it holds a routing of its
+# own (a segmentation fault in addDirtyNet).
 global_route -start_incremental
+set start [lmap inst [$block getInsts] {list [$inst getName] [$inst getLocation] [[$inst getMaster] getName]}]
 
-# Every placed cell is locked through the repair, so that legalization moves only new and resized
-# cells. Moving the others changed a thousand nets, and the router then found no access to a pin.
-set masters [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set masters $inst [[$inst getMaster] getName]
-    $inst setPlacementStatus LOCKED
+proc faster_master {name} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base vt]} {
+    return ""
   }
+  return ${base}_ASAP7_75t_SL
 }
-repair_design -slew_margin $closure_slew_margin_pct -cap_margin $closure_slew_margin_pct
-repair_timing -setup -setup_margin $closure_setup_margin_ps
-repair_timing -hold -hold_margin $closure_hold_margin_ps
-dict for {inst master} $masters {
-  if {[[$inst getMaster] getName] ne $master} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-dict for {inst master} $masters {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-set changed 0
-dict for {name pins} [net_signatures] {
-  if {![dict exists $start $name] || [dict get $start $name] ne $pins} {
-    set net [[ord::get_db_block] findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-}
-puts "closure: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $out/closure_congestion.rpt
 
-# DETAILED ROUTE
-# A pin that the router finds no access to after the repair loses the wires of its instance's
-# nets, and the route runs again, at most three times.
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {tee -variable route_messages [list detailed_route -output_drc $out/closure_drc.rpt -verbose 1]} message]} break
-  if {$attempt >= 2 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    error $message
+proc slower_master {name} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base vt]} {
+    return ""
   }
-  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  puts "closure: no access to $pin, routing the nets of [$inst getName] again"
-  foreach iterm [$inst getITerms] {
+  return ${base}_ASAP7_75t_R
+}
+
+proc slow_down {inst} {
+  set master [slower_master [[$inst getMaster] getName]]
+  if {$master eq ""} {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] $master
+  return 1
+}
+
+# CLOCK BALANCE
+# At a top the routed tree no longer matches the estimates it was balanced on. Early slice chains,
+# and then an early register tree level by level, are slowed by swapping their buffers to RVT.
+if {[info exists block_clock_pin]} {
+  source flow/block_clock.tcl
+  set window [view_clock_window $block_view_slow $block_clock_pin]
+  set middle [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
+  set iterms [lmap slice [find_blocks $slice_pattern] {$slice findITerm $block_clock_pin}]
+  set latest [tcl::mathfunc::max {*}[block_middles $iterms 0]]
+  foreach iterm $iterms {
+    set chain {}
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    while {1} {
+      set driver [[lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getInst]
+      if {![regexp {^clkbuf_(feed|pad)_} [$driver getName]]} break
+      set chain [linsert $chain 0 $driver]
+      set net [[$driver findITerm A] getNet]
+    }
+    foreach buffer $chain {
+      if {$latest - [get_property [iterm_pin $iterm] arrival_max_rise] <= $block_clock_tolerance_ps} break
+      slow_down $buffer
+    }
+  }
+  puts [format "closure: slice pins %s ps" [lmap value [block_middles $iterms 0] {format %.1f $value}]]
+
+  set level [list [[$block findInst clkbuf_root] findITerm Y]]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    lassign [register_window clk_core] low high
+    set blocks [block_middles $iterms $middle]
+    set mean [expr {[tcl::mathop::+ {*}$blocks] / [llength $blocks]}]
+    puts [format "closure: registers %.1f to %.1f ps, slice middles %.1f to %.1f ps" $low $high \
+      [tcl::mathfunc::min {*}$blocks] [tcl::mathfunc::max {*}$blocks]]
+    if {$mean - ($low + $high) / 2.0 <= $block_clock_tolerance_ps} break
+    set next {}
+    foreach output $level {
+      foreach pin [[$output getNet] getITerms] {
+        set inst [$pin getInst]
+        if {![$pin isInputSignal] || [regexp {^clkbuf_(feed|pad)_} [$inst getName]]} continue
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        slow_down $inst
+        lappend next [$inst findITerm Y]
+      }
+    }
+    if {![llength $next]} break
+    set level $next
+  }
+}
+
+# SLEW
+# A driver whose net breaks the slew limit at the slow corner moves to SLVT.
+tee -variable slew_report -quiet {report_check_types -max_slew -violators -scenes ss}
+set swapped {}
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [faster_master [[$inst getMaster] getName]]
+    if {$master ne "" && [$inst getName] ni $swapped} {
+      replace_cell [get_cells [$inst getName]] $master
+      lappend swapped [$inst getName]
     }
   }
 }
-set violations [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $route_messages] end]
-if {$violations eq ""} {
-  error "the detailed router reported no violation count"
-}
-if {[check_antennas -report_file $out/closure_antenna.rpt]} {
-  error "antenna violations remain after detailed routing, see $out/closure_antenna.rpt"
-}
+puts "closure: [llength $swapped] drivers moved to SLVT for slew"
 
-# FILLERS
-set area [area_figures]
-filler_placement $filler_cells
-check_placement
-global_connect
-check_supplies
+# SETUP
+repair_timing -setup -setup_margin $closure_setup_margin_ps -sequence vt_swap
 
-# DATABASE, NETLIST AND PARASITICS
-write_db $out/closed.odb
-write_def $out/closed.def
-write_verilog $out/closed.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/closed.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/closed.spef
+# SWAPS
+# Nothing may have moved, and no cell may have come or gone.
+set finish [lmap inst [$block getInsts] {list [$inst getName] [$inst getLocation] [[$inst getMaster] getName]}]
+if {[llength $finish] != [llength $start]} {
+  error "closure changed the cell count from [llength $start] to [llength $finish]"
 }
-report_timing_summary $out/closure
-report_clock_sinks $out/closure
-write_figures $out/closure_summary.rpt [dict merge [dict create router_violations $violations nets_rerouted $changed] $area]
-save_layout_image $out/closed.png
-
-# GDS
-write_stream $out/closed.def $out/closed.gds
-
-if {$violations > 0} {
-  error "$violations routing violations remain, see $out/closure_drc.rpt"
+set swaps {}
+foreach before $start after $finish {
+  if {[lindex $before 0] ne [lindex $after 0] || [lindex $before 1] ne [lindex $after 1]} {
+    error "closure moved [lindex $before 0]"
+  }
+  if {[lindex $before 2] ne [lindex $after 2]} {
+    lappend swaps [lindex $before 0] [lindex $before 2] [lindex $after 2]
+  }
 }
+puts "closure: [expr {[llength $swaps] / 3}] cells swapped"
+set handle [open $out/closure_swaps.rpt w]
+foreach {name old new} $swaps {
+  puts $handle "$name $old $new"
+}
+close $handle
+
+# ROUTED DEF WITH THE SWAPS
+set handle [open $out/final.def]
+set def [read $handle]
+close $handle
+foreach {name old new} $swaps {
+  set pattern "- $name $old "
+  if {[set at [string first $pattern $def]] < 0 || [string first $pattern $def [expr {$at + 1}]] >= 0} {
+    error "component $name of $old is not in $out/final.def exactly once"
+  }
+  set def [string replace $def $at [expr {$at + [string length $pattern] - 1}] "- $name $new "]
+}
+set handle [open $out/closed.def w]
+puts -nonewline $handle $def
+close $handle
+
+exec openroad -no_init -exit flow/closure_write.tcl >@ stdout 2>@ stderr

@@ -36,12 +36,13 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
 
 # TEST PORT BUDGETS
-# In mode func the scan ports carry nothing, so they get a small budget of their own.
+# In mode func the scan ports carry nothing, so the inputs get a small budget of their own and
+# the outputs, which nothing captures in that mode, none.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.05]
-output_ns = [0.0, 0.05]
+output_ns = [0.0, 0.0]
 
 # COVERAGE
 [[coverage.exclude]]
@@ -53,3 +54,9 @@ reason = "a second pending event exists only after two decisions in one cycle, a
 module = "npa_saturate"
 text = ["assign result = negative ? '0"]
 reason = "the unsigned clamps take e*e and the variance update with its rounding constant, which are never negative"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "lock-up latches where a scan chain leaves a slice, open while the clock is low, so that the slice's last bit is held for half a cycle"
