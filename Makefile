@@ -198,9 +198,11 @@ handoff: slice-closure slice-abstract top-closure top-abstract
 # Both levels from a clean build, the sign-off command on each, and the project's own checks.
 signoff: clean-slice clean-top
 	$(MAKE) handoff
-	signoff run signoff/npa_slice.toml -j 8
-	signoff run signoff/npa_top.toml -j 8
-	$(MAKE) check-own
+	status=0; \
+	signoff run signoff/npa_slice.toml -j 8 || status=1; \
+	signoff run signoff/npa_top.toml -j 8 || status=1; \
+	$(MAKE) check-own || status=1; \
+	exit $$status
 
 # CI
 # The README's test command: every check of a landing, with a closing count.

@@ -127,7 +127,7 @@ proc add_lockup_latch {inst pin port clock} {
     set net [odb::dbNet_create $block "[$inst getName]_$pin"]
     [$inst findITerm $pin] connect $net
   }
-  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] "lockup_$port"]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] "lockup_[string map {\[ _ \] {}} $port]"]
   [$latch findITerm D] connect $net
   [$latch findITerm CLK] connect [[$block findBTerm $clock] getNet]
   set box [[$inst findITerm $pin] getBBox]

@@ -60,3 +60,56 @@ reason = "the unsigned clamps take e*e and the variance update with its rounding
 what = "latch"
 names = ["lockup_*"]
 reason = "lock-up latches where a scan chain leaves a slice, open while the clock is low, so that the slice's last bit is held for half a cycle"
+
+[[allow]]
+what = "constant_output"
+names = ["ctx_out_data[63]"]
+reason = "bit 63 marks command words, which only ctx_in carries, so every answer word on ctx_out has it clear"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctx_in_fifo.read_gray", "u_ctx_in_fifo.write_gray", "u_ctx_out_fifo.read_gray", "u_ctx_out_fifo.write_gray", "u_status_fifo.read_gray", "u_status_fifo.write_gray", "u_reset_ctrl.core_request", "u_reset_ctrl.fab_ack"]
+reason = "Gray-coded FIFO pointers, one bit changing per word, and the level handshake of the reset controller, each through two flops of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_ctrl.u_sync_core_reset.first_stage"]
+modes = ["func"]
+reason = "asynchronous core reset input, synchronized in its own domain before any use"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_reset_ctrl.u_sync_fab_reset_local.first_stage"]
+modes = ["func"]
+reason = "asynchronous fabric reset input, synchronized in its own domain before any use"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_ctrl.u_sync_core_reset.q", "u_reset_ctrl.u_sync_fab_reset_local.q"]
+reason = "each domain's synchronized reset is seen by the other domain through a synchronizer of its own, for the reset handshake"
+
+[[crossing]]
+scheme = "static"
+from = ["g_slice[*].u_slice.spare_out"]
+to = ["u_status_queue.value"]
+reason = "the slices drive spare_out low in this revision; its view has no timing arc, so the input reads as asynchronous, and the second ECO times it as a core-clock signal"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_fifo.g_entry[*].stored"]
+to = ["u_status_port.sts_data", "u_status_port.value"]
+reason = "status FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctx_out_fifo.g_entry[*].stored"]
+to = ["u_ctx_out.ctx_out_data", "u_ctx_out.taps_word"]
+reason = "context answer FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctx_in_fifo.g_entry[*].stored"]
+reason = "context command FIFO words, read only once the synchronized write pointer shows them written"
