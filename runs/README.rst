@@ -120,6 +120,28 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 156.82 x 78.57
      - 50.2
+   * - 8
+     - commit ebcbb28, hold repaired to 20 ps
+     - GDS, sign-off
+     - 36,402
+     - -1.3
+     - -2.2
+     - +14.2
+     - 0
+     - 0
+     - 156.82 x 78.57
+     - 52.5
+   * - 8c
+     - run 8 after closure (six SLVT swaps)
+     - SIGNOFF PASS
+     - 36,402
+     - +6.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 156.82 x 78.57
+     - 52.5
 
  with the same settings and gave the same figures to the last digit.
 
@@ -159,6 +181,17 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      -
      - 511.54 x 341.01
      - 61.6
+   * - T3
+     - slice run 8, routed
+     - GDS, sign-off (FAIL)
+     - 30,218
+     - +19.4
+     - 0
+     - -15.1
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - 62.2
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
@@ -171,3 +204,6 @@ Records
 - ``slice-clock-tree.rst``: the slice's clock tree and global route.
 - ``slice-routed.rst``: the first routed slice and its sign-off run.
 - ``top-placement.rst``: the first placements of the top and the context-port fix.
+- ``slice-closure.rst``: slice run 8, its closure by threshold-voltage swaps and its sign-off (SIGNOFF PASS).
+- ``top-clock-tree.rst``: five structures tried for the top's clock tree against the slices' views.
+- ``top-routed.rst``: the first routed top (T3), its sign-off run and the flat timing across both levels.
