@@ -82,7 +82,8 @@ passed, LVS, DRC, routing, equivalence, bench, coverage and mutants among them::
     ERROR record       no row for npa_top
 
 After the run the structure and crossing entries were added (``--only crossings,structure``: both pass), the
-lock-up latches were renamed and the power check passes with ``--only power,ir``, and the scan output budget went
+lock-up latches were renamed, and power and IR pass with ``--only power,ir`` (201.9 mW, 1.94% drop against the
+2.0% limit), and the scan output budget went
 back to [0, 0.05] ns with the SDC's 0 (early check only). What remains is in ``signoff/pending``.
 
 Not done in this run: hold repair after routing (the closure swaps cells only), and a second full sign-off run after

@@ -29,7 +29,7 @@ setup and FF for hold, with extracted parasitics and 5% OCV. Macro timing rests 
 | slice outline | 2:1, 46% starting utilization | 156.82 x 78.57 um core (158.98 x 80.73 um die), 46.28% at floorplan | run 8, outline check |
 | top outline | 3:2, channels at most 12 um | 511.54 x 341.01 um core (515.86 x 345.33 um die), channels 5.91 to 5.96 um | run T3, outline check |
 | SLVT share | at most 32% of cells | 10.0% slice, 9.6% top | SLVT check |
-| IR drop | 1.0% slice, 2.0% top | slice 0.87%; top TOP_IR | sign-off |
+| IR drop | 1.0% slice, 2.0% top | slice 0.87%; top 1.94% (201.9 mW, the slices at 24.0 mW each), after the lock-up rename | sign-off |
 | bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20 (top), 29/30 and 17/20 (slice); lines and branches 100% | sign-off bench, mutants, coverage |
 | four-state, scan | no unknown control output after reset; shift through every chain | both pass (20 top chains, 2 slice chains) | own checks |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF FAIL, 19 checks passed (LVS and DRC among them) | sign-off runs |
@@ -46,17 +46,19 @@ Closed: specification, reference model, full RTL of both levels, the top-level b
 update intervals, mutants and coverage (coverage now in CI), synthesis, scan, floorplan, placement, clock trees,
 routing and GDS of both levels, the slice's closure and its sign-off (SIGNOFF PASS), a full sign-off run of the top,
 the project's own checks (flat timing, insertion and skew across both levels, SLVT share, outline, four-state run,
-scan shift), and make targets for the hand-off views (`make handoff`) and for `make signoff`. The short-reset fault
+scan shift), and make targets for the hand-off views (`make handoff`) and for `make signoff`, which have not yet been run from
+a clean build. The short-reset fault
 P1 is fixed in the reset controller, and P2 has its bench case (`doc/design_review.rst`).
 
 Open, each in `signoff/pending` with its figure: the top's gate-level runs (an RTL assertion in the slices fires
 from random starts), hold at FF (-15.1 ps), slew on the `test_mode` net and a few pins, clock slew at one fabric
 flop, partial parasitics on 40 clock leaf nets, and the top's record row. The top's structure and crossing
-entries and its power run were added after the full run and pass with `--only`; the scan output budget was
-corrected and passes the early check only. Across both levels, flat timing misses setup by 64.7 ps
+entries were added and its lock-up latches renamed after the full run, and structure, crossings, power and IR
+(1.94%) pass with `--only`; the scan output budget was corrected and passes the early check only. Across both levels, flat timing misses setup by 64.7 ps
 on context-port paths into slices 0, 4 and 1 and hold by 25.2 ps on configuration paths into slices 7 and 3,
 because the routed top's clock tree did not keep the balance it was built with (`runs/top-routed.rst`). The top of
-run T3 was built by hand on the slice views of run 8 before its closure, and `make` would rebuild it. Both ECOs are
+run T3 was built by hand on the slice views of run 8 before its closure, with its lock-up latches renamed by
+`runs/t3_rename_lockups.tcl`, and `make` would rebuild it. Both ECOs are
 not started. The top's own logic (30,218 cells) is above its locked figure of 24,000, within the 1.5 times that the
 size check allows.
 
