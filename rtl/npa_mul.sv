@@ -108,11 +108,19 @@ module npa_mul #(
   end
 
   // SHARING CHECK
-  // The issue rule keeps the start stages of one multiplier exclusive.
+  // The issue rule keeps the start stages of one multiplier exclusive. It
+  // holds from the first reset on: before the reset reaches the slice, the
+  // pipeline's valid bits are whatever the flops powered up with (gate-level
+  // runs start from random states). Simulation only.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert ((select & (select - 1'b1)) == '0);
     end
   end
+`endif
 
 endmodule

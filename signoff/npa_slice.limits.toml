@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 1.2 }
+
+[[goal]]
+figure = "die_area_um2"
+min = 12700
+max = 12960

@@ -66,3 +66,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_updates_per_kcycle"
 min = 250
+
+[[goal]]
+figure = "die_area_um2"
+min = 176360
+max = 179920
