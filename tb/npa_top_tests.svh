@@ -414,6 +414,12 @@
     end
     for (int k = 0; k < SLICES; k++) indexes[k] = contexts[0];
     save_all(indexes, matrix, taps);
+
+    // A restore of D after the save leaves the request address on D with no read of either macro, so the
+    // outputs must still hold the words of A. A read started for a write, or one taken in every cycle, would
+    // put D's matrix there instead.
+    for (int k = 0; k < SLICES; k++) indexes[k] = contexts[3];
+    restore_all(indexes, restored_matrix[3], restored_taps[3]);
     stream_gap(4);
 
     // raised with no traffic
