@@ -122,7 +122,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call run_stage,npa_top,synth,$(TOP),$(YOSYS) flow/synth.tcl)
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v $(SLICE)/views/npa_slice.lef $(SLICE)/views/npa_slice_slow.lib $(SLICE)/views/npa_slice_fast.lib constraints/npa_top.sdc \
-		flow/floorplan_top.tcl flow/pdn_top.tcl flow/pins_top.tcl flow/scan_replace.tcl \
+		flow/floorplan_top.tcl flow/pdn_top.tcl flow/pins_top.tcl flow/port_trees.tcl flow/scan_replace.tcl \
 		flow/settings/npa_top.tcl $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
@@ -139,12 +139,13 @@ $(TOP)/place.stamp: $(TOP)/global_place.odb flow/place.tcl flow/settings/npa_top
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_stage,npa_top,place,$(TOP),$(OPENROAD) flow/place.tcl)
 
-# The top's tree is balanced to the slice's clock window in its slow and fast views.
-$(TOP)/cts.stamp: $(TOP)/place.odb flow/cts.tcl flow/scan_enable.tcl flow/block_clock.tcl flow/settings/npa_top.tcl constraints/npa_top.sdc \
+# The top's tree is balanced to the slice's clock window in its slow and fast views, first on
+# placement estimates and then on a trial global route.
+$(TOP)/cts.stamp: $(TOP)/place.odb flow/cts.tcl flow/cts_top.tcl flow/scan_enable.tcl flow/block_clock.tcl flow/settings/npa_top.tcl constraints/npa_top.sdc \
 		$(SLICE)/views/npa_slice_slow.lib $(SLICE)/views/npa_slice_fast.lib $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
-	$(call run_stage,npa_top,cts,$(TOP),$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,npa_top,cts,$(TOP),$(OPENROAD) flow/cts_top.tcl)
 
 $(TOP)/route.stamp: $(TOP)/cts.odb flow/route.tcl flow/scan_enable.tcl flow/settings/npa_top.tcl constraints/npa_top.sdc \
 		$(SLICE)/closed.gds $(OPENROAD_TCL) FORCE
@@ -155,7 +156,7 @@ $(TOP)/final.odb: $(TOP)/route.stamp
 $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v: $(TOP)/final.odb
 	@test -f $@
 
-$(TOP)/closure.stamp: $(TOP)/final.odb $(TOP)/final.spef flow/closure.tcl flow/closure_write.tcl flow/stream.tcl flow/scan_enable.tcl \
+$(TOP)/closure.stamp: $(TOP)/final.odb $(TOP)/final.spef flow/closure.tcl flow/closure_write.tcl flow/stream.tcl flow/scan_enable.tcl flow/block_clock.tcl \
 		flow/settings/npa_top.tcl constraints/npa_top.sdc $(SLICE)/closed.gds $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(TOP)/closed.odb: $(TOP)/closure.stamp
@@ -196,11 +197,13 @@ handoff: slice-closure slice-abstract top-closure top-abstract
 
 # SIGN-OFF
 # Both levels from a clean build, the sign-off command on each, and the project's own checks.
+# RECORD=--record renews runs/signoff.csv from the run, for the run whose figures are meant to stand.
+RECORD :=
 signoff: clean-slice clean-top
 	$(MAKE) handoff
 	status=0; \
-	signoff run signoff/npa_slice.toml -j 8 || status=1; \
-	signoff run signoff/npa_top.toml -j 8 || status=1; \
+	signoff run signoff/npa_slice.toml -j 8 $(RECORD) || status=1; \
+	signoff run signoff/npa_top.toml -j 8 $(RECORD) || status=1; \
 	$(MAKE) check-own || status=1; \
 	exit $$status
 

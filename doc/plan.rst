@@ -601,11 +601,14 @@ Slice
 -----
 
 The slice is a 2:1 landscape block routed on M1 to M6. Its core follows from the first synthesis at the module
-default (run 4 in ``runs/``) and the 46% starting utilization:
+default (``UPDATE_INTERVAL`` 4, 36,403 cells) and the 46% starting utilization:
 
-- Standard cells 5,094 um2, tap cells 47 um2 and the two macros 562 um2 give 5,703 um2 of placed area, so the
-  core is 5,703 / 0.46 = 12,400 um2.
-- A 2:1 core of that area is 157.5 x 78.7 um; on the row and track grid it is 157.14 x 78.57 um.
+- Standard cells 5,091 um2, tap cells 47 um2 and the two macros 562 um2 give 5,700 um2 of placed area, so the
+  core is 5,700 / 0.46 = 12,391 um2.
+- A 2:1 core of that area is 157.4 x 78.7 um; on the row and track grid it is 156.82 x 78.57 um (12,321 um2, 46.3%
+  utilized at the floorplan).
+- A margin of 1.08 um all round gives the die, 158.98 x 80.73 um or 12,834 um2. The outline is fixed at RTL freeze
+  as a goal of 12,700 to 12,960 um2 of die area.
 - A macro is 8.36 x 33.6 um, so the two cannot stack in 78.6 um of height with room for routing, and they sit apart
   along the data flow.
 
@@ -625,10 +628,12 @@ Top
 The top is a 3:2 landscape block with signals on M1 to M7 and power on M8 and M9. Two columns of four slices face a
 vertical spine, and every slice's port edge touches the spine, so the east column is mirrored (MY).
 
-- Height. Four slice rows (each slice die is 159.30 x 80.73 um, its core plus a 1.08 um margin) and three
+- Height. Four slice rows (each slice die is 158.98 x 80.73 um, its core plus a 1.08 um margin) and three
   channels of 6.0 um rounded down to the row pitch (5.94 um) give the core height, 341.0 um. A channel carries no bus, so a few microns are enough, well under the 12 um limit.
-- Width. The 3:2 outline gives 511.5 um, of which the two slice columns take 318.6 um. The spine is the remaining
-  192.9 um, about 2.4 slice heights.
+- Width. The 3:2 outline gives 511.5 um, of which the two slice columns take 318.0 um. The spine is the remaining
+  193.6 um, about 2.4 slice heights.
+- A margin of 2.16 um all round gives the die, 515.86 x 345.33 um or 178,142 um2. The outline is fixed at RTL
+  freeze as a goal of 176,360 to 179,920 um2 of die area.
 - The spine holds, from north to south, the sample and tap registers with the configuration decoders (their pins
   on the north edge over the spine, grouped by slice in slice order), the counters and the status request queue,
   then the FIFOs and the fabric logic with the context pins on the south edge. The status pins leave west through

@@ -14,7 +14,107 @@ read_spef -corner $corner $out/closed.spef
 
 # VIEWS
 file mkdir $out/views
-write_timing_model -scene $corner -library_name ${design}_$role -cell_name $design $out/views/${design}_$role.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
 }
+set view $out/views/${design}_$role.lib
+write_timing_model -scene $corner -library_name ${design}_$role -cell_name $design $view.model
+
+# ARCS WITH OCV
+# write_timing_model leaves out set_timing_derate, which made the slow view of the slice 38 ps
+# kinder than the layout at ctx_req_addr[0] and about 20 ps on hold and clock to output. Each
+# arc is measured again from the port with the SDC's derates, at zero uncertainty, since the top
+# applies its own. Check arcs take the derated value. Delay arcs take the derated change at the
+# SDC's load, late in the slow and typical views and early in the fast one, where they serve
+# hold. A measurement without derates must give back the model's own value first. The slice has
+# one clock. The top's views, which only integration reads, keep the model as written.
+if {$level ne "slice"} {
+  file rename -force $view.model $view
+  return
+}
+set_input_delay 0 -clock clk_core [all_inputs -no_clocks]
+set_output_delay 0 -clock clk_core [all_outputs]
+set_clock_uncertainty 0 [get_clocks clk_core]
+set view_period [get_property [get_clocks clk_core] period]
+set delay_kind [expr {$corner eq "ff" ? "min" : "max"}]
+proc measure_arcs {delay_kind} {
+  set arcs [dict create]
+  foreach port [all_inputs -no_clocks] {
+    foreach edge {rise fall} {
+      foreach {kind delay} {setup_rising max hold_rising min} {
+        set path [lindex [find_timing_paths -path_delay $delay -${edge}_from $port -sort_by_slack -group_path_count 1] 0]
+        if {$path eq ""} continue
+        set slack [get_property $path slack]
+        dict set arcs [get_full_name $port] $kind $edge [expr {$kind eq "setup_rising" ? $::view_period - $slack : -$slack}]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      set path [lindex [find_timing_paths -path_delay $delay_kind -${edge}_to $port -sort_by_slack -group_path_count 1] 0]
+      if {$path eq ""} continue
+      set slack [get_property $path slack]
+      dict set arcs [get_full_name $port] rising_edge $edge [expr {$delay_kind eq "max" ? $::view_period - $slack : $slack}]
+    }
+  }
+  # A falling arrival counts from the clock's falling edge at half the period.
+  set sinks [all_registers -clock_pins -clock clk_core]
+  foreach edge {rise fall} {
+    set edge_time [expr {$edge eq "rise" ? 0.0 : $::view_period / 2.0}]
+    dict set arcs clk_core min_clock_tree_path $edge \
+      [expr {[tcl::mathfunc::min {*}[lmap pin $sinks {get_property $pin arrival_min_$edge}]] - $edge_time}]
+    dict set arcs clk_core max_clock_tree_path $edge \
+      [expr {[tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_$edge}]] - $edge_time}]
+  }
+  return $arcs
+}
+set derated [measure_arcs $delay_kind]
+foreach type {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $type
+  set_timing_derate -late 1.0 $type
+}
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.0 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set plain [measure_arcs $delay_kind]
+
+# The model is rewritten line by line: a pin opens, a timing group names its type, and the next
+# values line of a rise or fall group takes the new figures.
+set input [open $view.model]
+set output [open $view w]
+set pin ""
+set type ""
+set edge ""
+set changed 0
+while {[gets $input line] >= 0} {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(cell|rise|fall)_(rise|fall|constraint)\(} $line -> first second]} {
+    set edge [expr {$second eq "constraint" ? $first : $second}]
+  } elseif {[regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head numbers tail] && $edge ne ""} {
+    if {![dict exists $plain $pin $type $edge] || ![dict exists $derated $pin $type $edge]} {
+      error "no measured arc for $pin $type $edge in $view.model"
+    }
+    set before [dict get $plain $pin $type $edge]
+    set after [dict get $derated $pin $type $edge]
+    set values [split $numbers ,]
+    if {$type in {setup_rising hold_rising min_clock_tree_path max_clock_tree_path}} {
+      if {abs([lindex $values 0] - $before) > 1.0} {
+        error "$pin $type $edge: the model has [lindex $values 0] ps, measured without derates $before ps"
+      }
+      set values [list $after]
+    } else {
+      set values [lmap value $values {expr {[string trim $value] + $after - $before}}]
+    }
+    set line "$head[join [lmap value $values {format %.5f $value}] ,]$tail"
+    set edge ""
+    incr changed
+  } elseif {[regexp {transition\(} $line]} {
+    set edge ""
+  }
+  puts $output $line
+}
+close $input
+close $output
+file delete $view.model
+puts "views: $changed arcs of $view written with OCV"

@@ -108,6 +108,7 @@ proc feed_block_clocks {root_net iterms} {
 proc trim_register_leaves {clock tolerance rounds} {
   global block_trim_buffer block_split_buffer
   set added 0
+  set first [count_insts {^clkbuf_trim_}]
   for {set round 0} {$round < $rounds} {incr round} {
     set latest [dict create]
     set high -inf
@@ -147,16 +148,16 @@ proc trim_register_leaves {clock tolerance rounds} {
       if {$others || ![regexp {^(BUF|INV|CKINV|ICG)} $master]} {
         if {![llength $registers]} continue
         lassign [iterm_centre [lindex $registers 0]] x y
-        add_clock_buffer $block_split_buffer clkbuf_trim_$added $net $registers [list $x $y]
+        add_clock_buffer $block_split_buffer clkbuf_trim_[expr {$first + $added}] $net $registers [list $x $y]
       } else {
         set input [$driver findITerm [expr {[regexp {^ICG} $master] ? "CLK" : "A"}]]
         lassign [$driver getLocation] x y
-        add_clock_buffer $block_trim_buffer clkbuf_trim_$added [$input getNet] [list $input] [list $x $y]
+        add_clock_buffer $block_trim_buffer clkbuf_trim_[expr {$first + $added}] [$input getNet] [list $input] [list $x $y]
       }
       incr added
       incr count
     }
-    estimate_parasitics -placement
+    clock_estimate
     lassign [register_window $clock] low high
     puts [format "trim round %d: %d buffers, registers %.1f to %.1f ps" $round $count $low $high]
     if {$count == 0} break
@@ -250,4 +251,108 @@ proc balance_block_clocks {port_net iterms clock window tolerance} {
     puts [format "%s: pin %.1f ps, internal %.1f to %.1f ps" [[$iterm getInst] getName] $arrival \
       [expr {$arrival + [lindex $window 0]}] [expr {$arrival + [lindex $window 1]}]]
   }
+}
+
+
+# BALANCE ON GLOBAL ROUTES
+# The tree is balanced on placement estimates, and the routed clock came out with the top's
+# registers about 40 ps early against the slices and the longest chains 25 ps late. Before
+# detailed routing the balance is measured again on the global routes and mended in a few
+# rounds: pads on early chains, then delay at the register tree's roots (or a pad on every
+# chain) for the register window, then trim of early register leaves. Each change is routed by
+# the incremental global router before the next measurement.
+proc clock_estimate {} {
+  if {[info exists ::clock_estimate_routes] && $::clock_estimate_routes} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+proc count_insts {pattern} {
+  llength [lsearch -all -regexp [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]
+}
+
+proc route_balance_block_clocks {port_net iterms clock window tolerance rounds} {
+  global block_trim_buffer block_trim_tolerance_ps
+  set middle [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
+  set names [lmap iterm $iterms {regsub -all {\W+} [[$iterm getInst] getName] _}]
+  set root_net $::block_root_net
+  set port_box [[[ord::get_db_block] findBTerm [$port_net getName]] getBBox]
+  set location [list [$port_box xMin] [expr {[$port_box yMin] - 4 * [[ord::get_db_block] getDbUnitsPerMicron]}]]
+  set start [count_insts {^clkbuf_(pad|delay|trim)_}]
+  set ::clock_estimate_routes 1
+  global_route -start_incremental
+
+  # SLICE PINS
+  # The first round adds one pad to each early chain and measures what a pad is worth there.
+  set pad_ps 0.0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins [block_middles $iterms 0]
+    set latest [tcl::mathfunc::max {*}$pins]
+    puts [format "route balance %d: slice pins %s ps" $round [lmap value $pins {format %.1f $value}]]
+    set padded {}
+    foreach iterm $iterms name $names arrival $pins {
+      set gap [expr {$latest - $arrival}]
+      if {$gap <= $tolerance} continue
+      # Once a pad's worth is measured, a chain takes the whole number of pads nearest its gap.
+      set pads [expr {$pad_ps > 0 ? int(round($gap / $pad_ps)) : 1}]
+      if {$pads == 0} continue
+      for {set pad 0} {$pad < $pads} {incr pad} {
+        pad_chain $iterm $name
+      }
+      lappend padded $iterm $arrival $pads
+    }
+    if {![llength $padded]} break
+    clock_estimate
+    set steps {}
+    foreach {iterm arrival pads} $padded {
+      lappend steps [expr {([get_property [iterm_pin $iterm] arrival_max_rise] - $arrival) / $pads}]
+    }
+    set pad_ps [expr {max(2.0, [tcl::mathop::+ {*}$steps] / [llength $steps])}]
+    puts [format "route balance %d: %d chains padded, %.1f ps a pad" $round [expr {[llength $padded] / 3}] $pad_ps]
+  }
+
+  # REGISTERS
+  # A step (a delay at the roots or a pad on every chain) is taken only while the offset is more
+  # than half of what the last step moved, so that the window does not pass its target.
+  set step_ps 0.0
+  set previous ""
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [register_window $clock] low high
+    set blocks [block_middles $iterms $middle]
+    set mean [expr {[tcl::mathop::+ {*}$blocks] / [llength $blocks]}]
+    set offset [expr {$mean - ($low + $high) / 2.0}]
+    if {$previous ne ""} {
+      set step_ps [expr {abs($previous - $offset)}]
+    }
+    set previous $offset
+    puts [format "route balance %d: registers %.1f to %.1f ps, slice middles %.1f to %.1f ps" $round $low $high \
+      [tcl::mathfunc::min {*}$blocks] [tcl::mathfunc::max {*}$blocks]]
+    if {abs($offset) <= max($tolerance, $step_ps / 2.0)} break
+    if {$offset > 0} {
+      set roots {}
+      foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^clkbuf_(feed|pad)_} [[$iterm getInst] getName]]} {
+          lappend roots $iterm
+        }
+      }
+      add_clock_buffer $block_trim_buffer clkbuf_delay_route_$round $root_net $roots $location
+    } else {
+      foreach iterm $iterms name $names {
+        pad_chain $iterm $name
+      }
+    }
+    clock_estimate
+  }
+
+  # REGISTER LEAVES
+  trim_register_leaves $clock $block_trim_tolerance_ps 2
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set ::clock_estimate_routes 0
+  return [expr {[count_insts {^clkbuf_(pad|delay|trim)_}] - $start}]
 }

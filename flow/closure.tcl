@@ -122,6 +122,37 @@ puts "closure: [llength $swapped] drivers moved to SLVT for slew"
 # SETUP
 repair_timing -setup -setup_margin $closure_setup_margin_ps -sequence vt_swap
 
+# HOLD
+# Hold misses left after routing are mended by moving cells of the short paths to RVT, which
+# keeps every wire. A cell is slowed only where the setup slack through its output keeps the
+# margin at the slow corner, and the clock network is left alone.
+if {[info exists closure_hold_rounds]} {
+  set slowed {}
+  for {set round 0} {$round < $closure_hold_rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 0]
+    set count 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {$name in $slowed || [regexp {^clk(buf|load)_} $name]} continue
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[get_property $pin slack_max] < $closure_hold_setup_margin_ps} continue
+        if {[slow_down $inst]} {
+          lappend slowed $name
+          incr count
+        }
+      }
+    }
+    puts [format "closure hold %d: %d paths, %d cells slowed" $round [llength $paths] $count]
+    if {$count == 0} break
+  }
+  puts "closure: [llength $slowed] cells moved to RVT for hold"
+}
+
 # SWAPS
 # Nothing may have moved, and no cell may have come or gone.
 set finish [lmap inst [$block getInsts] {list [$inst getName] [$inst getLocation] [[$inst getMaster] getName]}]

@@ -59,5 +59,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source flow/pdn_top.tcl
 check_supplies
 
+# PORT BUFFER TREES
+# The tree's buffers come after the grid, which checks only legal cells, and global placement
+# legalizes them from where the tree puts them.
+source flow/port_trees.tcl
+foreach {port branch master} $port_trees {
+  build_port_tree $port $branch $master
+}
+global_connect
+
 write_db $out/floorplan.odb
 report_floorplan $out/floorplan.rpt

@@ -30,6 +30,13 @@ set pin_layer_vertical M5
 set slice_pattern {u_slice_[0-7]$|g_slice\\?\[[0-7]\\?\]\.u_slice$}
 set slice_channel 6.0
 set tap_distance 25
+# Port nets that cross the die get buffer trees at the floorplan: port, branch, buffer. Their
+# loads must be placed by then, which holds for the slice pins. test_mode is held by case
+# analysis in both modes, so the resizer never sees its slew; its eight slice pins take two
+# column buffers under one at the port.
+set port_trees {
+  test_mode 4 BUFx4_ASAP7_75t_R
+}
 
 # PLACEMENT
 set place_density 0.55
@@ -57,9 +64,13 @@ set block_trim_rounds 4
 set block_view_slow build/slice/views/npa_slice_slow.lib
 set block_view_fast build/slice/views/npa_slice_fast.lib
 set block_clock_tolerance_ps 5
+set block_route_rounds 3
 set max_insertion_ps 595
 set max_skew_ps 100
 set route_hold_margin_ps 20
+# After routing, cells of short paths move to RVT where 30 ps of setup slack stays.
+set closure_hold_rounds 3
+set closure_hold_setup_margin_ps 30
 
 # ROUTING
 # Buffer removal during the repair on global routes left a negative edge usage in the
