@@ -57,14 +57,20 @@ proc measure_arcs {delay_kind} {
       dict set arcs [get_full_name $port] rising_edge $edge [expr {$delay_kind eq "max" ? $::view_period - $slack : $slack}]
     }
   }
-  # A falling arrival counts from the clock's falling edge at half the period.
+  # write_timing_model takes the earliest register early and the latest late. The view gets both
+  # late in the slow and typical views and both early in the fast one instead, so that their
+  # spread is the skew at one corner and matches the top's own arrivals. A falling arrival counts
+  # from the falling edge.
   set sinks [all_registers -clock_pins -clock clk_core]
   foreach edge {rise fall} {
     set edge_time [expr {$edge eq "rise" ? 0.0 : $::view_period / 2.0}]
-    dict set arcs clk_core min_clock_tree_path $edge \
-      [expr {[tcl::mathfunc::min {*}[lmap pin $sinks {get_property $pin arrival_min_$edge}]] - $edge_time}]
-    dict set arcs clk_core max_clock_tree_path $edge \
-      [expr {[tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_$edge}]] - $edge_time}]
+    set early [lmap pin $sinks {get_property $pin arrival_min_$edge}]
+    set late [lmap pin $sinks {get_property $pin arrival_max_$edge}]
+    set corner [lmap pin $sinks {get_property $pin arrival_${delay_kind}_$edge}]
+    dict set arcs clk_core min_clock_tree_path $edge [expr {[tcl::mathfunc::min {*}$early] - $edge_time}]
+    dict set arcs clk_core max_clock_tree_path $edge [expr {[tcl::mathfunc::max {*}$late] - $edge_time}]
+    dict set arcs clk_core view_min_clock_tree_path $edge [expr {[tcl::mathfunc::min {*}$corner] - $edge_time}]
+    dict set arcs clk_core view_max_clock_tree_path $edge [expr {[tcl::mathfunc::max {*}$corner] - $edge_time}]
   }
   return $arcs
 }
@@ -101,6 +107,9 @@ while {[gets $input line] >= 0} {
     if {$type in {setup_rising hold_rising min_clock_tree_path max_clock_tree_path}} {
       if {abs([lindex $values 0] - $before) > 1.0} {
         error "$pin $type $edge: the model has [lindex $values 0] ps, measured without derates $before ps"
+      }
+      if {$type in {min_clock_tree_path max_clock_tree_path}} {
+        set after [dict get $derated $pin view_$type $edge]
       }
       set values [list $after]
     } else {

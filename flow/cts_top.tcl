@@ -18,19 +18,8 @@ set added [route_balance_block_clocks $port_net $block_iterms clk_core \
   [view_clock_window $block_view_slow $block_clock_pin] $block_clock_tolerance_ps $block_route_rounds]
 puts "balance on global routes: $added clock buffers added"
 
-# REPAIR ON GLOBAL ROUTES
-# The repair starts from a complete global route, since after the incremental rounds above
-# repair_timing refused the parasitic estimates (EST-0104).
-global_route -congestion_report_file $out/cts_congestion_balanced.rpt
-estimate_parasitics -global_routing
-report_clock_sinks $out/cts_global_route_rerouted
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps {*}$route_repair_options
-repair_timing -hold -hold_margin $route_hold_margin_ps
-detailed_placement
-check_placement
-global_route -end_incremental -congestion_report_file $out/cts_congestion_repair.rpt
-estimate_parasitics -global_routing
+# Timing is repaired on global-route parasitics in the route stage, which routes again from this
+# placement. A repair here, after the balance rounds, stopped on the parasitic estimates (EST-0104).
 
 # CHECKS
 check_constrained
