@@ -75,7 +75,8 @@ show each fix holds.
      - serious
      - S7 holds only the range floor and the normalization and keeps at least 250 ps of setup slack at the slow
        corner. The clamp's compare can run beside the leading-one detect.
-     - routed setup slack of the S7 endpoints at SS in every run record, ``runs/``
+     - routed setup slack of the S7 endpoints at SS in every run record, ``runs/`` (``make check-s7``). Slice run
+       9 keeps 200.5 ps at ``fraction_s7[13]``, under the 250 ps, and the miss stands in ``signoff/pending``
    * - R8
      - Status bits that read as constant zero lose their FIFO storage and port flops in synthesis. The second ECO
        would then add about 136 cells at the top, over its limit of 100.
@@ -177,3 +178,19 @@ These were found by probing the design after the reviews.
        so its first word reaches the slice port in the cycle the update issues. The RTL passes. The copy without
        the term fails at interval 2 with ``unexpected taps word`` and a save that matches no whole version.
      - bench run test=context (restore against a same-cycle issue), at both intervals
+   * - M1
+     - Slice mutant 13 (``npa_saturate``, line 24, ``~negative`` stuck at 0 in the clamp of ``pi0``) survives the
+       bench. It changes the result only when the positive clamp of ``pi0`` is reached, and that needs
+       ``|p00 n1 + p01 n2|`` above 2^19 - 1 after rounding. With noise codes within +/-511, which is all the top
+       forwards (code -512 marks a header), the bound is 523,264 >> 11 rounding, below 2^19.
+     - minor
+     - No fault. The argument is by hand, with no formal proof. The bench's ``test_mode`` case, added for mutants
+       95 and 101, does not reach it either, and the design and the draw stay as they are.
+     - slice mutants run (survivor listed), bench run test=random
+   * - M2
+     - Slice mutant 108 (``npa_issue``, line 197, ``hold_last`` stuck at 1) survives. It shows only when two
+       samples reach the slice in consecutive core cycles, which the top never sends, since its decoder drops such
+       a word and samples arrive two cycles apart at the slice.
+     - minor
+     - No fault. The input contract excludes the case; the argument is by hand, with no formal proof.
+     - slice mutants run (survivor listed)

@@ -6,7 +6,7 @@
 #
 # buffer_ports skips inputs under case analysis (test_mode is held in both modes), and the
 # resizer does not see the slew on a constant net, so such a net would stay one long wire from
-# its port. The tree's buffers are marked dont_touch, so that no repair removes or moves a stage.
+# its port.
 
 proc port_tree_loads {net} {
   lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
@@ -89,11 +89,6 @@ proc build_port_tree {port branch master} {
     set root [[dict get [lindex $loads 0] iterm] getInst]
     $root setLocation $x $y
     $root setPlacementStatus PLACED
-  }
-  foreach inst [$block getInsts] {
-    if {[string match porttree_${name}_* [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
   }
   puts "port tree $port: $sinks sinks, branch $branch, $stages stages, $added buffers"
   return $added

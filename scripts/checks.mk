@@ -15,7 +15,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 CHECK_SLICE_NETLIST := $(CHECKS_DIR)/netlist/npa_slice.v
 CHECK_TOP_NETLIST := $(CHECKS_DIR)/netlist/npa_top.v
 CHECK_CASES := $(CHECKS_DIR)/cases
-OWN_CHECKS := check-flat-timing check-clock-flat check-slvt check-outline check-fourstate check-scan-shift
+OWN_CHECKS := check-flat-timing check-clock-flat check-slvt check-outline check-fourstate check-scan-shift check-s7
 
 .PHONY: $(OWN_CHECKS) check-own check-own-bad
 
@@ -55,6 +55,14 @@ check-slvt:
 check-outline:
 	OUTLINE_SLICE_SYNTH=$(CHECK_SLICE_SYNTH) OUTLINE_SLICE_FLOORPLAN=$(CHECK_SLICE_FLOORPLAN) \
 		OUTLINE_TOP_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) scripts/check_outline.tcl
+
+# S7 RESERVE
+# The first ECO's clamp lands in S7, whose registers keep at least 250 ps of routed setup slack at SS.
+CHECK_SLICE_NETLIST_ROUTED ?= build/slice/closed.v
+check-s7:
+	STAGE_NETLIST=$(CHECK_SLICE_NETLIST_ROUTED) STAGE_SPEF=$(CHECK_SLICE_SPEF) \
+		STAGE_REGISTERS="u_datapath.fraction_s7* u_datapath.exponent_s7*" STAGE_MIN_PS=250 \
+		sta -no_init -no_splash -exit scripts/stage_slack.tcl
 
 # SIMULATIONS
 check-fourstate:
