@@ -186,8 +186,10 @@ proc report_clock_sinks {prefix} {
     }
   }
   write_figures $prefix.clock $figures
+  # report_clock_skew is left out: after repair_timing at the top, with slice views that carry
+  # the SDC's derates, it aborts the session on an index past a vertex table (OpenSTA 26Q2). The
+  # skew figures above come from the arrivals themselves.
   report_clock_latency -digits 1 > $prefix.clock_latency.rpt
-  report_clock_skew -digits 1 >> $prefix.clock_latency.rpt
   puts [format "clock: %d sinks, insertion %.1f to %.1f ps and skew %.1f ps at SS, skew %.1f ps at FF" \
     [dict get $figures sinks] [dict get $figures insertion_min_ss_ps] [dict get $figures insertion_max_ss_ps] \
     [dict get $figures skew_ss_ps] [dict get $figures skew_ff_ps]]
