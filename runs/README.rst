@@ -142,6 +142,17 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 156.82 x 78.57
      - 52.5
+   * - 9
+     - commit 8b3d134, clean ``make signoff``, closure without swaps
+     - SIGNOFF PASS
+     - 36,403
+     - +6.2
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 156.82 x 78.57
+     - 52.5
 
  with the same settings and gave the same figures to the last digit.
 
@@ -192,6 +203,28 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 511.54 x 341.01
      - 62.2
+   * - T4
+     - slice run 9, clean ``make signoff`` at 8b3d134
+     - GDS, sign-off (FAIL)
+     - 30,218
+     - +31.8
+     - 0
+     - -17.1
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - 62.2
+   * - T5
+     - slice run 9, views with the SDC's derates
+     - clock tree (running at the commit)
+     - 30,218
+     -
+     -
+     -
+     -
+     -
+     - 511.54 x 341.01
+     -
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
@@ -207,3 +240,4 @@ Records
 - ``slice-closure.rst``: slice run 8, its closure by threshold-voltage swaps and its sign-off (SIGNOFF PASS).
 - ``top-clock-tree.rst``: five structures tried for the top's clock tree against the slices' views.
 - ``top-routed.rst``: the first routed top (T3), its sign-off run and the flat timing across both levels.
+- ``rebuild.rst``: the clean rebuild of both levels (slice run 9, T4), its sign-off and the fixes that followed (T5).
