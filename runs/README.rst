@@ -216,11 +216,11 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 62.2
    * - T5
      - slice run 9, views with the SDC's derates
-     - clock tree (running at the commit)
+     - clock tree, balanced on global routes
      - 30,218
-     -
-     -
-     -
+     - -194.9 (scan_en, trial route)
+     - -57,192
+     - +5.5
      -
      -
      - 511.54 x 341.01

@@ -98,9 +98,39 @@ Fixes that followed
 Run T5, the top on these fixes with the views of slice run 9 written again, reached the clock tree stage. Its
 first attempt stopped at the stage's final report, where report_clock_skew aborted the session (an index past a
 vertex table, OpenSTA 26Q2, seen twice, both times after repair_timing with the derated views); the report now
-leaves report_clock_skew out. Before the repair the tree measured 477.1 to 549.2 ps with 72.1 ps of skew at SS
-and 63.7 ps at FF, against 79.0 and 80.1 ps in T4.
+leaves report_clock_skew out, and the second attempt completed the stage. The balance on the trial global route
+found the slice pins 276.9 to 297.1 ps apart where the placement estimate had them within 5 ps, and the registers'
+window 20 ps early against the slices' middles::
 
-Not run: T5 past the clock tree, and any fix of the S7 reserve, of ``net5839`` or of the scan outputs' budget.
+    route balance 0: slice pins 291.3 285.7 279.4 276.9 297.1 293.5 278.9 296.1 ps
+    route balance 2: slice pins 308.5 302.6 313.4 310.7 313.9 310.4 312.9 313.0 ps
+    route balance 0: registers 516.2 to 551.8 ps, slice middles 544.5 to 555.5 ps
+    route balance 1: registers 532.4 to 568.1 ps, slice middles 544.9 to 556.0 ps
+    balance on global routes: 61 clock buffers added
+
+.. list-table:: Clock over all sinks at SS (and FF), the slices through their views
+   :header-rows: 1
+
+   * - stage
+     - T4
+     - T5
+   * - clock tree, placement estimate
+     - 424.3 to 503.3 ps, skew 79.0 ps (80.1 ps)
+     - 477.6 to 550.3 ps, skew 72.7 ps (63.0 ps)
+   * - trial global route, before balance
+     - not measured
+     - 475.0 to 558.5 ps, skew 83.4 ps (69.8 ps)
+   * - trial global route, balanced
+     - not measured
+     - 506.8 to 581.5 ps, skew 74.7 ps (69.2 ps)
+   * - routed, after closure
+     - 441.2 to 523.9 ps, skew 82.8 ps (121.0 ps)
+     - not run
+
+The worst setup path on the trial route (-194.9 ps) is the ``scan_en`` tree into the context FIFO's scan enables,
+which the flow times and sign-off holds constant; the route stage repairs it, as it did in T4.
+
+Not run: T5 past the clock tree (its route stage takes about 70 minutes), and any fix of the S7 reserve, of
+``net5839`` or of the scan outputs' budget.
 A scan_en tree at the floorplan was tried and dropped: its flops are not placed there, and the timing-driven
 placer's repair failed on the tree's dont_touch loads (RSZ-3006) or, without dont_touch, removed it.

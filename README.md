@@ -55,8 +55,8 @@ Open, each in `signoff/pending` with its figure: hold at the top (-17.1 ps at FF
 and on one repair buffer's net, the scan outputs' budget in mode func, the top's record row, flat timing (setup
 -48.9 ps, hold -31.9 ps) and the S7 reserve (200.5 ps). The flow now writes slice views with the SDC's derates,
 builds a buffer tree on `test_mode` and balances the top's clock tree again on a trial global route; run T5 with
-these fixes had reached the clock tree stage at this commit and is not yet routed, so none of its figures stands
-here. The ECO revision's physical patch, its sign-off configurations with `[frozen]` tables, the hand-off views
+these fixes has completed its clock tree stage (74.7 ps of skew at SS on the trial global route, `runs/rebuild.rst`)
+and is not yet routed, so none of its figures stands in the table. The ECO revision's physical patch, its sign-off configurations with `[frozen]` tables, the hand-off views
 and release 1.0 are open.
 
 ## Use
