@@ -1,0 +1,189 @@
+# Steps shared by the ECO stages of both levels, on a closed database that has been edited in
+# the session. The caller records the start with eco_start_state before any edit and lists the
+# cells that it added in ::eco_new_cells.
+
+proc is_filler {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+
+proc eco_start_state {} {
+  global start_cells start_pins
+  set block [ord::get_db_block]
+  set start_cells [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_filler $inst]} continue
+    dict set start_cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set start_pins [dict create]
+  foreach net [$block getNets] {
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+}
+
+# LEGALIZATION
+# Fillers within 4 um of a new cell make room for it. Every other cell is locked, so the legalizer
+# moves only the new cells, and each filler that no new cell covers goes back in its place.
+proc eco_legalize {} {
+  global start_cells
+  set block [ord::get_db_block]
+  set reach [expr {4 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach name $::eco_new_cells {
+    lassign [[$block findInst $name] getLocation] x y
+    lappend boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+  }
+  set fillers {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[is_filler $inst]} {
+      set box [$inst getBBox]
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+          odb::dbInst_destroy $inst
+          break
+        }
+      }
+    } elseif {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set new_boxes [lmap name $::eco_new_cells {[$block findInst $name] getBBox}]
+  set restored 0
+  foreach filler $fillers {
+    lassign $filler name master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    set x1 [expr {$x + [$master getWidth]}]
+    set y1 [expr {$y + [$master getHeight]}]
+    set clear 1
+    foreach box $new_boxes {
+      if {$x1 > [$box xMin] && $x < [$box xMax] && $y1 > [$box yMin] && $y < [$box yMax]} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} continue
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  puts "eco: [llength $fillers] fillers lifted, $restored put back"
+  check_placement
+}
+
+proc eco_moved_cells {} {
+  global start_cells
+  set block [ord::get_db_block]
+  set moved {}
+  dict for {name state} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [lrange $state 0 1] ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  return $moved
+}
+
+# Every net whose pins changed loses its wires, and the incremental global route ends.
+proc eco_changed_nets {} {
+  global start_pins
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend changed $name
+  }
+  return $changed
+}
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231, a pin without an access point, on a net that the ECO did
+# not touch. The wires of the nets that it names are destroyed too, and it runs again.
+proc named_nets {text} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach word [regexp -all -inline {[^\s(),:']+} $text] {
+    set net [$block findNet $word]
+    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [set iterm [$inst findITerm $pin]] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc eco_detailed_route {prefix} {
+  global rerouted
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+      tee -file $prefix.log [list detailed_route -output_drc $prefix.drc.rpt -output_maze $prefix.maze.log -verbose 1]
+    } message]
+    set messages [expr {[file exists $prefix.log] ? [exec cat $prefix.log] : ""}]
+    if {!$failed} break
+    if {![regexp {DRT-1231} "$message $messages"] || $attempt >= 3} {
+      error "detailed routing failed: $message"
+    }
+    set nets [named_nets [join [regexp -all -inline -line {^.*DRT-1231.*$} "$message\n$messages"] \n]]
+    if {![llength $nets]} {
+      error "DRT-1231 names no net: $message"
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted [$net getName]
+    }
+    puts "eco: DRT-1231 in attempt $attempt, wires of [llength $nets] nets destroyed: [lmap net $nets {$net getName}]"
+  }
+  set violations [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $messages] end]
+  if {$violations eq ""} {
+    error "the detailed router reported no violation count"
+  }
+  return $violations
+}
+
+# FIGURES
+proc eco_figures {file extra} {
+  global start_cells rerouted
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && ![is_filler $inst]} {
+      incr added
+    }
+  }
+  set removed 0
+  dict for {name state} $start_cells {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  set figures [dict create cells_added $added cells_removed $removed cells_moved [llength [eco_moved_cells]] \
+    nets_rerouted [llength [lsort -unique $rerouted]]]
+  puts "eco: [join [lmap {key value} $figures {expr {"$value $key"}}] {, }]"
+  write_figures $file [dict merge $figures $extra [area_figures]]
+}

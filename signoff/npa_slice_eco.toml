@@ -1,0 +1,83 @@
+include = "signoff/npa_slice.limits.toml"
+design = "designs/npa_slice_eco.json"
+
+[files]
+synth = "build/eco/slice/synth.v"
+odb = "build/eco/slice/closed.odb"
+gds = "build/eco/slice/closed.gds"
+
+# FROZEN DESIGN
+# The ECO starts from the base slice's closed database. Its two new registers are the only new
+# sinks of the clock tree, each on an existing leaf net of its clock.
+[frozen]
+start = "build/eco/base_slice/closed.odb"
+keep = ["clock_tree", "pins", "pin_order", "outline"]
+except = ["diagonal_flag$_SDFF_PP0_", "u_datapath.diagonal_fits_s16$_DFF_P_"]
+reason = "the diagonal saturation flag and its S16 register are new flops of the second ECO, joined to the nearest leaf of their clock"
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 1000
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/npa_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/npa_slice.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/eco/tree/tb/models/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
+
+# PORT BUDGETS
+# The slice's own budgets, derived from the top in constraints/npa_slice.sdc: a top register drives each input
+# and captures each output across the spine, leaving 250 ps outside the slice in mode func. Shift mode adds
+# 0.5 ns for the spine and the lock-up latch to the top's 3.0 ns.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# COVERAGE
+[[coverage.exclude]]
+module = "npa_event_queue"
+text = ["if (first_valid) begin", "end else if (second_valid) begin"]
+reason = "a second pending event exists only after two decisions in one cycle, and no decision can follow in the next cycle, since the holding register is then empty and samples arrive two cycles apart"
+
+[[coverage.exclude]]
+module = "npa_saturate"
+text = ["assign result = negative ? '0"]
+reason = "the unsigned clamps take e*e and the variance update with its rounding constant, which are never negative"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["spare_out[1]", "spare_out[2]", "spare_out[3]"]
+reason = "driven low; spare_out[0] carries the diagonal saturation flag, and the top uses no other bit"
