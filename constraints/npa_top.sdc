@@ -91,13 +91,13 @@ if {$mode eq "func"} {
   set_output_delay 1000 {*}$fabric_clock -max $status_outputs
   set_input_delay 1250 {*}$fabric_clock -max $context_inputs
   set_output_delay 1250 {*}$fabric_clock -max $context_outputs
-  # Test ports carry no functional traffic, so an input gets only 50 ps outside and an output,
-  # which nothing captures in this mode, none. A slice chain leaves through a lock-up latch that
-  # opens half a cycle late and then crosses the spine to the south edge.
+  # Test ports carry no functional traffic, so each gets the 50 ps of the specification's test
+  # port budget outside, inputs and outputs alike. A slice chain leaves through a lock-up latch
+  # that opens half a cycle late and then crosses the spine to the south edge.
   set_input_delay 50 {*}$core_clock -max [get_ports [concat scan_en test_mode $core_scan_in]]
-  set_output_delay 0 {*}$core_clock -max [get_ports $core_scan_out]
+  set_output_delay 50 {*}$core_clock -max [get_ports $core_scan_out]
   set_input_delay 50 {*}$fabric_clock -max $fabric_scan_in
-  set_output_delay 0 {*}$fabric_clock -max $fabric_scan_out
+  set_output_delay 50 {*}$fabric_clock -max $fabric_scan_out
 } else {
   set_input_delay 3000 {*}$core_clock -max $core_inputs
   set_output_delay 3000 {*}$core_clock -max $core_outputs

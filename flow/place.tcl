@@ -21,7 +21,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports
-repair_design
+if {![info exists repair_design_options]} {
+  set repair_design_options {}
+}
+repair_design {*}$repair_design_options
 detailed_placement
 check_placement
 

@@ -36,8 +36,8 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
 
 # TEST PORT BUDGETS
-# In mode func the scan ports carry nothing, so they get a small budget of their own. The SDC
-# gives the outputs none of it, since nothing captures them in that mode.
+# In mode func the scan ports carry nothing, so they get a small budget of their own, which the
+# SDC sets on inputs and outputs alike.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]

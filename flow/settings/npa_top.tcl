@@ -40,6 +40,10 @@ set port_trees {
 
 # PLACEMENT
 set place_density 0.55
+# Run T4 left net5839, a BUFx10 that the repair at placement put in front of 84 decoder loads,
+# at 340 ps of slew at FF after routing (limit 320 ps), while global-route parasitics had it
+# inside. The electrical repairs at placement and on global routes keep 20% of slew margin.
+set repair_design_options {-slew_margin 20}
 set scan_chains {clk_core {16 17} clk_fab {18 19}}
 set hold_margin_ps 10
 set setup_margin_ps 0
@@ -67,7 +71,11 @@ set block_clock_tolerance_ps 5
 set block_route_rounds 3
 set max_insertion_ps 595
 set max_skew_ps 100
-set route_hold_margin_ps 20
+# Run T4 lost 57 ps of hold at FF from the global route (+20.0 ps) to the routed database
+# (-37.4 ps), on the configuration registers of slice 7, while its clock tree was balanced on
+# placement estimates only. The tree is now balanced again on a trial global route, and the
+# repair on global routes keeps 40 ps, about two thirds of that move.
+set route_hold_margin_ps 40
 # After routing, cells of short paths move to RVT where 30 ps of setup slack stays.
 set closure_hold_rounds 3
 set closure_hold_setup_margin_ps 30
