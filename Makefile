@@ -156,11 +156,14 @@ $(TOP)/final.odb: $(TOP)/route.stamp
 $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v: $(TOP)/final.odb
 	@test -f $@
 
-$(TOP)/closure.stamp: $(TOP)/final.odb $(TOP)/final.spef flow/closure.tcl flow/closure_write.tcl flow/stream.tcl flow/scan_enable.tcl flow/block_clock.tcl \
+# Hold misses that the swaps leave get buffers on the routed database, with incremental routing.
+$(TOP)/closure.stamp: $(TOP)/final.odb $(TOP)/final.spef flow/closure.tcl flow/closure_write.tcl flow/closure_hold.tcl \
+		flow/eco_route.tcl flow/stream.tcl flow/scan_enable.tcl flow/block_clock.tcl \
 		flow/settings/npa_top.tcl constraints/npa_top.sdc $(SLICE)/closed.gds $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(TOP)/closed.odb: $(TOP)/closure.stamp
 	$(call run_stage,npa_top,closure,$(TOP),$(OPENROAD) flow/closure.tcl)
+	$(call run_stage,npa_top,closure_hold,$(TOP),$(OPENROAD) flow/closure_hold.tcl)
 
 $(TOP)/closed.gds $(TOP)/closed.def $(TOP)/closed.spef $(TOP)/closed.v: $(TOP)/closed.odb
 	@test -f $@

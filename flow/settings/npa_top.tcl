@@ -79,6 +79,10 @@ set route_hold_margin_ps 40
 # After routing, cells of short paths move to RVT where 30 ps of setup slack stays.
 set closure_hold_rounds 3
 set closure_hold_setup_margin_ps 30
+# Hold misses that the swaps leave get buffers on the routed database (flow/closure_hold.tcl),
+# chosen on extracted parasitics: 5 ps of hold margin, and 10 ps of setup slack kept.
+set closure_hold_buffer_margin_ps 5
+set closure_hold_buffer_setup_margin_ps 10
 
 # ROUTING
 # Buffer removal during the repair on global routes left a negative edge usage in the
