@@ -16,7 +16,7 @@ OPENROAD_TCL := flow/platform.tcl flow/load.tcl flow/checks.tcl flow/reports.tcl
 
 .PHONY: all slice top ci ci-flow cells check-floorplan check-floorplan-top check-floorplan-test clean-slice clean-top FORCE \
 	slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-route slice-closure slice-abstract \
-	top-synth top-floorplan top-global-place top-place top-cts top-route top-closure top-abstract handoff signoff
+	top-synth top-floorplan top-global-place top-place top-cts top-route top-closure top-abstract top-place-picture handoff signoff
 
 all: slice top
 slice: slice-closure slice-abstract
@@ -182,6 +182,11 @@ top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/final.odb $(TOP)/final.gds
 top-closure: $(TOP)/closed.odb $(TOP)/closed.gds
+
+# The top's placement with its own cells drawn by kind, which the flow's layout images leave out.
+$(TOP)/place_cells.png: $(TOP)/place.odb scripts/place_picture.tcl
+	DESIGN=npa_top BUILD_DIR=$(TOP) PICTURE_DB=$< PICTURE_PNG=$@ $(OPENROAD) scripts/place_picture.tcl
+top-place-picture: $(TOP)/place_cells.png
 top-abstract: $(TOP)/views/npa_top.lef
 
 # HAND-OFF
