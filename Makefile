@@ -190,18 +190,9 @@ top-place-picture: $(TOP)/place_cells.png
 top-abstract: $(TOP)/views/npa_top.lef
 
 # HAND-OFF
-# Each level's GDS, LEF, Liberty for the three corners, netlist, SPEF and SDC, copied under build/handoff.
-HANDOFF := build/handoff
-handoff: slice-closure slice-abstract top-closure top-abstract
-	@for level in slice top; do \
-		design=npa_$$level; source=build/$$level; target=$(HANDOFF)/$$design; \
-		mkdir -p $$target; \
-		cp $$source/closed.gds $$source/closed.v $$source/closed.spef $$target/; \
-		cp $$source/views/$$design.lef $$source/views/$${design}_slow.lib $$source/views/$${design}_typical.lib \
-			$$source/views/$${design}_fast.lib $$target/; \
-		cp constraints/$$design.sdc $$target/; \
-		echo "$$target: $$(ls $$target | tr '\n' ' ')"; \
-	done
+# The rules are in scripts/handoff.mk: the base revision from build/LEVEL and the ECO revision
+# from build/eco/LEVEL once it has been built.
+include scripts/handoff.mk
 
 # SIGN-OFF
 # Both levels from a clean build, the sign-off command on each, and the project's own checks.

@@ -37,16 +37,22 @@ check-flat-timing:
 		FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF) \
 		scripts/flat_timing.sh $(CHECKS_DIR)/flat
 
-# The clock check judges the sinks of the last flat run at SS in mode func. A report older than
-# any input of that run is stale and fails.
+# The clock check judges the sinks of the last flat run in mode func, at SS and at FF. A report
+# older than any input of that run is stale and fails.
 CHECK_CLOCK_SINKS := $(CHECKS_DIR)/flat/func_ss/clock_sinks.rpt
+CHECK_CLOCK_SINKS_FF := $(CHECKS_DIR)/flat/func_ff/clock_sinks.rpt
 check-clock-flat:
-	@for input in $(CHECK_SLICE_DB) $(CHECK_SLICE_SPEF) $(CHECK_TOP_DB) $(CHECK_TOP_SPEF); do \
-		if [ -f "$$input" ] && [ "$$input" -nt $(CHECK_CLOCK_SINKS) ]; then \
-			echo "FAIL clock flat: $(CHECK_CLOCK_SINKS) is older than $$input, run check-flat-timing"; exit 1; \
-		fi; \
-	done
-	tclsh scripts/clock_tree_flat.tcl $(CHECK_CLOCK_SINKS)
+	@status=0; \
+	for report in $(CHECK_CLOCK_SINKS) $(CHECK_CLOCK_SINKS_FF); do \
+		for input in $(CHECK_SLICE_DB) $(CHECK_SLICE_SPEF) $(CHECK_TOP_DB) $(CHECK_TOP_SPEF); do \
+			if [ -f "$$input" ] && [ "$$input" -nt $$report ]; then \
+				echo "FAIL clock flat: $$report is older than $$input, run check-flat-timing"; exit 1; \
+			fi; \
+		done; \
+		echo "$$report:"; \
+		tclsh scripts/clock_tree_flat.tcl $$report || status=1; \
+	done; \
+	exit $$status
 
 # CELLS AND OUTLINE
 check-slvt:

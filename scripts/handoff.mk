@@ -1,17 +1,18 @@
 # HAND-OFF
 # Every revision and level gets its GDS, LEF abstract, Liberty at three corners, netlist, SPEF by
 # corner and SDC by mode under build/handoff/REVISION/LEVEL. The base revision comes from
-# build/LEVEL, and the ECO revision from build/eco/LEVEL once that folder holds a build.
+# build/LEVEL, and the ECO revision from build/eco/LEVEL once either level of it is closed.
 HANDOFF ?= build/handoff
 HANDOFF_BASE_BUILD ?= build
 HANDOFF_ECO_BUILD ?= build/eco
-HANDOFF_REVISIONS := base $(if $(wildcard $(HANDOFF_ECO_BUILD)/*),eco)
 HANDOFF_LEVELS := slice top
+HANDOFF_REVISIONS := base $(if $(wildcard $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ECO_BUILD)/$(level)/closed.odb)),eco)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+HANDOFF_THREADS ?= 4
+HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-sdc-bad pin-table
+.PHONY: handoff handoff-sdc-bad pin-table pin-table-check pin-table-bad
 
 handoff_build = $(if $(filter eco,$(1)),$(HANDOFF_ECO_BUILD),$(HANDOFF_BASE_BUILD))/$(2)
 # The ECO revision is read with its own sign-off configuration, which has the same modes.
@@ -97,7 +98,38 @@ handoff-sdc-bad: $(HANDOFF)/base/slice/npa_slice_func.sdc $(HANDOFF_BASE_BUILD)/
 	done
 
 # PIN ORDER
-# Pins are fixed at the floorplan, so the routed database gives the same table.
+# Pins are fixed at the floorplan, so the routed database gives the same table. The check reads
+# the routed DEF of the same build as text and never starts the flow.
 PIN_TABLE_DB ?= $(HANDOFF_BASE_BUILD)/top/closed.odb
+PIN_TABLE_DEF ?= $(HANDOFF_BASE_BUILD)/top/closed.def
+PIN_TABLE_SOURCE ?= $(PIN_TABLE_DB)
+PIN_TABLE_DOC ?= doc/pin_order.rst
 pin-table: $(PIN_TABLE_DB)
-	PIN_TABLE_DB=$< PIN_TABLE_OUT=doc/pin_order.rst $(HANDOFF_OPENROAD) scripts/pin_table.tcl
+	PIN_TABLE_DB=$< PIN_TABLE_SOURCE="$(PIN_TABLE_SOURCE)" PIN_TABLE_OUT=$(PIN_TABLE_DOC) \
+		$(HANDOFF_OPENROAD) scripts/pin_table.tcl
+	$(MAKE) --no-print-directory pin-table-check
+
+pin-table-check:
+	PIN_TABLE_CHECK=$(PIN_TABLE_DOC) PIN_TABLE_DEF=$(PIN_TABLE_DEF) tclsh scripts/pin_table.tcl
+
+# The check must refuse a table with one pin moved by a track and one with a pin left out.
+pin-table-bad:
+	@mkdir -p $(HANDOFF_BAD)
+	@awk -F', ' 'BEGIN {OFS = ", "} /csv-table:: North-edge/ {north = 1} \
+		north && /^   1, / {$$NF = sprintf("%.3f", $$NF + 0.048); north = 0} {print}' \
+		$(PIN_TABLE_DOC) > $(HANDOFF_BAD)/moved_pin.rst
+	@awk '/csv-table:: West/ {other = 1} other && /^   [a-z]+, / {other = 0; next} {print}' \
+		$(PIN_TABLE_DOC) > $(HANDOFF_BAD)/missing_pin.rst
+	@for case in moved_pin:'reads \{' missing_pin:'lists [0-9]+ pins'; do \
+		name=$${case%%:*}; reason=$${case#*:}; \
+		if cmp -s $(PIN_TABLE_DOC) $(HANDOFF_BAD)/$$name.rst; then \
+			echo "FAIL pin-table-bad: $$name.rst was not made"; exit 1; \
+		elif PIN_TABLE_CHECK=$(HANDOFF_BAD)/$$name.rst PIN_TABLE_DEF=$(PIN_TABLE_DEF) \
+				tclsh scripts/pin_table.tcl > $(HANDOFF_BAD)/$$name.log 2>&1; then \
+			echo "FAIL pin-table-bad: $$name.rst passes"; exit 1; \
+		elif ! grep -Eq "^FAIL pin table: .*$$reason" $(HANDOFF_BAD)/$$name.log; then \
+			tail -n 5 $(HANDOFF_BAD)/$$name.log; echo "FAIL pin-table-bad: $$name.rst refused for another reason"; exit 1; \
+		else \
+			grep -h '^FAIL' $(HANDOFF_BAD)/$$name.log; echo "PASS pin-table-bad: $$name.rst refused"; \
+		fi; \
+	done

@@ -32,6 +32,7 @@ if {[info exists ::env(HANDOFF_SLICE_VIEWS)] && $::env(HANDOFF_SLICE_VIEWS) ne "
   set slice_views $::env(HANDOFF_SLICE_VIEWS)
 }
 set label "$design $mode"
+set shown [regsub {\.new$} $sdc_out ""]
 foreach file [list $netlist $signoff_config {*}$spef] {
   if {![file exists $file]} {
     fail "$label: no file $file"
@@ -154,7 +155,7 @@ if {$read_back} {
     }
     fail "$label: $sdc_out reads back differently from line [expr {$index + 1}] of its constraints:\n  [lindex $written $index]\n  [lindex $rewritten $index]"
   }
-  puts "PASS handoff sdc $label: $sdc_out reads back alone, [llength $written] constraints, [llength [all_clocks]] clocks"
+  puts "PASS handoff sdc $label: $shown reads back alone, [llength $written] constraints, [llength [all_clocks]] clocks"
   exit 0
 }
 
@@ -192,9 +193,22 @@ set header [list \
   "# $design, mode $mode: [join $mode_sdc {, }] as $signoff_config reads it, resolved on" \
   "# [file tail $netlist] $spef_note by scripts/handoff_sdc.tcl. A port delay with -reference_pin" \
   "# counts from the clock arrival at that register, the one nearest the mean arrival at SS and FF."]
+
+# The mean register arrival of each clock, which the logic outside must see at its own registers.
+if {[info commands mean_clock_arrival] ne ""} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set times {}
+    foreach corner $corners {
+      lappend times "[format %.1f [mean_clock_arrival $name $corner]] ps at [string toupper $corner]"
+    }
+    lappend header "# $name mean register arrival: [join $times {, }]"
+  }
+}
+
 set output [open $sdc_out w]
 puts $output [join $header \n]
 puts -nonewline $output [read_file $sdc_out.body]
 close $output
 file delete $sdc_out.body
-puts "handoff sdc $label: wrote $sdc_out"
+puts "handoff sdc $label: wrote $shown"
