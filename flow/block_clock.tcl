@@ -239,8 +239,10 @@ proc balance_block_clocks {port_net iterms clock window tolerance} {
     }
     estimate_parasitics -placement
   }
-  # The tree builder's non-default rules come off, since with them the incremental global router
-  # met a negative edge usage during repair.
+  # The tree builder's non-default rules come off. With the rules on, the first buffer removal
+  # in the repair on global routes leaves the incremental router a negative edge usage (GRT-0228,
+  # usage 65535), while with the rules on and removal skipped, or removal with the rules off, the
+  # repair round finishes (scripts/ndr_trial.tcl on the clock tree of run T6).
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL

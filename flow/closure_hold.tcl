@@ -29,7 +29,7 @@ set worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
 if {$worst >= 0} {
   puts [format "closure hold: no hold miss on the closed database (worst %.1f ps), no buffer added" $worst]
   write_figures $out/closure_hold_summary.rpt [dict create hold_buffers 0 hold_wns_ps $worst]
-  return
+  exit
 }
 puts [format "closure hold: worst hold slack %.1f ps on the closed database" $worst]
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $out/closure_hold_start.rpt

@@ -66,7 +66,9 @@ proc build_port_tree {port branch master} {
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] porttree_${name}_${stage}_$index]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      set output [odb::dbNet_create $block porttree_${name}_${stage}_$index]
+      # A net must not take its buffer's name: Yosys, which reads the routed netlist for the
+      # gate-level runs, refuses a cell and a wire of one name.
+      set output [odb::dbNet_create $block porttree_${name}_${stage}_${index}_net]
       foreach load $group {
         [dict get $load iterm] disconnect
         [dict get $load iterm] connect $output

@@ -85,8 +85,9 @@ set closure_hold_buffer_margin_ps 5
 set closure_hold_buffer_setup_margin_ps 10
 
 # ROUTING
-# Buffer removal during the repair on global routes left a negative edge usage in the
-# incremental router (GRT-0228), so the top's repair only adds and resizes.
+# Buffer removal during the repair on global routes leaves a negative edge usage in the
+# incremental router (GRT-0228) where a clock net carries a non-default rule, so the top's
+# repair only adds and resizes.
 set route_repair_options {-skip_buffer_removal}
 set route_threads 8
 set route_layer_adjustment 0.25
