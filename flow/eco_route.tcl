@@ -84,6 +84,14 @@ proc eco_legalize {} {
   }
   puts "eco: [llength $fillers] fillers lifted, $restored put back"
   check_placement
+
+  # New cells and the fillers put back have no supply connections yet, and the router takes their
+  # open rails for shorts with the grid that it cannot clear. A database read from DEF carries no
+  # global connection rules, so global_connect alone connects nothing: the rules are set again.
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  check_supplies 0
 }
 
 proc eco_moved_cells {} {
@@ -122,6 +130,7 @@ proc named_nets {text} {
   set block [ord::get_db_block]
   set nets {}
   foreach word [regexp -all -inline {[^\s(),:']+} $text] {
+    set word [string map {\\ {}} $word]
     set net [$block findNet $word]
     if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
       set inst [$block findInst $inst_name]
@@ -136,11 +145,12 @@ proc named_nets {text} {
   return $nets
 }
 
-proc eco_detailed_route {prefix} {
+proc eco_detailed_route_once {prefix} {
   global rerouted
   for {set attempt 1} {1} {incr attempt} {
     set failed [catch {
-      tee -file $prefix.log [list detailed_route -output_drc $prefix.drc.rpt -output_maze $prefix.maze.log -verbose 1]
+      tee -file $prefix.log [list detailed_route -output_drc $prefix.drc.rpt -output_maze $prefix.maze.log \
+        -drc_report_iter_step 1 -droute_end_iter $::eco_route_iterations -verbose 1]
     } message]
     set messages [expr {[file exists $prefix.log] ? [exec cat $prefix.log] : ""}]
     if {!$failed} break
@@ -162,6 +172,32 @@ proc eco_detailed_route {prefix} {
   set violations [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $messages] end]
   if {$violations eq ""} {
     error "the detailed router reported no violation count"
+  }
+  return $violations
+}
+
+# The router leaves shorts against wires of nets that the ECO did not touch, which it does not rip
+# up: 13 such shorts on M2 stayed from the third iteration on in a trial on the top. Each round
+# stops after a few iterations, and the wires of every net that a remaining violation names are
+# destroyed before the next.
+set eco_route_iterations 8
+proc eco_detailed_route {prefix} {
+  global rerouted
+  for {set round 1} {1} {incr round} {
+    set violations [eco_detailed_route_once $prefix]
+    if {$violations == 0 || $round >= 3} break
+    set handle [open $prefix.drc.rpt]
+    set report [read $handle]
+    close $handle
+    set nets [named_nets [join [regexp -all -inline -line {^\s*srcs:.*$} $report] \n]]
+    if {![llength $nets]} break
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted [$net getName]
+    }
+    puts "eco: round $round left $violations violations, wires of [llength $nets] nets destroyed: [lmap net $nets {$net getName}]"
   }
   return $violations
 }

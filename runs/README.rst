@@ -225,6 +225,17 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      -
      - 511.54 x 341.01
      -
+   * - T6
+     - slice run 9; scan output budget, slew and hold margins, closure hold stage
+     - GDS, sign-off (FAIL)
+     - 30,218
+     - +6.3
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - 62.6
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
@@ -241,3 +252,4 @@ Records
 - ``top-clock-tree.rst``: five structures tried for the top's clock tree against the slices' views.
 - ``top-routed.rst``: the first routed top (T3), its sign-off run and the flat timing across both levels.
 - ``rebuild.rst``: the clean rebuild of both levels (slice run 9, T4), its sign-off and the fixes that followed (T5).
+- ``top-t6.rst``: the first routed top with the T5 fixes, its sign-off, the hold stage and the GRT-0228 trial.

@@ -9,32 +9,38 @@ is ASAP7 at 1.0 GHz.
 
 ![Routed top](runs/npa_top_closed.png)
 
-The picture is the routed top of run T4: two columns of four slices facing the spine, which holds the top's own
-logic, with the sample and tap pins on the north edge. The routed slice is in `runs/npa_slice_closed.png`.
+The picture is the routed top of run T6: two columns of four slices facing the spine, which holds the top's own
+logic, with the sample and tap pins on the north edge. `runs/npa_top_place_cells.png` shows the spine's own cells
+at placement (registers red, logic blue, hold buffers yellow), and the routed slice is in
+`runs/npa_slice_closed.png`.
 
 ## Targets and results
 
-Figures come from one `make signoff` from a clean checkout of commit 8b3d134 (slice run 9, top run T4,
-`runs/rebuild.rst`), except the S7 reserve, which `make check-s7` measured on the same databases afterwards. Timing is
-from sign-off or, across both levels, from the flat timing check, at SS for setup and FF for hold, with extracted
-parasitics and 5% OCV. Macro timing rests on a typical-only view and is an estimate.
+Slice figures come from slice run 9, one `make signoff` from a clean checkout of commit 8b3d134
+(`runs/rebuild.rst`). Top figures come from run T6 on the same slices, built by make at commit 8a14c2e with the
+closure's hold stage of fbeb7a1 and some stamps renewed by hand (`runs/top-t6.rst`); flat figures are from T4, the
+top of that clean run. Timing is from sign-off at SS for setup and FF for hold, with extracted parasitics and 5% OCV.
+Macro timing rests on a typical-only view and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz core, 400 MHz fabric | slice: setup +6.2 ps, hold +15.6 ps (SIGNOFF PASS); top: setup +31.8 ps, hold -17.1 ps at FF (51 endpoints); flat: setup -48.9 ps, hold -31.9 ps | run 9 and T4 sign-off, flat check |
-| insertion, skew | at most 595 ps, 100 ps | 444.3 to 542.9 ps, 98.6 ps over all 44,566 flop and register-file clock pins | flat check, T4 |
+| clock, slice | 1.0 GHz | setup +6.2 ps, hold +15.6 ps (SIGNOFF PASS) | run 9 sign-off |
+| clock, top | 1.0 GHz core, 400 MHz fabric | setup +6.3 ps, hold +2.6 ps on the slice views, every mode and corner | T6 sign-off |
+| flat timing | setup and hold met across both levels | not measured on T6 (three nets partly annotated, see below); T4: setup -48.9 ps, hold -31.9 ps | flat check |
+| insertion, skew | at most 595 ps, 100 ps over all flop and register-file pins | T6 top sinks with the slices' windows 517.6 to 590.5 ps, skew 72.9 ps at SS and 102.7 ps at FF (flow report); flat over all 44,566 pins not measured on T6; T4: 98.6 ps at SS, 131.1 ps at FF (miss) | T6 closure, T4 flat check |
+| port skew | port registers within 50 ps of their mean | 62.8 ps at `lockup_scan_out_6` (miss) | T6 sign-off |
 | S7 reserve | at least 250 ps of setup slack at SS | 200.5 ps at `fraction_s7[13]` (miss) | `make check-s7`, run 9 |
 | slice cells | 27,000 estimated, 54,000 locked | planned size corrected to the first synthesis at `UPDATE_INTERVAL` 4: about 36,400 (36,403 in run 9) | first synthesis, run 9 |
-| top own cells | 12,000 estimated, 24,000 locked | planned size corrected to the first synthesis: about 30,200 (30,218 in T4, within the 1.5 times that the size check allows) | T4 |
+| top own cells | 12,000 estimated, 24,000 locked | planned size corrected to the first synthesis: about 30,200 (30,218 in T6, within the 1.5 times that the size check allows) | T6 |
 | throughput | updates_per_kcycle >= 250 | 250 at interval 4 (500 at interval 2) | bench workload |
 | turnaround | at most 20 cycles | 17 plus at most 2 of wait | specification, bench |
 | slice outline | 12,700 to 12,960 um2 die (goal) | 158.98 x 80.73 um die, 12,834 um2; core 156.82 x 78.57 um, 46.3% at floorplan | run 9, outline check |
-| top outline | 176,360 to 179,920 um2 die (goal), channels at most 12 um | 515.86 x 345.33 um die, 178,142 um2; channels 5.91 to 5.96 um | T4, outline check |
-| SLVT share | at most 32% of cells | 10.9% slice, 9.9% top | SLVT check, run 9 and T4 |
-| IR drop, power | 1.0% slice, 2.0% top | both pass; top 201.1 mW, slice 23.9 mW | sign-off, run 9 and T4 |
-| bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20 (top), 29/30 and 19/20 (slice); lines and branches 100% | sign-off, run 9 and T4 |
-| four-state, scan | no unknown control output after reset; shift through every chain | both pass (20 top chains, 2 slice chains) | own checks, T4 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF FAIL, 23 checks passed (LVS, DRC, gate-level runs and parasitics among them) | run 9 and T4 |
+| top outline | 176,360 to 179,920 um2 die (goal), channels at most 12 um | 515.86 x 345.33 um die, 178,143 um2; channels 5.91 to 5.96 um | T6, outline check |
+| SLVT share | at most 32% of cells | 10.9% slice, 8.0% top | SLVT check, run 9 and T6 |
+| IR drop, power | 1.0% slice, 2.0% top | slice 23.9 mW, passes; top not measured on T6 (netlist read stopped), T4 201.1 mW and passed | sign-off, run 9, T4 |
+| electrical | slew, capacitance, fanout | top passes (`test_mode` tree and 20% slew margin) | T6 sign-off |
+| bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20 (top), 29/30 and 19/20 (slice); lines and branches 100% | sign-off, run 9 and T6 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF FAIL, 17 checks passed (DRC, LVS, routing, slack, electrical, sdc among them) | run 9 and T6 |
 
 The outlines are derived in `doc/plan.rst` (Floorplan and clocking). The slice's 5,091 um2 of cells, 562 um2 of
 macros and 47 um2 of taps give 5,700 um2, and at 46% that is a 12,391 um2 core, which at 2:1 on the row and track
@@ -46,18 +52,25 @@ margin of 2.16 um all round.
 
 Closed: specification, reference model, full RTL of both levels, the top-level bench with ten runs passing at both
 update intervals, mutants and coverage, synthesis, scan, floorplan, placement, clock trees, routing and GDS of both
-levels from one `make signoff` on a clean checkout, the slice's sign-off (SIGNOFF PASS), the top's gate-level runs
-(the sharing assertion now waits for the first reset), parasitics on every net and the clock slew at the top, and
-the own checks other than flat timing and the S7 reserve. Both ECO patches (denominator clamp, diagonal saturation
-flag) pass bench, mutants and coverage on the patched RTL at both levels.
+levels, the slice's sign-off (SIGNOFF PASS), and at the top (T6) setup and hold on the slice views, the slew on
+`test_mode` and on the repair nets, the scan outputs' budget, DRC, LVS and the record row. Both ECO patches
+(denominator clamp, diagonal saturation flag) pass bench, mutants and coverage on the patched RTL at both levels.
+`make handoff` writes GDS, LEF, Liberty at three corners, netlist, SPEF by corner and stand-alone SDC by mode for
+each revision and level, and `doc/integration.rst` and the generated pin table `doc/pin_order.rst` describe the
+block for integration (figures of T4).
 
-Open, each in `signoff/pending` with its figure: hold at the top (-17.1 ps at FF into slice 7), slew on `test_mode`
-and on one repair buffer's net, the scan outputs' budget in mode func, the top's record row, flat timing (setup
--48.9 ps, hold -31.9 ps) and the S7 reserve (200.5 ps). The flow now writes slice views with the SDC's derates,
-builds a buffer tree on `test_mode` and balances the top's clock tree again on a trial global route; run T5 with
-these fixes has completed its clock tree stage (74.7 ps of skew at SS on the trial global route, `runs/rebuild.rst`)
-and is not yet routed, so none of its figures stands in the table. The ECO revision's physical patch, its sign-off configurations with `[frozen]` tables, the hand-off views
-and release 1.0 are open.
+Open, each in `signoff/pending` with its figure and cause:
+
+- The top's port tree named nets as their buffers, which stopped every check that reads the routed netlist in T6
+  (rtl, structure, crossings, equiv, gate-level runs, power, IR, parasitics, and the flat timing and clock checks).
+  The flow names them apart since commit fbeb7a1; the top run with that fix (T7) has not reached sign-off.
+- Port skew at the top (62.8 ps against 50 ps at two lock-up latches), after the closure's clock balance.
+- The routed top clock still moves from its global-route estimate (hold +40.0 ps on global routes, -12.3 ps routed in
+  T6), which the closure's swaps recover; calibrating the clock wire estimate to the extraction is not done.
+- Flat clock skew at FF (131.1 ps in T4) and flat timing, not measured on T6.
+- The S7 reserve (200.5 ps against 250 ps), which needs a new slice run.
+- The ECO revision's physical patch and its sign-off (the slice patch stage is written and routing; `[frozen]`
+  tables in progress), and release 1.0.
 
 ## Use
 
