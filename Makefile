@@ -253,3 +253,4 @@ clean-slice:
 clean-top:
 	rm -rf $(TOP)/*.stamp $(TOP)/*.odb $(TOP)/synth.v $(TOP)/final.* $(TOP)/closed.* $(TOP)/views
 include scripts/checks.mk
+include eco/eco.mk

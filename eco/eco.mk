@@ -3,7 +3,17 @@
 ECO_TREE := build/eco/tree
 ECO_SIGNOFF_FUNC := lock,design,bench,mutants,coverage
 
-.PHONY: eco-tree eco-bench eco-bench-top eco-bench-slice
+.PHONY: eco eco-tree eco-bench eco-bench-top eco-bench-slice
+
+eco: eco-slice-signoff eco-top-signoff eco-check
+
+# A stamp over inputs that are read where the base flow leaves them. A missing one fails the
+# stamp, and the base stages are never started from here.
+define stamp_files
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
 
 eco-tree:
 	scripts/eco_tree.sh $(ECO_TREE)
@@ -31,7 +41,7 @@ ECO_PATCHES := eco/01_clamp.patch eco/02_flag.patch
 ECO_LAUNCH ?=
 ECO_THREADS ?= 3
 
-.PHONY: eco-slice eco-slice-synth eco-slice-patch eco-slice-route eco-slice-views eco-slice-scan eco-slice-signoff
+.PHONY: eco-slice eco-slice-synth eco-slice-patch eco-slice-route eco-slice-views eco-slice-signoff
 
 eco-slice: eco-slice-route eco-slice-views
 
@@ -43,10 +53,11 @@ $(ECO_SLICE)/synth.v: $(ECO_SLICE)/synth.stamp
 	$(call run_stage,npa_slice,synth,$(ECO_SLICE),RTL_FILES="$$(ls $(ECO_SLICE_TREE)/rtl/*.sv)" $(ECO_LAUNCH) $(YOSYS) flow/synth.tcl)
 
 # BASE DATABASE
-$(ECO_SLICE_START)/start.stamp: $(addprefix $(ECO_BASE_SLICE)/,closed.odb closed.v closed.spef synth.v scan_chains.rpt) FORCE
-	$(stamp)
+ECO_SLICE_START_FILES := $(addprefix $(ECO_BASE_SLICE)/,closed.odb closed.v closed.spef synth.v scan_chains.rpt)
+$(ECO_SLICE_START)/start.stamp: FORCE
+	$(call stamp_files,$(ECO_SLICE_START_FILES))
 $(ECO_SLICE_START)/closed.odb: $(ECO_SLICE_START)/start.stamp
-	cp $(addprefix $(ECO_BASE_SLICE)/,closed.odb closed.v closed.spef synth.v scan_chains.rpt) $(ECO_SLICE_START)/
+	cp $(ECO_SLICE_START_FILES) $(ECO_SLICE_START)/
 
 # PATCH
 $(ECO_SLICE)/patch.tcl: $(ECO_SLICE)/synth.v $(ECO_SLICE_START)/closed.odb scripts/eco_patch.py
@@ -80,15 +91,47 @@ eco-slice-patch: $(ECO_SLICE)/patch.tcl
 eco-slice-route: $(ECO_SLICE)/closed.odb $(ECO_SLICE)/closed.gds
 eco-slice-views: $(ECO_SLICE)/views/npa_slice.lef
 
-# SCAN SHIFT
-# The project's shift simulation, on the ECO netlist and its chain report.
-eco-slice-scan: $(ECO_SLICE)/closed.odb
-	@$(call check_netlist,$(ECO_SLICE)/closed.odb,$(ECO_SLICE)/checks/npa_slice.v)
-	SCAN_SLICE_NETLIST=$(ECO_SLICE)/checks/npa_slice.v SCAN_SLICE_CHAINS=$(ECO_SLICE)/scan_chains.rpt \
-		$(ECO_LAUNCH) scripts/scan_shift.sh $(ECO_SLICE)/checks/scan slice
-
 eco-slice-signoff: eco-slice
 	signoff run signoff/npa_slice_eco.toml -j $(ECO_THREADS) --out build/eco/signoff_slice
+
+# PROJECT CHECKS
+# The checks of scripts/checks.mk on the ECO revision. As there, the inputs are read where the
+# ECO stages leave them and are never rebuilt from here. ECO_CHECK_TOP_DB may name another top
+# for the SLVT and outline checks while the ECO top is not built.
+ECO_CHECKS_DIR := build/eco/checks
+ECO_CHECK_TOP_DB ?= $(ECO_TOP)/closed.odb
+ECO_CHECKS := eco-slice-scan eco-slvt eco-outline eco-fourstate
+
+.PHONY: eco-check $(ECO_CHECKS)
+
+# The shift runs through the ECO's chains, whose lengths come from its own chain report.
+eco-slice-scan:
+	@$(call check_netlist,$(ECO_SLICE)/closed.odb,$(ECO_CHECKS_DIR)/netlist/npa_slice.v)
+	SCAN_SLICE_NETLIST=$(ECO_CHECKS_DIR)/netlist/npa_slice.v SCAN_SLICE_CHAINS=$(ECO_SLICE)/scan_chains.rpt \
+		$(ECO_LAUNCH) scripts/scan_shift.sh $(ECO_CHECKS_DIR)/scan/slice slice
+
+eco-slvt:
+	SLVT_SLICE_DB=$(ECO_SLICE)/closed.odb SLVT_TOP_DB=$(ECO_CHECK_TOP_DB) $(CHECK_OPENROAD) scripts/check_slvt.tcl
+
+# The ECO keeps the base floorplan, so the starting utilization is judged on it.
+eco-outline:
+	OUTLINE_SLICE_SYNTH=$(ECO_SLICE)/synth.v OUTLINE_SLICE_FLOORPLAN=$(CHECK_SLICE_FLOORPLAN) \
+		OUTLINE_TOP_DB=$(ECO_CHECK_TOP_DB) $(CHECK_OPENROAD) scripts/check_outline.tcl
+
+# The patched sources come from a tree of their own, because eco-tree may rewrite build/eco/tree
+# while a sign-off run reads it.
+eco-fourstate:
+	scripts/eco_tree.sh $(ECO_CHECKS_DIR)/tree > /dev/null
+	cd $(ECO_CHECKS_DIR)/tree && scripts/fourstate.sh $(CURDIR)/$(ECO_CHECKS_DIR)/fourstate
+
+eco-check:
+	@failed=""; \
+	for target in $(ECO_CHECKS); do \
+		echo "== $$target"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL eco-check:$$failed"; exit 1; fi; \
+	echo "PASS eco-check: $(ECO_CHECKS)"
 
 # TOP LAYOUT
 # The patches leave the top's RTL as it is, so the top keeps its netlist. The ECO stage puts the
@@ -108,10 +151,11 @@ $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.stamp
 	@scripts/eco_tree.sh $(ECO_SLICE_TREE) > /dev/null
 	$(call run_stage,npa_top,synth,$(ECO_TOP),RTL_FILES="$$(ls $(ECO_SLICE_TREE)/rtl/*.sv)" $(ECO_LAUNCH) $(YOSYS) flow/synth.tcl)
 
-$(ECO_TOP_START)/start.stamp: $(addprefix $(ECO_BASE_TOP)/,closed.odb closed.spef) $(ECO_BASE_SLICE)/views/npa_slice.lef FORCE
-	$(stamp)
+ECO_TOP_START_FILES := $(addprefix $(ECO_BASE_TOP)/,closed.odb closed.spef) $(ECO_BASE_SLICE)/views/npa_slice.lef
+$(ECO_TOP_START)/start.stamp: FORCE
+	$(call stamp_files,$(ECO_TOP_START_FILES))
 $(ECO_TOP_START)/closed.odb: $(ECO_TOP_START)/start.stamp
-	cp $(addprefix $(ECO_BASE_TOP)/,closed.odb closed.spef) $(ECO_BASE_SLICE)/views/npa_slice.lef $(ECO_TOP_START)/
+	cp $(ECO_TOP_START_FILES) $(ECO_TOP_START)/
 
 $(ECO_TOP)/eco.stamp: $(ECO_TOP_START)/closed.odb $(ECO_SLICE)/closed.gds $(ECO_SLICE)/views/npa_slice.lef \
 		$(ECO_SLICE)/views/npa_slice_slow.lib $(ECO_SLICE)/views/npa_slice_fast.lib flow/eco_top.tcl flow/eco_route.tcl \

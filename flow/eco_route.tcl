@@ -130,8 +130,11 @@ proc named_nets {text} {
   set block [ord::get_db_block]
   set nets {}
   foreach word [regexp -all -inline {[^\s(),:']+} $text] {
-    set word [string map {\\ {}} $word]
     set net [$block findNet $word]
+    if {$net eq "NULL"} {
+      set word [string map {\\ {}} $word]
+      set net [$block findNet $word]
+    }
     if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
       set inst [$block findInst $inst_name]
       if {$inst ne "NULL" && [set iterm [$inst findITerm $pin]] ne "NULL"} {

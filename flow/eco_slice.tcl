@@ -33,6 +33,50 @@ foreach net [$block getNets] {
   }
 }
 
+# HOLD ON THE NEW PATHS
+# A new flop joins its scan chain between flops of other clock leaves, and the skew between the
+# leaves can leave the shift path short at FF. A path through a new cell that misses hold with the
+# route stage's margin gets buffers in front of its endpoint, one at a time and at most four.
+estimate_parasitics -placement
+set new_outputs {}
+foreach name $::eco_new_cells {
+  lappend new_outputs {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
+}
+# STA's names drop the escapes of the database's, so endpoints are kept as pins.
+set short_endpoints {}
+foreach scene {ss ff} {
+  foreach path [find_timing_paths -through $new_outputs -path_delay min -scenes $scene -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max $route_hold_margin_ps] {
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "" && $iterm ne "NULL" && [get_full_name $pin] ni [lmap item $short_endpoints {get_full_name $item}]} {
+      lappend short_endpoints $pin
+    }
+  }
+}
+set micron [$block getDbUnitsPerMicron]
+foreach pin $short_endpoints {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+  for {set count 0} {$count < 4} {incr count} {
+    set hold [get_property $pin slack_min]
+    if {$hold >= $route_hold_margin_ps} break
+    if {[get_property $pin slack_max] < 50} {
+      puts [format "eco: %s keeps %.1f ps of hold, its setup slack leaves no room for a buffer" [get_full_name $pin] $hold]
+      break
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+      -buffer_name eco_hold -net_name eco_hold
+    estimate_parasitics -placement
+  }
+  puts [format "eco: %s hold %.1f ps after %d buffers" [get_full_name $pin] [get_property $pin slack_min] $count]
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && ![is_filler $inst] && [$inst getName] ni $::eco_new_cells} {
+    lappend ::eco_new_cells [$inst getName]
+  }
+}
+
 # PLACEMENT AND GLOBAL ROUTE
 eco_legalize
 set rerouted [eco_changed_nets]
@@ -40,6 +84,15 @@ puts "eco: [llength $rerouted] nets to route"
 global_route -end_incremental -congestion_report_file $out/eco_congestion_incremental.rpt
 
 # DETAILED ROUTE
+# The clock tree's root nets keep their double-spacing rule from the tree stage. The router then
+# reads their routed wires next to the rails at the clock pins as spacing errors all over the die
+# (223 of 250 markers after two passes), which it cannot mend on wires it does not route. The rule
+# is taken off, so the router holds every wire to the LEF's spacing, as sign-off does.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 set violations [eco_detailed_route $out/eco_route]
 if {[check_antennas -report_file $out/eco_antenna.rpt]} {
   error "antenna violations after the ECO route, see $out/eco_antenna.rpt"

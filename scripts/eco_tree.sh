@@ -25,7 +25,9 @@ done
 # COPY OF THE TRACKED FILES
 rm -rf "$TREE"
 mkdir -p "$TREE"
-git ls-files -z | tar --null -T - -cf - | tar -xf - -C "$TREE" || fail "copy of the tracked files failed"
+# A tracked file that the working copy has deleted is left out, as the next commit will have it.
+git ls-files -z | xargs -0 sh -c 'for file; do [ -e "$file" ] && printf "%s\0" "$file"; done' sh |
+  tar --null -T - -cf - | tar -xf - -C "$TREE" || fail "copy of the tracked files failed"
 
 # PATCHES IN ORDER
 # The tree sits in the checkout's build folder, so git apply is kept from finding the checkout's repository

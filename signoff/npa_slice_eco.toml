@@ -7,13 +7,14 @@ odb = "build/eco/slice/closed.odb"
 gds = "build/eco/slice/closed.gds"
 
 # FROZEN DESIGN
-# The ECO starts from the base slice's closed database. Its two new registers are the only new
-# sinks of the clock tree, each on an existing leaf net of its clock.
+# The ECO starts from the base slice's closed database, whose clock tree, pins and outline it
+# keeps. The legalizer moves only the new cells, and the dead cells that the patch removes are
+# combinational, so neither touches the tree.
 [frozen]
 start = "build/eco/base_slice/closed.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
 except = ["diagonal_flag$_SDFF_PP0_", "u_datapath.diagonal_fits_s16$_DFF_P_"]
-reason = "the diagonal saturation flag and its S16 register are new flops of the second ECO, joined to the nearest leaf of their clock"
+reason = "diagonal_flag$_SDFF_PP0_ is the sticky diagonal saturation flag of the second ECO and u_datapath.diagonal_fits_s16$_DFF_P_ the S16 register of its compare; both are new flops, each joined to an existing leaf net of its clock (the free clk_core leaf and the S16 stage gate's leaf), so they are the only new sinks of the frozen tree"
 
 [[goal]]
 figure = "cells_added"

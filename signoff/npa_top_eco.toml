@@ -8,8 +8,9 @@ odb = "build/eco/top/closed.odb"
 gds = "build/eco/top/closed.gds"
 
 # FROZEN DESIGN
-# The ECO starts from the base top's closed database and adds only hold buffers on the flag's
-# paths into the status word, where they need them.
+# The ECO starts from the base top's closed database, whose clock tree, pins and outline it
+# keeps. It puts the ECO slice's views in place of the base ones and adds only hold buffers on
+# the flag's paths into the status word, where they need them.
 [frozen]
 start = "build/eco/base_top/closed.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
@@ -37,7 +38,7 @@ name = "npa_slice"
 lef = "build/eco/slice/views/npa_slice.lef"
 gds = "build/eco/slice/closed.gds"
 lib = { slow = "build/eco/slice/views/npa_slice_slow.lib", fast = "build/eco/slice/views/npa_slice_fast.lib", typical = "build/eco/slice/views/npa_slice_typical.lib" }
-report = "build/signoff/npa_slice_eco/report.json"
+report = "build/eco/signoff_slice/report.json"
 
 # SCAN
 [[inserted]]
@@ -47,8 +48,8 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
 
 # TEST PORT BUDGETS
-# In mode func the scan ports carry nothing, so they get a small budget of their own. The SDC
-# gives the outputs none of it, since nothing captures them in that mode.
+# In mode func the scan ports carry nothing, so they get a small budget of their own, which the
+# SDC sets on inputs and outputs alike.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
