@@ -127,3 +127,32 @@ Non-default rule and GRT-0228, on T6's clock tree database (``scripts/ndr_trial.
 The incremental router's usage underflows when a buffer is removed where a net carries the rule. The top's repair
 on global routes already skips buffer removal, so the rules could stay on. They stay off until a routed run shows
 what they do to the clock's routed delay.
+
+Run T7
+======
+
+T7 is the same flow at commit fbeb7a1, with the port tree's nets named apart, built by make in a build folder of its
+own on the slices of run 9 (the slice's stamps copied from T6's folder). Every top stage ran from committed files,
+the closure's hold stage included, with no hand step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T6
+     - T7
+   * - clock tree, trial global route
+     - 506.8 to 576.1 ps, skew 69.4 ps at SS
+     - the same figures
+   * - route, extracted
+     - 451.6 to 595.5 ps, skew 143.9 ps; hold -12.3 ps
+     - 453.7 to 595.5 ps, skew 141.8 ps; hold -12.5 ps
+   * - closure
+     - setup +14.6 ps, hold +4.6 ps; skew 72.9 ps at SS, 102.7 ps at FF
+     - setup +13.5 ps, hold +4.4 ps; skew 73.2 ps at SS, 101.5 ps at FF
+   * - closure hold stage
+     - by hand after the exit fix, no buffer
+     - 116 s, no hold miss (worst +4.4 ps), no buffer
+
+T7's sign-off was started after its closure and had not finished when these figures were committed, so the checks
+that T6's name clash stopped are not yet confirmed.
