@@ -154,5 +154,9 @@ the closure's hold stage included, with no hand step.
      - by hand after the exit fix, no buffer
      - 116 s, no hold miss (worst +4.4 ps), no buffer
 
-T7's sign-off was started after its closure and had not finished when these figures were committed, so the checks
-that T6's name clash stopped are not yet confirmed.
+T7's sign-off (``signoff run signoff/npa_top.toml -j 12 --record``) had passed the first of the checks that T6's
+name clash stopped when these figures were committed. The rest of its checks had not run yet::
+
+    PASS  structure    7 of 7 items passed, 116 s
+    PASS  equiv        6 of 6 items passed, 130 s
+    PASS  gatesim      20 of 20 items passed, 265 s
