@@ -157,7 +157,7 @@ $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v: $(TOP)/final
 	@test -f $@
 
 # Hold misses that the swaps leave get buffers on the routed database, with incremental routing.
-$(TOP)/closure.stamp: $(TOP)/final.odb $(TOP)/final.spef flow/closure.tcl flow/closure_write.tcl flow/closure_hold.tcl \
+$(TOP)/closure.stamp: $(TOP)/final.odb $(TOP)/final.spef flow/closure.tcl flow/closure_write.tcl flow/closure_hold.tcl flow/closure_ports.tcl \
 		flow/eco_route.tcl flow/stream.tcl flow/scan_enable.tcl flow/block_clock.tcl \
 		flow/settings/npa_top.tcl constraints/npa_top.sdc $(SLICE)/closed.gds $(OPENROAD_TCL) FORCE
 	$(stamp)
@@ -197,14 +197,30 @@ include scripts/handoff.mk
 # SIGN-OFF
 # Both levels from a clean build, the sign-off command on each, and the project's own checks.
 # RECORD=--record renews runs/signoff.csv from the run, for the run whose figures are meant to stand.
+# The slice's sign-off runs while the top is built; the top's waits for it, since its check
+# 'levels' reads the slice's report. Each writes its exit status, so that one failing level does
+# not stop the other, and the run fails if either failed.
 RECORD :=
+SIGNOFF_STATUS := build/signoff_status
 signoff: clean-slice clean-top
-	$(MAKE) handoff
+	@rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) -j 2 signoff-slice signoff-top
 	status=0; \
-	signoff run signoff/npa_slice.toml -j 8 $(RECORD) || status=1; \
-	signoff run signoff/npa_top.toml -j 8 $(RECORD) || status=1; \
+	for level in npa_slice npa_top; do \
+		test "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 || { echo "sign-off of $$level did not pass"; status=1; }; \
+	done; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) check-own || status=1; \
 	exit $$status
+
+.PHONY: signoff-slice signoff-top
+signoff-slice: $(SLICE)/closed.gds $(SLICE)/views/npa_slice.lef
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/npa_slice.toml -j 6 $(RECORD); echo $$? > $(SIGNOFF_STATUS)/npa_slice
+
+signoff-top: $(TOP)/closed.gds $(TOP)/views/npa_top.lef | signoff-slice
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/npa_top.toml -j 9 $(RECORD); echo $$? > $(SIGNOFF_STATUS)/npa_top
 
 # CI
 # The README's test command: every check of a landing, with a closing count.

@@ -9,6 +9,30 @@ proc read_constraints {sdc} {
   }
 }
 
+# S7 RESERVE
+# The first ECO's clamp lands in the slice's S7 registers, which keep at least 250 ps of setup slack at
+# SS after routing (architecture, Datapath stages; design review R7). The flow times their capture
+# with the reserve added to the setup uncertainty, so that every repair works to it; sign-off, the
+# views and the project's S7 check read the SDC alone. A setting that names no register stops the stage.
+proc apply_reserve {} {
+  global reserve_registers reserve_setup_uncertainty_ps
+  if {![info exists reserve_registers]} {
+    return
+  }
+  set pins {}
+  foreach pattern $reserve_registers {
+    foreach cell [get_cells -quiet $pattern] {
+      lappend pins {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+  }
+  if {![llength $pins]} {
+    error "the S7 reserve names no register clock pin: $reserve_registers"
+  }
+  set_clock_uncertainty -setup $reserve_setup_uncertainty_ps $pins
+  puts [format "reserve: %d S7 clock pins timed with %.0f ps of setup uncertainty" [llength $pins] \
+    $reserve_setup_uncertainty_ps]
+}
+
 proc check_constrained {} {
   tee -variable report -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks}
   if {[string trim $report] ne ""} {

@@ -5,6 +5,7 @@ source flow/stream.tcl
 read_db $out/final.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
+apply_reserve
 source flow/scan_enable.tcl
 set_wire_estimates
 set_dont_use $dont_use_cells
@@ -98,6 +99,7 @@ if {[info exists block_clock_pin]} {
     if {![llength $next]} break
     set level $next
   }
+  source flow/closure_ports.tcl
 }
 
 # SLEW

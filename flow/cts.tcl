@@ -3,6 +3,7 @@ source flow/checks.tcl
 source flow/reports.tcl
 read_db $out/place.odb
 read_constraints $sdc_file
+apply_reserve
 unset_case_analysis [get_ports scan_en]
 set_wire_estimates
 set_dont_use $dont_use_cells
@@ -121,6 +122,7 @@ foreach macro [expr {[llength $macro_clock_pins] ? [find_blocks .] : {}}] {
 # from the built tree once clock_tree_built is set.
 set ::clock_tree_built 1
 read_constraints $sdc_file
+apply_reserve
 source flow/scan_enable.tcl
 estimate_parasitics -placement
 

@@ -4,6 +4,7 @@ source flow/reports.tcl
 source flow/scan_chains.tcl
 read_db $out/floorplan.odb
 read_constraints $sdc_file
+apply_reserve
 # Scan enable stays free in the flow, so shift paths are timed and get hold repair as well.
 unset_case_analysis [get_ports scan_en]
 set_wire_estimates

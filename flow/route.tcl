@@ -4,6 +4,7 @@ source flow/reports.tcl
 read_db $out/cts.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
+apply_reserve
 source flow/scan_enable.tcl
 set_wire_estimates
 set_dont_use $dont_use_cells

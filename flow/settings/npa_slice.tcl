@@ -41,6 +41,13 @@ set hold_margin_ps 10
 set setup_margin_ps 0
 set max_utilization 75
 
+# S7 RESERVE
+# The S7 registers are timed in the flow with 290 ps of setup uncertainty: the SDC's 30 ps, the
+# 250 ps that the clamp needs, and 10 ps for what extraction moves. Slice run 9, built without it,
+# kept 200.5 ps there. The ECO stages leave it out, since the clamp spends it.
+set reserve_registers {u_datapath.fraction_s7* u_datapath.exponent_s7*}
+set reserve_setup_uncertainty_ps 290
+
 # CLOCK TREE
 # Insertion and skew inside the slice, its share of the whole design's 595 ps and 100 ps.
 # SLVT clock buffers take about 40 ps off the LVT tree's insertion.

@@ -1,0 +1,119 @@
+# PORT REGISTERS AFTER THE CLOCK BALANCE
+# Sourced by the closure at the top, after the register tree has been slowed to the slices' window.
+# Sign-off holds every register on a port path within 5% of the period of the mean clock arrival
+# over those registers (50 ps at 1 GHz), at every corner. Run T6 slowed the tree level by level
+# and left two scan-out lock-ups on a late leaf 62.8 ps after the mean. Here the worst register
+# is brought back towards the mean, one buffer at a time, by a threshold swap on the nearest
+# buffer of its clock path that can still move: SLVT for a late one, RVT for an early one. A swap
+# keeps the footprint, so no wire changes. The setup and hold repairs that follow see the result.
+
+# 10 of the 50 ps are left for what sign-off's extraction and corners move.
+set port_skew_tolerance_ps 40
+set port_skew_rounds 60
+
+# The registers at the ends of paths from the inputs and at the starts of paths to the outputs,
+# with their clock pins; paths into the slices' pins are not port paths.
+proc port_register_clock_pins {} {
+  set insts {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -scenes ss \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    lappend insts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -scenes ss \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port]} continue
+    lappend insts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+  set pins {}
+  foreach inst [lsort -unique $insts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {![regexp {^(DFF|SDF|DLL|DHL)} [[$inst getMaster] getName]]} continue
+    lappend pins [$inst findITerm CLK]
+  }
+  return $pins
+}
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return NULL
+}
+
+# One swap on the clock path of a register: the buffer nearest to it that can still move the
+# right way. Returns the buffer's name, or "" when none can.
+proc port_swap {iterm late} {
+  set inst [clock_driver $iterm]
+  while {$inst ne "NULL"} {
+    set name [$inst getName]
+    if {[regexp {^clkbuf_(feed|pad)_} $name] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    if {$late} {
+      set master [faster_master [[$inst getMaster] getName]]
+    } else {
+      set master [slower_master [[$inst getMaster] getName]]
+    }
+    if {$master ne ""} {
+      replace_cell [get_cells $name] $master
+      return $name
+    }
+    set inst [clock_driver [$inst findITerm A]]
+  }
+  return ""
+}
+
+proc port_arrivals {pins} {
+  lmap iterm $pins {get_property [iterm_pin $iterm] arrival_max_rise}
+}
+
+set port_pins [port_register_clock_pins]
+if {![llength $port_pins]} {
+  error "closure: no register on a port path"
+}
+set port_swaps {}
+set stuck {}
+for {set round 0} {$round < $port_skew_rounds} {incr round} {
+  set arrivals [port_arrivals $port_pins]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set worst -1
+  set worst_dev 0
+  foreach iterm $port_pins arrival $arrivals {
+    set name [[$iterm getInst] getName]
+    if {$name in $stuck} continue
+    if {abs($arrival - $mean) > abs($worst_dev)} {
+      set worst $iterm
+      set worst_dev [expr {$arrival - $mean}]
+    }
+  }
+  if {$round == 0} {
+    puts [format "closure ports: %d port registers, %.1f to %.1f ps, mean %.1f ps" [llength $port_pins] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+  }
+  if {$worst eq "-1" || abs($worst_dev) <= $port_skew_tolerance_ps} break
+  set swapped [port_swap $worst [expr {$worst_dev > 0}]]
+  if {$swapped eq ""} {
+    lappend stuck [[$worst getInst] getName]
+    puts [format "closure ports: %s at %+.1f ps from the mean, no buffer left to swap" \
+      [[$worst getInst] getName] $worst_dev]
+    continue
+  }
+  lappend port_swaps $swapped
+  puts [format "closure ports: %s at %+.1f ps from the mean, %s swapped" [[$worst getInst] getName] \
+    $worst_dev $swapped]
+}
+set arrivals [port_arrivals $port_pins]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "closure ports: %d swaps, port registers %.1f to %.1f ps, mean %.1f ps, worst deviation %.1f ps" \
+  [llength $port_swaps] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean \
+  [tcl::mathfunc::max [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] \
+    [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}]]]
