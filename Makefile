@@ -14,7 +14,7 @@ OTHER_INTERVAL := $(if $(filter 2,$(INTERVAL)),4,2)
 SLICE_OTHER := build/slice_interval_$(OTHER_INTERVAL)
 OPENROAD_TCL := flow/platform.tcl flow/load.tcl flow/checks.tcl flow/reports.tcl
 
-.PHONY: all slice top ci ci-flow cells check-floorplan check-floorplan-top check-floorplan-test clean-slice clean-top FORCE \
+.PHONY: all slice top ci ci-flow cells check-floorplan check-floorplan-top check-floorplan-test clean-slice clean-top clean-eco FORCE \
 	slice-synth slice-floorplan slice-global-place slice-place slice-cts slice-route slice-closure slice-abstract \
 	top-synth top-floorplan top-global-place top-place top-cts top-route top-closure top-abstract top-place-picture handoff signoff
 
@@ -195,22 +195,24 @@ top-abstract: $(TOP)/views/npa_top.lef
 include scripts/handoff.mk
 
 # SIGN-OFF
-# Both levels from a clean build, the sign-off command on each, and the project's own checks.
+# Both levels from a clean build, the sign-off command on each and the project's own checks, then
+# the ECO revision on the closed base (eco/eco.mk), and the hand-off views of both revisions.
 # RECORD=--record renews runs/signoff.csv from the run, for the run whose figures are meant to stand.
 # The slice's sign-off runs while the top is built; the top's waits for it, since its check
 # 'levels' reads the slice's report. Each writes its exit status, so that one failing level does
 # not stop the other, and the run fails if either failed.
 RECORD :=
 SIGNOFF_STATUS := build/signoff_status
-signoff: clean-slice clean-top
+signoff: clean-slice clean-top clean-eco
 	@rm -rf $(SIGNOFF_STATUS)
 	$(MAKE) -j 2 signoff-slice signoff-top
 	status=0; \
 	for level in npa_slice npa_top; do \
 		test "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 || { echo "sign-off of $$level did not pass"; status=1; }; \
 	done; \
-	$(MAKE) handoff || status=1; \
 	$(MAKE) check-own || status=1; \
+	$(MAKE) eco ECO_THREADS=6 || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 .PHONY: signoff-slice signoff-top
@@ -268,5 +270,7 @@ clean-slice:
 	rm -rf $(SLICE)/*.stamp $(SLICE)/*.odb $(SLICE)/synth.v $(SLICE)/final.* $(SLICE)/closed.* $(SLICE)/views
 clean-top:
 	rm -rf $(TOP)/*.stamp $(TOP)/*.odb $(TOP)/synth.v $(TOP)/final.* $(TOP)/closed.* $(TOP)/views
+clean-eco:
+	rm -rf build/eco
 include scripts/checks.mk
 include eco/eco.mk
