@@ -34,6 +34,23 @@ if {[info exists block_clock_pin]} {
   set block_iterms [disconnect_block_clocks $root_net]
 }
 
+# CLOCK GATES
+# Synthesis maps each clock gate to ICGx1 in RVT, which drives its branch's root buffer slowly.
+# The deepest gated branch sets the delay buffers that the tree builder puts ahead of the other
+# registers, and so the insertion of the whole tree. Before the tree is built the gates move to
+# the cell that the settings give.
+if {[info exists cts_gate_cell]} {
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $cts_gate_cell} {
+      replace_cell [get_cells [$inst getName]] $cts_gate_cell
+      incr gates
+    }
+  }
+  puts "cts: $gates clock gates moved to $cts_gate_cell"
+  detailed_placement
+}
+
 # CLOCK TREE
 repair_clock_inverters
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \

@@ -54,6 +54,9 @@ set reserve_setup_uncertainty_ps 290
 set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set macro_clock_pins {rclk wclk}
+# With the S7 reserve, the tree reached 300.9 ps at SS behind ICGx1 RVT gates (230.3 to 283.1 ps
+# without it); the gates take an SLVT cell of twice the drive before the tree is built.
+set cts_gate_cell ICGx2_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 30
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
