@@ -180,17 +180,32 @@ These were found by probing the design after the reviews.
      - bench run test=context (restore against a same-cycle issue), at both intervals
    * - M1
      - Slice mutant 13 (``npa_saturate``, line 24, ``~negative`` stuck at 0 in the clamp of ``pi0``) survives the
-       bench. It changes the result only when the positive clamp of ``pi0`` is reached, and that needs
-       ``|p00 n1 + p01 n2|`` above 2^19 - 1 after rounding. With noise codes within +/-511, which is all the top
-       forwards (code -512 marks a header), the bound is 523,264 >> 11 rounding, below 2^19.
+       bench. It changes ``pi0`` only at the positive clamp, which needs p00 n1 + p01 n2 + 1024 of at least 2^30.
+       With any 21-bit matrix word and noise codes within +/-511 the sum stays within +/-1,071,645,696, so only a
+       history holding code -512 reaches the clamp. That code is a header, which the top never forwards as a
+       sample.
      - minor
-     - No fault. The argument is by hand, with no formal proof. The bench's ``test_mode`` case, added for mutants
-       95 and 101, does not reach it either, and the design and the draw stay as they are.
-     - slice mutants run (survivor listed), bench run test=random
+     - No fault, and no stimulus within the slice's input contract shows the mutant. A formal proof
+       (``tests/cases/pi_clamp_proof.sby``) compares the clamps of ``pi0`` and ``pi1`` as written with the mutated
+       clamp for every matrix word and every history without code -512, and passes with ``abc pdr``. It takes pi
+       from the specification's products and rounding, which the bench checks bit for bit against the reference
+       model, and leaves out the multipliers themselves. Without the contract the proof fails on p00 = -2^20,
+       p01 = -2^20 + 1 and n1 = n2 = -512. With the mutant in a copy of the RTL every bench run passes. The bench
+       holds the top to the contract: copies of the stream decoder that forward a header word, or a word one cycle
+       after another, fail test=random, test=config and test=status. The design and the draw stay as they are.
+     - ``make check-mutant-proofs`` (proof ``pi_clamp``), ``make check-mutant-proofs-bad``, slice mutants run
+       (still listed as a survivor, 29 of 30)
    * - M2
-     - Slice mutant 108 (``npa_issue``, line 197, ``hold_last`` stuck at 1) survives. It shows only when two
-       samples reach the slice in consecutive core cycles, which the top never sends, since its decoder drops such
-       a word and samples arrive two cycles apart at the slice.
+     - Slice mutant 108 (``npa_issue``, line 197, ``hold_last`` stuck at 1 in ``~hold_last``) survives. An
+       arriving sample that meets a sample placed in the holding register in the previous cycle then neither
+       counts a skip nor waits, so its event is lost. That needs samples at the slice in consecutive core cycles,
+       which the top never sends, since its decoder drops the second word.
      - minor
-     - No fault. The input contract excludes the case; the argument is by hand, with no formal proof.
-     - slice mutants run (survivor listed)
+     - No fault, and no stimulus within the slice's input contract shows the mutant. A formal proof
+       (``tests/cases/issue_wait_proof.sby``) runs ``npa_issue`` as written and as mutated side by side from
+       reset, with its clock gate, every other input free and arrivals at most every other cycle, and finds every
+       output equal in every cycle (``abc pdr``). Without the contract it fails on arrivals in consecutive cycles,
+       where the mutant loses the skip event of the second one. With the mutant in a copy of the RTL every bench
+       run passes. The top's side of the contract is covered as for M1.
+     - ``make check-mutant-proofs`` (proof ``issue_wait``), ``make check-mutant-proofs-bad``, slice mutants run
+       (still listed as a survivor, 19 of 20)

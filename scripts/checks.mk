@@ -15,9 +15,10 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 CHECK_SLICE_NETLIST := $(CHECKS_DIR)/netlist/npa_slice.v
 CHECK_TOP_NETLIST := $(CHECKS_DIR)/netlist/npa_top.v
 CHECK_CASES := $(CHECKS_DIR)/cases
-OWN_CHECKS := check-flat-timing check-clock-flat check-slvt check-outline check-fourstate check-scan-shift check-s7
+OWN_CHECKS := check-flat-timing check-clock-flat check-slvt check-outline check-fourstate check-scan-shift check-s7 \
+	check-mutant-proofs
 
-.PHONY: $(OWN_CHECKS) check-own check-own-bad
+.PHONY: $(OWN_CHECKS) check-own check-own-bad check-mutant-proofs-bad
 
 # GATE NETLISTS
 # A netlist is written again whenever its database is newer.
@@ -86,6 +87,45 @@ check-scan-shift:
 		scripts/scan_shift.sh $(CHECKS_DIR)/scan/top top || status=1; \
 	exit $$status
 
+# MUTANT PROOFS
+# A surviving slice mutant that only a stimulus outside the slice's input contract could show is proved to
+# agree with its module under that contract. Each entry is a proof and the module it mutates. The mutant is
+# made from the current RTL by a patch that must apply exactly, so an edit of the mutated line stops the proof.
+MUTANT_PROOF_DIR := $(CHECKS_DIR)/mutant_proofs
+MUTANT_PROOFS := pi_clamp:npa_saturate issue_wait:npa_issue
+
+# Runs task $(1) of every proof, which must end in $(2) (sby's PASS or FAIL).
+define mutant_proofs
+	@status=0; \
+	for proof in $(MUTANT_PROOFS); do \
+		name=$${proof%%:*}; module=$${proof##*:}; folder=$(MUTANT_PROOF_DIR)/$${name}_$(1); \
+		rm -rf $$folder && mkdir -p $$folder && \
+		cp rtl/*.sv scripts/icg_model.v tests/cases/$${name}_proof.sv tests/cases/$${name}_proof.sby $$folder/ && \
+		cp rtl/$$module.sv $$folder/$${module}_mutant.sv || { echo "FAIL mutant proof $$name: sources not copied"; status=1; continue; }; \
+		if ! patch --fuzz=0 --no-backup-if-mismatch -s $$folder/$${module}_mutant.sv \
+			tests/cases/$${name}_mutant.patch > $$folder/patch.log 2>&1; then \
+			cat $$folder/patch.log; echo "FAIL mutant proof $$name: tests/cases/$${name}_mutant.patch does not apply"; \
+			status=1; continue; \
+		fi; \
+		(cd $$folder && timeout 900 sby -f $${name}_proof.sby $(1)) > $$folder/sby.log 2>&1; \
+		if grep -q 'DONE ($(2), rc=' $$folder/sby.log; then \
+			grep -E 'summary: (engine_0 .* returned|  failed assertion)' $$folder/sby.log | sed 's/^SBY *[0-9:]* //'; \
+			echo "PASS mutant proof $$name ($(1)): sby ends in $(2)"; \
+		else \
+			tail -n 8 $$folder/sby.log; echo "FAIL mutant proof $$name ($(1)): sby does not end in $(2), see $$folder/sby.log"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+endef
+
+check-mutant-proofs:
+	$(call mutant_proofs,contract,PASS)
+
+# Without the contract the solver must find the mutant's difference, so the proof is not empty.
+check-mutant-proofs-bad:
+	$(call mutant_proofs,no_contract,FAIL)
+
 # ALL CHECKS
 check-own:
 	@failed=""; \
@@ -139,4 +179,5 @@ check-own-bad:
 	$(call expect_failure,scan-shift,tests/cases/scan_broken_chain.tcl,\
 		SCAN_SLICE_NETLIST=$(CHECK_CASES)/scan_broken_chain.v SCAN_SLICE_CHAINS=$(CHECK_SLICE_CHAINS) \
 		scripts/scan_shift.sh $(CHECK_CASES)/scan slice,^FAIL scan shift slice: [0-9]+ wrong bits)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-mutant-proofs-bad
 	@echo "PASS check-own-bad: every check rejects its bad input"
