@@ -13,9 +13,17 @@ set port_skew_rounds 60
 
 # The registers at the ends of paths from the inputs and at the starts of paths to the outputs,
 # with their clock pins; paths into the slices' pins are not port paths.
+# Scan enable and test mode are held by case analysis in every sign-off mode, so the registers
+# that only they reach are not on port paths.
 proc port_register_clock_pins {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
   set insts {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -scenes ss \
+  foreach path [find_timing_paths -from $inputs -path_delay max -scenes ss \
       -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} continue
