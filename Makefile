@@ -83,13 +83,16 @@ $(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/final.spef: $(SLICE)/final.odb
 	@test -f $@
 
 # CLOSURE
-# The last setup, slew and hold misses are repaired on the routed database, and only the nets
-# that the repair touched are routed again.
-$(SLICE)/closure.stamp: $(SLICE)/final.odb $(SLICE)/final.spef flow/closure.tcl flow/closure_write.tcl flow/stream.tcl flow/scan_enable.tcl \
+# The last setup, slew and hold misses are repaired on the routed database by threshold swaps, and
+# clock sinks far from their leaf move to a nearer leaf of their tree, with only those leaves routed
+# again.
+$(SLICE)/closure.stamp: $(SLICE)/final.odb $(SLICE)/final.spef flow/closure.tcl flow/closure_write.tcl flow/closure_clock.tcl \
+		flow/eco_route.tcl flow/stream.tcl flow/scan_enable.tcl \
 		flow/settings/npa_slice.tcl constraints/npa_slice.sdc $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(SLICE)/closed.odb: $(SLICE)/closure.stamp
 	$(call run_stage,npa_slice,closure,$(SLICE),$(OPENROAD) flow/closure.tcl)
+	$(call run_stage,npa_slice,closure_clock,$(SLICE),$(OPENROAD) flow/closure_clock.tcl)
 
 $(SLICE)/closed.gds $(SLICE)/closed.def $(SLICE)/closed.spef $(SLICE)/closed.v: $(SLICE)/closed.odb
 	@test -f $@
