@@ -56,12 +56,13 @@ $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
 	$(call run_stage,npa_slice,floorplan,$(SLICE),$(OPENROAD) flow/floorplan_slice.tcl)
 
 $(SLICE)/global_place.stamp: $(SLICE)/floorplan.odb flow/global_place.tcl flow/scan_chains.tcl \
-		flow/pins_slice.tcl flow/settings/npa_slice.tcl FORCE
+		flow/pins_slice.tcl flow/settings/npa_slice.tcl constraints/npa_slice.sdc $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(SLICE)/global_place.odb: $(SLICE)/global_place.stamp
 	$(call run_stage,npa_slice,global_place,$(SLICE),$(OPENROAD) flow/global_place.tcl)
 
-$(SLICE)/place.stamp: $(SLICE)/global_place.odb flow/place.tcl flow/settings/npa_slice.tcl FORCE
+$(SLICE)/place.stamp: $(SLICE)/global_place.odb flow/place.tcl flow/scan_chains.tcl flow/settings/npa_slice.tcl \
+		constraints/npa_slice.sdc $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(call run_stage,npa_slice,place,$(SLICE),$(OPENROAD) flow/place.tcl)
@@ -119,6 +120,10 @@ slice-closure: $(SLICE)/closed.odb $(SLICE)/closed.gds
 slice-abstract: $(SLICE)/views/npa_slice.lef
 
 # TOP
+# Every stage from the floorplan on times the slices through their views, so the views are inputs
+# of each stage's stamp. Run T8 placed on the first views of run 10 while these two stamps left
+# them out.
+TOP_VIEWS := $(SLICE)/views/npa_slice.lef $(SLICE)/views/npa_slice_slow.lib $(SLICE)/views/npa_slice_fast.lib
 $(TOP)/synth.stamp: $(RTL) flow/synth.tcl flow/platform.tcl flow/settings/npa_top.tcl FORCE
 	$(stamp)
 $(TOP)/synth.v: $(TOP)/synth.stamp
@@ -132,12 +137,13 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call run_stage,npa_top,floorplan,$(TOP),$(OPENROAD) flow/floorplan_top.tcl)
 
 $(TOP)/global_place.stamp: $(TOP)/floorplan.odb flow/global_place.tcl flow/scan_chains.tcl \
-		flow/pins_top.tcl flow/settings/npa_top.tcl FORCE
+		flow/pins_top.tcl flow/settings/npa_top.tcl constraints/npa_top.sdc $(TOP_VIEWS) $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(TOP)/global_place.odb: $(TOP)/global_place.stamp
 	$(call run_stage,npa_top,global_place,$(TOP),$(OPENROAD) flow/global_place.tcl)
 
-$(TOP)/place.stamp: $(TOP)/global_place.odb flow/place.tcl flow/settings/npa_top.tcl FORCE
+$(TOP)/place.stamp: $(TOP)/global_place.odb flow/place.tcl flow/scan_chains.tcl flow/settings/npa_top.tcl \
+		constraints/npa_top.sdc $(TOP_VIEWS) $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_stage,npa_top,place,$(TOP),$(OPENROAD) flow/place.tcl)
@@ -151,7 +157,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_stage,npa_top,cts,$(TOP),$(OPENROAD) flow/cts_top.tcl)
 
 $(TOP)/route.stamp: $(TOP)/cts.odb flow/route.tcl flow/scan_enable.tcl flow/settings/npa_top.tcl constraints/npa_top.sdc \
-		$(SLICE)/closed.gds $(OPENROAD_TCL) FORCE
+		$(TOP_VIEWS) $(SLICE)/closed.gds $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(TOP)/final.odb: $(TOP)/route.stamp
 	$(call run_stage,npa_top,route,$(TOP),$(OPENROAD) flow/route.tcl)
@@ -162,7 +168,7 @@ $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v: $(TOP)/final
 # Hold misses that the swaps leave get buffers on the routed database, with incremental routing.
 $(TOP)/closure.stamp: $(TOP)/final.odb $(TOP)/final.spef flow/closure.tcl flow/closure_write.tcl flow/closure_hold.tcl flow/closure_ports.tcl \
 		flow/eco_route.tcl flow/stream.tcl flow/scan_enable.tcl flow/block_clock.tcl \
-		flow/settings/npa_top.tcl constraints/npa_top.sdc $(SLICE)/closed.gds $(OPENROAD_TCL) FORCE
+		flow/settings/npa_top.tcl constraints/npa_top.sdc $(TOP_VIEWS) $(SLICE)/closed.gds $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(TOP)/closed.odb: $(TOP)/closure.stamp
 	$(call run_stage,npa_top,closure,$(TOP),$(OPENROAD) flow/closure.tcl)

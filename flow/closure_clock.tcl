@@ -1,10 +1,8 @@
 # CLOCK LEAVES ON THE ROUTED DATABASE
 # The tree builder can leave a leaf whose sinks lie far apart: in slice run 10, the leaf
 # clknet_leaf_7 of stage gate 10 sat at x = 62 um with sinks from 16 to 130 um, and sign-off read
-# 80.8 ps of clock slew at TT on its far sinks (limit 60 ps). A sink farther than the reach below
-# from its leaf buffer moves to the nearest leaf buffer of the same tree within that reach, and
-# only the leaves whose sinks changed are routed again. With no such sink the closed database
-# stays as it is.
+# 80.8 ps of clock slew at TT on its far sinks (limit 60 ps). Only the leaves that change are
+# routed again, and with none the closed database stays as it is.
 source flow/load.tcl
 source flow/checks.tcl
 source flow/reports.tcl
@@ -57,48 +55,67 @@ foreach inst [$block getInsts] {
   dict lappend leaves [tree_root $inst] $inst
 }
 
-# FAR SINKS
+# SLOW SINKS
+# Sign-off reads clock slew at TT on its own extraction, about 5% above the flow's SS figure on the
+# same pins in run 10 (80.8 against 77.2 ps). A leaf with a sink over the flow's limit at SS, or with
+# a sink beyond the reach, has those sinks moved to a nearer leaf of its tree where one lies within
+# the reach. A leaf that still has a slow sink left takes a stronger buffer.
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/closed.spef
+}
+set slew_limit_ps 50.0
+set stronger_buffer BUFx16f_ASAP7_75t_SL
+proc sink_slew {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+}
+
 set moves {}
+set resized {}
 dict for {root buffers} $leaves {
   foreach buffer $buffers {
     lassign [center $buffer] bx by
     set net [[$buffer findITerm Y] getNet]
+    set slow_left 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       lassign [center [$iterm getInst]] sx sy
-      if {abs($sx - $bx) + abs($sy - $by) <= $reach} continue
+      set distance [expr {abs($sx - $bx) + abs($sy - $by)}]
+      set slew [sink_slew $iterm]
+      if {$distance <= $reach && $slew <= $slew_limit_ps} continue
       set nearest NULL
-      set best $reach
+      set best [expr {min($distance, $reach)}]
       foreach other $buffers {
         if {$other eq $buffer} continue
         lassign [center $other] ox oy
-        set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
-        if {$distance < $best} {
-          set best $distance
+        set other_distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+        if {$other_distance < $best} {
+          set best $other_distance
           set nearest $other
         }
       }
-      lappend moves [list $iterm $buffer $nearest [expr {(abs($sx - $bx) + abs($sy - $by)) / $micron}] \
-        [expr {$best / $micron}]]
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$nearest eq "NULL"} {
+        puts [format "closure clock: %s at %.1f um and %.1f ps from %s, no nearer leaf of its tree" $name \
+          [expr {$distance / $micron}] $slew [$buffer getName]]
+        if {$slew > $slew_limit_ps} {
+          set slow_left 1
+        }
+        continue
+      }
+      puts [format "closure clock: %s at %.1f um and %.1f ps moves from %s to %s (%.1f um)" $name \
+        [expr {$distance / $micron}] $slew [$buffer getName] [$nearest getName] [expr {$best / $micron}]]
+      lappend moves [list $iterm $nearest]
+    }
+    if {$slow_left && [[$buffer getMaster] getName] ne $stronger_buffer} {
+      puts "closure clock: [$buffer getName] ([[$buffer getMaster] getName]) takes $stronger_buffer"
+      lappend resized $buffer
     }
   }
 }
-set moved 0
-foreach move $moves {
-  lassign $move iterm buffer nearest distance best
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  if {$nearest eq "NULL"} {
-    puts [format "closure clock: %s lies %.1f um from %s, and no leaf of its tree is nearer" $name $distance \
-      [$buffer getName]]
-    continue
-  }
-  puts [format "closure clock: %s moves from %s (%.1f um) to %s (%.1f um)" $name [$buffer getName] $distance \
-    [$nearest getName] $best]
-  incr moved
-}
-if {$moved == 0} {
-  puts "closure clock: no clock sink lies beyond [expr {$reach / $micron}] um of its leaf, no change"
-  write_figures $out/closure_clock_summary.rpt [dict create sinks_moved 0]
+if {![llength $moves] && ![llength $resized]} {
+  puts "closure clock: every clock sink within [expr {$reach / $micron}] um and $slew_limit_ps ps of its leaf, no change"
+  write_figures $out/closure_clock_summary.rpt [dict create sinks_moved 0 leaves_resized 0]
   exit
 }
 
@@ -109,16 +126,34 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustm
 global_route -congestion_report_file $out/closure_clock_congestion.rpt
 global_route -start_incremental
 
-# MOVES
+# MOVES AND STRONGER LEAVES
+# A resized buffer is legalized like a new cell, and the wires of both its nets are routed again.
 foreach move $moves {
-  lassign $move iterm buffer nearest
-  if {$nearest eq "NULL"} continue
+  lassign $move iterm nearest
   $iterm disconnect
   $iterm connect [[$nearest findITerm Y] getNet]
 }
 set ::eco_new_cells {}
+foreach buffer $resized {
+  replace_cell [get_cells [$buffer getName]] $stronger_buffer
+  dict unset start_cells [$buffer getName]
+  lappend ::eco_new_cells [$buffer getName]
+}
+if {[llength $::eco_new_cells]} {
+  eco_legalize
+}
 set rerouted [eco_changed_nets]
-puts "closure clock: $moved sinks moved, [llength $rerouted] nets to route"
+foreach buffer $resized {
+  foreach pin {A Y} {
+    set net [[$buffer findITerm $pin] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+  }
+}
+set moved [llength $moves]
+puts "closure clock: $moved sinks moved, [llength $resized] leaves resized, [llength [lsort -unique $rerouted]] nets to route"
 global_route -end_incremental -congestion_report_file $out/closure_clock_congestion_incremental.rpt
 
 # DETAILED ROUTE
@@ -160,7 +195,8 @@ foreach corner {ss ff} {
 report_timing_summary $out/closure_clock
 report_clock_sinks $out/closure_clock
 tee -quiet -file $out/closure_clock_slew.rpt {report_check_types -max_slew -max_capacitance -violators}
-eco_figures $out/closure_clock_summary.rpt [dict create sinks_moved $moved router_violations $violations]
+eco_figures $out/closure_clock_summary.rpt [dict create sinks_moved $moved leaves_resized [llength $resized] \
+  router_violations $violations]
 save_layout_image $out/closed.png
 
 # GDS

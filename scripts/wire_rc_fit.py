@@ -1,18 +1,15 @@
-"""Per-layer wire capacitance and resistance of a routed database, fitted to its extraction.
+"""Per-layer wire capacitance and resistance of a routed layout, fitted to its extraction.
 
-Run inside OpenROAD's Python (openroad -python scripts/wire_rc_fit.py DB SPEF PATTERN). For every
-net whose name matches PATTERN, the routed length on each layer comes from the database and the
-total capacitance and resistance from the SPEF. A least-squares fit over the nets gives each
-layer's capacitance and resistance per micron, printed beside the values that the flow's
-estimates use (the platform's setRC.tcl).
+python3 scripts/wire_rc_fit.py DEF SPEF PATTERN: for every net whose name matches PATTERN, the
+routed length on each layer comes from the DEF and the total capacitance and resistance from the
+SPEF. A least-squares fit over the nets gives each layer's capacitance and resistance per micron,
+printed beside the values that the flow's estimates use (the platform's setRC.tcl).
 """
 
 import re
 import sys
 
 import numpy
-import odb
-from openroad import Design, Tech
 
 SET_RC = {
     "M2": (4.62311e-02, 1.84542e-01),
@@ -23,28 +20,41 @@ SET_RC = {
     "M7": (1.25311e-02, 1.47030e-01),
 }
 
+SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(M\d)\s+\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)\s+\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
-def routed_lengths(block, pattern):
+
+def routed_lengths(path, pattern):
     lengths = {}
-    micron = block.getDbUnitsPerMicron()
-    for net in block.getNets():
-        name = net.getName()
-        if net.isSpecial() or not re.search(pattern, name):
-            continue
-        wire = net.getWire()
-        if wire is None:
-            continue
-        per_layer = {}
-        shapes = odb.dbWireShapeItr()
-        shape = odb.dbShape()
-        shapes.begin(wire)
-        while shapes.next(shape):
-            if shape.isVia():
+    micron = 1000.0
+    net = None
+    in_nets = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                micron = float(line.split()[3])
+            elif line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                in_nets = False
+            if not in_nets:
                 continue
-            layer = shape.getTechLayer().getName()
-            length = max(shape.getDX(), shape.getDY()) / micron
-            per_layer[layer] = per_layer.get(layer, 0.0) + length
-        lengths[name] = per_layer
+            match = re.match(r"^\s*-\s+(\S+)", line)
+            if match:
+                name = match.group(1).replace("\\", "")
+                net = name if re.search(pattern, name) else None
+                if net:
+                    lengths[net] = {}
+                continue
+            if net is None:
+                continue
+            match = SEGMENT.search(line)
+            if not match:
+                continue
+            layer, x0, y0, x1, y1 = match.groups()
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            length = (abs(float(x1) - float(x0)) + abs(float(y1) - float(y0))) / micron
+            lengths[net][layer] = lengths[net].get(layer, 0.0) + length
     return lengths
 
 
@@ -69,7 +79,7 @@ def spef_totals(path):
             if line.startswith("*D_NET"):
                 _, key, cap = line.split()[:3]
                 net = names.get(key, key).replace("\\", "")
-                caps[net] = float(cap)
+                caps[net] = float(cap) * 1000.0
                 resistances[net] = 0.0
                 section = "net"
             elif line.startswith("*RES"):
@@ -79,17 +89,13 @@ def spef_totals(path):
             elif section == "res":
                 fields = line.split()
                 if len(fields) == 4:
-                    resistances[net] += float(fields[3])
+                    resistances[net] += float(fields[3]) / 1000.0
     return caps, resistances
 
 
 def main():
-    db_path, spef_path, pattern = sys.argv[1:4]
-    tech = Tech()
-    design = Design(tech)
-    design.readDb(db_path)
-    block = design.getBlock()
-    lengths = routed_lengths(block, pattern)
+    def_path, spef_path, pattern = sys.argv[1:4]
+    lengths = routed_lengths(def_path, pattern)
     caps, resistances = spef_totals(spef_path)
     layers = sorted({layer for per_layer in lengths.values() for layer in per_layer if layer in SET_RC})
     rows = []
