@@ -182,10 +182,13 @@ proc eco_detailed_route_once {prefix} {
 # The router leaves shorts against wires of nets that the ECO did not touch, which it does not rip
 # up: 13 such shorts on M2 stayed from the third iteration on in a trial on the top. Each round
 # stops after a few iterations, and the wires of every net that a remaining violation names are
-# destroyed before the next.
+# destroyed before the next. Where a round leaves the same nets as the one before (8 shorts around
+# a new flop in the ECO slice of run 10, twice), every signal wire is destroyed and the router
+# routes the whole block again on the guides that it holds.
 set eco_route_iterations 8
 proc eco_detailed_route {prefix} {
   global rerouted
+  set last_nets {}
   for {set round 1} {1} {incr round} {
     set violations [eco_detailed_route_once $prefix]
     if {$violations == 0 || $round >= 3} break
@@ -194,13 +197,31 @@ proc eco_detailed_route {prefix} {
     close $handle
     set nets [named_nets [join [regexp -all -inline -line {^\s*srcs:.*$} $report] \n]]
     if {![llength $nets]} break
+    set names [lsort [lmap net $nets {$net getName}]]
+    if {$names eq $last_nets} {
+      puts "eco: round $round left the same $violations violations on the same nets"
+      break
+    }
+    set last_nets $names
     foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       lappend rerouted [$net getName]
     }
-    puts "eco: round $round left $violations violations, wires of [llength $nets] nets destroyed: [lmap net $nets {$net getName}]"
+    puts "eco: round $round left $violations violations, wires of [llength $nets] nets destroyed: $names"
+  }
+  if {$violations > 0} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted [$net getName]
+      incr count
+    }
+    puts "eco: $violations violations left, wires of all $count routed signal nets destroyed, full detailed route"
+    set ::eco_route_iterations 64
+    set violations [eco_detailed_route_once ${prefix}_full]
   }
   return $violations
 }
