@@ -153,6 +153,18 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 156.82 x 78.57
      - 52.5
+   * - 10
+     - commit 8546c38, ``make signoff`` from an empty folder with the S7 reserve, ICGx2 SLVT gates and the
+       closure's clock stage (``runs/run10-t8.rst``)
+     - SIGNOFF FAIL (clock slew at TT on 3 pins)
+     - 36,403
+     - +10.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 156.82 x 78.57
+     - 51.5 after the tree
 
  with the same settings and gave the same figures to the last digit.
 
