@@ -179,5 +179,9 @@ check-own-bad:
 	$(call expect_failure,scan-shift,tests/cases/scan_broken_chain.tcl,\
 		SCAN_SLICE_NETLIST=$(CHECK_CASES)/scan_broken_chain.v SCAN_SLICE_CHAINS=$(CHECK_SLICE_CHAINS) \
 		scripts/scan_shift.sh $(CHECK_CASES)/scan slice,^FAIL scan shift slice: [0-9]+ wrong bits)
+	$(call expect_failure,s7,tests/cases/s7_tight_clock.sdc,\
+		STAGE_NETLIST=$(CHECK_SLICE_NETLIST_ROUTED) STAGE_SPEF=$(CHECK_SLICE_SPEF) STAGE_EXTRA_SDC=tests/cases/s7_tight_clock.sdc \
+		STAGE_REGISTERS="u_datapath.fraction_s7* u_datapath.exponent_s7*" STAGE_MIN_PS=250 \
+		sta -no_init -no_splash -exit scripts/stage_slack.tcl,^FAIL stage slack: [0-9]+ endpoints.* under 250 ps)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-mutant-proofs-bad
 	@echo "PASS check-own-bad: every check rejects its bad input"

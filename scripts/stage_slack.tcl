@@ -31,6 +31,9 @@ read_spef $::env(STAGE_SPEF)
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc constraints/npa_slice.sdc
+if {[info exists ::env(STAGE_EXTRA_SDC)] && $::env(STAGE_EXTRA_SDC) ne ""} {
+  read_sdc $::env(STAGE_EXTRA_SDC)
+}
 
 # ENDPOINTS
 # The D pins of the named registers, and the worst setup slack over them.

@@ -100,7 +100,7 @@ The full build and sign-off, about five hours on 15 cores:
 
 It rebuilds both levels from a clean build folder (`make handoff` writes GDS, LEF, Liberty for three corners,
 netlist, SPEF and SDC of each level to `build/handoff/`), runs `signoff run` on the slice and the top, and then the
-project's own checks (`make check-own`; `make check-own-bad` shows each of them failing on its bad input, except `check-s7`, which has been seen to fail only on run 9 itself). The own checks include formal proofs that the two surviving slice mutants agree with their modules under the slice's input contract (`make check-mutant-proofs`). Then it builds and signs off the ECO revision (`make eco`) and writes the hand-off views.
+project's own checks (`make check-own`; `make check-own-bad` shows each of them failing on its bad input). The own checks include formal proofs that the two surviving slice mutants agree with their modules under the slice's input contract (`make check-mutant-proofs`). Then it builds and signs off the ECO revision (`make eco`) and writes the hand-off views.
 
 | folder | contents |
 |---|---|
