@@ -7,8 +7,6 @@
 # buffer of its clock path that can still move: SLVT for a late one, RVT for an early one. A swap
 # keeps the footprint, so no wire changes. The setup and hold repairs that follow see the result.
 
-# 10 of the 50 ps are left for what sign-off's extraction and corners move.
-set port_skew_tolerance_ps 40
 set port_skew_rounds 60
 
 # The registers at the ends of paths from the inputs and at the starts of paths to the outputs,
@@ -84,44 +82,53 @@ proc port_arrivals {pins} {
   lmap iterm $pins {get_property [iterm_pin $iterm] arrival_max_rise}
 }
 
-set port_pins [port_register_clock_pins]
-if {![llength $port_pins]} {
+# Each clock's port registers are judged against their own mean, with 80% of the 5% of its period
+# that sign-off allows (40 ps for clk_core, 100 ps for clk_fab).
+set port_groups [dict create]
+foreach iterm [port_register_clock_pins] {
+  set clocks [get_property [iterm_pin $iterm] clocks]
+  if {[llength $clocks] != 1} continue
+  dict lappend port_groups [get_full_name $clocks] $iterm
+}
+if {![dict size $port_groups]} {
   error "closure: no register on a port path"
 }
 set port_swaps {}
 set stuck {}
-for {set round 0} {$round < $port_skew_rounds} {incr round} {
-  set arrivals [port_arrivals $port_pins]
+dict for {clock pins} $port_groups {
+  set tolerance [expr {0.8 * 0.05 * [get_property [get_clocks $clock] period]}]
+  set arrivals [port_arrivals $pins]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set worst -1
-  set worst_dev 0
-  foreach iterm $port_pins arrival $arrivals {
-    set name [[$iterm getInst] getName]
-    if {$name in $stuck} continue
-    if {abs($arrival - $mean) > abs($worst_dev)} {
-      set worst $iterm
-      set worst_dev [expr {$arrival - $mean}]
+  puts [format "closure ports: %s, %d port registers, %.1f to %.1f ps, mean %.1f ps, tolerance %.1f ps" $clock \
+    [llength $pins] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $tolerance]
+  for {set round 0} {$round < $port_skew_rounds} {incr round} {
+    set arrivals [port_arrivals $pins]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set worst -1
+    set worst_dev 0
+    foreach iterm $pins arrival $arrivals {
+      if {[[$iterm getInst] getName] in $stuck} continue
+      if {abs($arrival - $mean) > abs($worst_dev)} {
+        set worst $iterm
+        set worst_dev [expr {$arrival - $mean}]
+      }
     }
+    if {$worst eq "-1" || abs($worst_dev) <= $tolerance} break
+    set swapped [port_swap $worst [expr {$worst_dev > 0}]]
+    if {$swapped eq ""} {
+      lappend stuck [[$worst getInst] getName]
+      puts [format "closure ports: %s at %+.1f ps from the mean, no buffer left to swap" \
+        [[$worst getInst] getName] $worst_dev]
+      continue
+    }
+    lappend port_swaps $swapped
+    puts [format "closure ports: %s at %+.1f ps from the mean, %s swapped" [[$worst getInst] getName] \
+      $worst_dev $swapped]
   }
-  if {$round == 0} {
-    puts [format "closure ports: %d port registers, %.1f to %.1f ps, mean %.1f ps" [llength $port_pins] \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
-  }
-  if {$worst eq "-1" || abs($worst_dev) <= $port_skew_tolerance_ps} break
-  set swapped [port_swap $worst [expr {$worst_dev > 0}]]
-  if {$swapped eq ""} {
-    lappend stuck [[$worst getInst] getName]
-    puts [format "closure ports: %s at %+.1f ps from the mean, no buffer left to swap" \
-      [[$worst getInst] getName] $worst_dev]
-    continue
-  }
-  lappend port_swaps $swapped
-  puts [format "closure ports: %s at %+.1f ps from the mean, %s swapped" [[$worst getInst] getName] \
-    $worst_dev $swapped]
+  set arrivals [port_arrivals $pins]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "closure ports: %s after %d swaps in all, %.1f to %.1f ps, mean %.1f ps, worst deviation %.1f ps" \
+    $clock [llength $port_swaps] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean \
+    [tcl::mathfunc::max [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] \
+      [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}]]]
 }
-set arrivals [port_arrivals $port_pins]
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "closure ports: %d swaps, port registers %.1f to %.1f ps, mean %.1f ps, worst deviation %.1f ps" \
-  [llength $port_swaps] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean \
-  [tcl::mathfunc::max [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] \
-    [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}]]]
