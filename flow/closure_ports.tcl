@@ -12,7 +12,9 @@ set port_skew_rounds 60
 # The registers at the ends of paths from the inputs and at the starts of paths to the outputs,
 # with their clock pins; paths into the slices' pins are not port paths.
 # Scan enable and test mode are held by case analysis in every sign-off mode, so the registers
-# that only they reach are not on port paths.
+# that only they reach are not on port paths. The registers are found by graph traversal, since
+# path objects kept from before the repairs crashed OpenSTA in the hold rounds of T8's closure
+# (Path::prevArc past a vertex table).
 proc port_register_clock_pins {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -21,21 +23,15 @@ proc port_register_clock_pins {} {
     }
   }
   set insts {}
-  foreach path [find_timing_paths -from $inputs -path_delay max -scenes ss \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} continue
-    lappend insts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat -only_cells] {
+    lappend insts [sta::sta_to_db_inst $pin]
   }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -scenes ss \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path startpoint]
-    if {[get_property $pin is_port]} continue
-    lappend insts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells] {
+    lappend insts [sta::sta_to_db_inst $pin]
   }
   set pins {}
   foreach inst [lsort -unique $insts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     if {![regexp {^(DFF|SDF|DLL|DHL)} [[$inst getMaster] getName]]} continue
     lappend pins [$inst findITerm CLK]
   }
