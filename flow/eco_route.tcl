@@ -59,7 +59,9 @@ proc eco_legalize {} {
   # A new cell squeezed between locked neighbours left shorts on M2 at its pins that no routing
   # could clear (the ECO slice on run 10, the same 8 after a full route), so each new cell keeps
   # one free site on either side.
-  set_placement_padding -instances [get_cells $::eco_new_cells] -left 1 -right 1
+  if {[llength $::eco_new_cells]} {
+    set_placement_padding -instances [get_cells $::eco_new_cells] -left 1 -right 1
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
