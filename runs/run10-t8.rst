@@ -86,3 +86,73 @@ sinks (the three above among them, at 69.5 to 71.4 ps at SS) and routed 9 leaves
 282.0 ps with 60.3 ps of skew at SS. A partial sign-off of that copy (``--only
 clocks,slack,electrical,routing,lvs,drc,placement``) passed all seven checks, clocks 10 of 10 items. This rule has not
 run in a ``make signoff``, and the top of this run stands on run 10's views as they are.
+
+Top run T8
+==========
+
+T8 is the top on run 10's slices in the same folder. Its floorplan ran again at 8546c38 on run 10's final views
+and gave the same database, so make kept the global placement and placement made on the first views: their stamps
+did not list the slice views, although both stages time the slices through them (fixed in commit b06202d, which
+also lists them for route and closure). The clock tree and route ran on the final views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis, floorplan
+     - 36 s, 61 s
+     - 32,218 cells at placement
+   * - global placement, placement
+     - 360 s, 176 s
+     - on run 10's first views
+   * - clock tree
+     - 1,687 s
+     - on the trial global route 489.4 to 571.3 ps, skew 81.9 ps at SS and 77.8 ps at FF
+   * - route
+     - 3,215 s
+     - on global routes after repair setup -13.0 ps, hold +40.0 ps; routed and extracted setup +4.3 ps,
+       hold -23.7 ps, clock 448.5 to 590.5 ps with 142.0 ps of skew at SS; 0 violations
+   * - closure (commit ae63a3f, by hand)
+     - 496 s
+     - clock balance over six levels, registers 453.7 to 516.2 ps moved to 530.5 to 596.3 ps against slice
+       middles of 556.6 to 566.8 ps; port pass with no swap needed; 30 swaps in all; setup +7.0 ps,
+       hold -7.6 ps; clock 508.4 to 587.2 ps, skew 78.8 ps at SS and 115.1 ps at FF
+   * - closure hold stage
+     - stopped
+     - 50 hold buffers; 5 M2 shorts left after the first round and again in the second; stopped before the
+       full route, and the closure's database went to sign-off
+
+Routing moved hold by 64 ps again (+40.0 ps on global routes, -23.7 ps routed), the same cause as in T4 and T6: the
+routed register tree runs about 40 to 55 ps faster than its global-route estimate, while the slice pins come later
+(about 310 to 320 ps routed). The closure's balance took the registers back onto the slices' window, and its RVT
+swaps for hold found no cell with 30 ps of setup slack to spare on the 21 paths left.
+
+The closure was run three times. The first, at 8546c38 under make, mixed clk_fab's port registers (about 180 ps)
+into clk_core's mean and began slowing fabric leaves, and was stopped. The second, at 6b63177, crashed in its hold
+rounds inside OpenSTA (``sta::Path::prevArc``, an index past a vertex table) on paths found after the setup repair,
+once the port pass had built path objects. The third, at ae63a3f, finds the port registers by fanout and fanin
+(580 for clk_core, 467 for clk_fab; 215 on the slice, sign-off's count there) and ran through. The closure stages
+were run by hand with the Makefile recipe's commands, because the stamp fix of b06202d would have sent make back to
+the top's global placement.
+
+Port registers after the closure (flow figures at SS)::
+
+    closure ports: clk_core, 580 port registers, 530.5 to 576.0 ps, mean 557.4 ps, tolerance 40.0 ps
+    closure ports: clk_fab, 467 port registers, 180.6 to 196.8 ps, mean 191.7 ps, tolerance 100.0 ps
+
+ECO slice
+=========
+
+The ECO patch on run 10 (39 patch cells, 6 removed, one hold buffer on a new shift path) did not route clean. Three
+tries, each from the same closed base:
+
+- Rounds of incremental routing (commit 079de9f): 8 M2 shorts after the first round, the same 8 on the same nets
+  after the second, and the same 8 again after a full detailed route of all 43,940 signal nets on the held guides.
+- One free site either side of each new cell (commit c21577a): 7 M2 shorts after the first round, stopped.
+
+Six of the eight shorts of the first try lie at the two new scan flops (``diagonal_fits_s16``, ``diagonal_flag``),
+and the others at a new AO21 among hold buffers. SDFHx1 carries M2 shapes of its own, so a new flop between locked neighbours takes M2 that their
+pins need for access, and no routing clears that. The next step is to place new cells with M2 shapes only in gaps
+where no neighbour's pin lies under those shapes. No ECO views or ECO sign-off were made.

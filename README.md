@@ -9,7 +9,7 @@ is ASAP7 at 1.0 GHz.
 
 ![Routed top](runs/npa_top_closed.png)
 
-The picture is the routed top of run T6: two columns of four slices facing the spine, which holds the top's own
+The picture is the closed top of run T8: two columns of four slices facing the spine, which holds the top's own
 logic, with the sample and tap pins on the north edge. `runs/npa_top_place_cells.png` shows the spine's own cells
 at placement (registers red, logic blue, hold buffers yellow), and the routed slice is in
 `runs/npa_slice_closed.png`.
