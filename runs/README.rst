@@ -248,6 +248,17 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 511.54 x 341.01
      - 62.6
+   * - T8
+     - slice run 10 (``runs/run10-t8.rst``)
+     - GDS, sign-off (FAIL: slack, levels)
+     - 30,218
+     - -4.8
+     - -4.8
+     - -6.6
+     - 0
+     - 0
+     - 511.54 x 341.01
+     -
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.

@@ -142,6 +142,68 @@ Port registers after the closure (flow figures at SS)::
     closure ports: clk_core, 580 port registers, 530.5 to 576.0 ps, mean 557.4 ps, tolerance 40.0 ps
     closure ports: clk_fab, 467 port registers, 180.6 to 196.8 ps, mean 191.7 ps, tolerance 100.0 ps
 
+T8 sign-off
+-----------
+
+``signoff run signoff/npa_top.toml -j 10 --record`` on the closure's database, 46 minutes::
+
+    FAIL  slack        27 of 30 items passed, 1505 s
+        fail setup/func/SS: -0.004803 ns (at least 0), u_ctx_engine.ctx_req_addr[6]$_DFFE_PP_/QN to
+          g_slice[1].u_slice/ctx_req_addr[6]; 1 of 13179 endpoints miss
+        fail hold/func/FF: -0.006558 ns (at least 0), g_slice[7].u_config.cfg_freeze[3]$_SDFFE_PP0P_/QN to
+          g_slice[7].u_slice/cfg_freeze[3]; 21 of 13157 endpoints miss, by 0.03306 ns in all
+    PASS  clocks       port_skew/func/SS/clk_core 0.036068 ns (at most 0.05), 0 of 579 port registers over
+    FAIL  levels       fail npa_slice: build/signoff/npa_slice/report.json says FAIL
+    SIGNOFF FAIL npa_top (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure, crossings, power,
+      ir, parasitics, slack, clocks, levels
+
+Of the eleven failures, nine are only the sign-off's demand to remove a pending row that nothing fails under any
+more: rtl, structure, crossings, equivalence, gate-level runs (with the multiplier-sharing assertion, seeds 1 to 3),
+power (201.9 mW), IR drop, parasitics and clocks all pass. The port tree's own net names (T7's fix) cleared the
+first eight, and port skew is 36.1 ps at SS, 23.8 ps at TT and 21.6 ps at FF against 50 ps (T6: 62.8 ps). The
+closure's port pass made no swap in T8, so the pass itself has not yet been seen to mend a miss. DRC, LVS, routing,
+electrical, sdc, constrained, exceptions, corners, grid and macros pass. Left open: setup -4.8 ps on one slice input
+and hold -6.6 ps on 21 configuration inputs of slice 7, both on the slice views (the closure's hold stage is what
+was meant to mend the second), and levels, which follows the slice's clock slew miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T6
+     - T8
+   * - setup, hold (sign-off)
+     - +6.3 ps, +2.6 ps
+     - -4.8 ps, -6.6 ps
+   * - port skew at SS
+     - 62.8 ps
+     - 36.1 ps
+   * - checks stopped by the port tree's names
+     - 8
+     - 0
+   * - power
+     - not measured
+     - 201.9 mW
+
+Project checks on T8
+--------------------
+
+``make check-own`` after the top's sign-off, in the same folder::
+
+    FAIL flat timing func/ss: setup WNS -46.6 ps (TNS -650.4 ps), hold WNS 8.9 ps, 45065 clock sinks
+    FAIL flat timing func/ff: setup WNS 229.3 ps (TNS 0.0 ps), hold WNS -4.4 ps, 45065 clock sinks
+    FAIL clock flat clk_core: 44566 sinks, insertion 514.1 to 596.7 ps, skew 82.6 ps (SS)
+    FAIL clock flat clk_core: 44566 sinks, insertion 305.7 to 442.0 ps, skew 136.3 ps (FF)
+    PASS slvt slice: 11.15% SLVT; PASS slvt top: 9.68% SLVT
+    PASS outline, PASS fourstate, PASS stage slack (S7, 338.7 ps), PASS mutant proofs
+    FAIL scan shift slice: verilator could not build the bench
+
+The flat setup misses sit at the register files' ``wdata_in`` in slices 0 and 4, at the end of the longest clock
+feeds; the slice alone meets them. The scan shift bench could not be built because the slice now holds ICGx2 SLVT
+gates and the simulation's clock-gate model named only ICGx1; with the model added (``scripts/icg_model.v``, commit
+after the run) both levels pass: ``PASS scan shift slice: 2 chains, the longest of 2440 elements`` and ``PASS scan
+shift top: 20 chains, the longest of 2743 elements``.
+
 ECO slice
 =========
 
@@ -156,3 +218,24 @@ Six of the eight shorts of the first try lie at the two new scan flops (``diagon
 and the others at a new AO21 among hold buffers. SDFHx1 carries M2 shapes of its own, so a new flop between locked neighbours takes M2 that their
 pins need for access, and no routing clears that. The next step is to place new cells with M2 shapes only in gaps
 where no neighbour's pin lies under those shapes. No ECO views or ECO sign-off were made.
+
+Clock wire estimate against extraction
+======================================
+
+``python3 scripts/wire_rc_fit.py`` fits each layer's capacitance per micron to the extracted SPEF over the routed
+lengths of a set of nets, and compares it with the layer values that the flow's estimates use (the platform's
+``setRC.tcl``). On T8's routed top (``final.def``, ``final.spef``)::
+
+    109 nets matching ^clknet.*clk_core_regs, 3111 um routed
+    layer  length um  fitted fF/um  setRC fF/um
+    M2          245        0.1760       0.1845
+    M3          323        0.1644       0.1540
+    M4         1155        0.1215       0.1894
+    M5         1388        0.1052       0.1716
+    total capacitance: extracted 383.1 fF, setRC on routed lengths 551.9 fF
+
+The register tree's wires carry 31% less capacitance in the extraction than the estimate gives them, mostly on M4
+and M5, where they run with few neighbours. Over all 448 clock nets of run 10's slice the gap is 8%. This is the
+measured part of the register tree's move between global route and extraction, and the next top run balances its
+tree on the trial global route with M4 and M5 capacitance set to the fitted values for that step. The fitted
+resistances include the vias and are not compared.

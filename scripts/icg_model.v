@@ -17,3 +17,15 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+// The slice's clock tree stage moves its gates to ICGx2 in SLVT.
+module ICGx2_ASAP7_75t_SL (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule

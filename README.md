@@ -19,30 +19,30 @@ at placement (registers red, logic blue, hold buffers yellow), and the routed sl
 Slice figures come from slice run 10, a `make signoff` from an empty build folder whose slice stages ran at
 commit b49800b and whose closure, clock stage and views ran again at 8546c38 (`runs/run10-t8.rst`); the earlier
 slice run 9 (commit 8b3d134, `runs/rebuild.rst`) gave SIGNOFF PASS without the S7 reserve. Top figures come from
-run T6 on run 9's slices, built by make at commit 8a14c2e with the closure's hold stage of fbeb7a1 and some stamps
-renewed by hand (`runs/top-t6.rst`); flat figures are from T4, the top of run 9's clean run. The top of run 10 (T8)
-had not finished when these figures were written. Timing is from sign-off at SS for setup and FF for hold, with extracted parasitics and 5% OCV.
+run T8 on run 10's slices in the same folder, with the clock tree and route at 8546c38 and the closure run by hand
+at ae63a3f with the Makefile's commands (`runs/run10-t8.rst`); T8's placement was made on run 10's first slice views
+(stamp inputs missing, fixed in b06202d). Timing is from sign-off at SS for setup and FF for hold, with extracted parasitics and 5% OCV.
 Macro timing rests on a typical-only view and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | setup +10.4 ps, hold +9.2 ps (run 9: +6.2 ps, +15.6 ps) | run 10 sign-off |
-| clock, top | 1.0 GHz core, 400 MHz fabric | setup +6.3 ps, hold +2.6 ps on the slice views, every mode and corner | T6 sign-off |
-| flat timing | setup and hold met across both levels | not measured on T6 (three nets partly annotated, see below); T4: setup -48.9 ps, hold -31.9 ps | flat check |
-| insertion, skew | at most 595 ps, 100 ps over all flop and register-file pins | T6 top sinks with the slices' windows 517.6 to 590.5 ps, skew 72.9 ps at SS and 102.7 ps at FF (flow report); flat over all 44,566 pins not measured on T6; T4: 98.6 ps at SS, 131.1 ps at FF (miss) | T6 closure, T4 flat check |
-| port skew | port registers within 50 ps of their mean | 62.8 ps at `lockup_scan_out_6` (miss) | T6 sign-off |
+| clock, top | 1.0 GHz core, 400 MHz fabric | setup -4.8 ps (one slice input), hold -6.6 ps (21 configuration inputs of slice 7) on the slice views (miss; T6: +6.3 ps, +2.6 ps) | T8 sign-off |
+| flat timing | setup and hold met across both levels | setup -46.6 ps, hold -4.4 ps (miss; T4: -48.9 ps, -31.9 ps) | flat check, T8 |
+| insertion, skew | at most 595 ps, 100 ps over all flop and register-file pins | over all 44,566 core clock pins 514.1 to 596.7 ps with 82.6 ps of skew at SS, 136.3 ps of skew at FF (miss by 1.7 ps and 36.3 ps; T4: 98.6 ps and 131.1 ps of skew) | flat clock check, T8 |
+| port skew | port registers within 50 ps of their mean | 36.1 ps at SS, 21.6 ps at FF over 579 port registers (T6: 62.8 ps) | T8 sign-off |
 | S7 reserve | at least 250 ps of setup slack at SS | 338.7 ps at `fraction_s7[2]` (run 9: 200.5 ps) | `make check-s7`, run 10 |
 | slice cells | 27,000 estimated, 54,000 locked | planned size corrected to the first synthesis at `UPDATE_INTERVAL` 4: about 36,400 (36,403 in runs 9 and 10) | first synthesis, run 10 |
-| top own cells | 12,000 estimated, 24,000 locked | planned size corrected to the first synthesis: about 30,200 (30,218 in T6, within the 1.5 times that the size check allows) | T6 |
+| top own cells | 12,000 estimated, 24,000 locked | planned size corrected to the first synthesis: about 30,200 (30,218 in T8, within the 1.5 times that the size check allows) | T8 |
 | throughput | updates_per_kcycle >= 250 | 250 at interval 4 (500 at interval 2) | bench workload |
 | turnaround | at most 20 cycles | 17 plus at most 2 of wait | specification, bench |
-| slice outline | 12,700 to 12,960 um2 die (goal) | 158.98 x 80.73 um die, 12,834 um2; core 156.82 x 78.57 um, 46.3% at floorplan | run 9, outline check |
-| top outline | 176,360 to 179,920 um2 die (goal), channels at most 12 um | 515.86 x 345.33 um die, 178,143 um2; channels 5.91 to 5.96 um | T6, outline check |
-| SLVT share | at most 32% of cells | 10.9% slice, 8.0% top | SLVT check, run 9 and T6 |
-| IR drop, power | 1.0% slice, 2.0% top | slice 23.9 mW, passes (run 10); top not measured on T6 (netlist read stopped), T4 201.1 mW and passed | sign-off, run 9, T4 |
-| electrical | slew, capacitance, fanout | top passes (`test_mode` tree and 20% slew margin) | T6 sign-off |
-| bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20 (top), 29/30 and 19/20 (slice); lines and branches 100% | sign-off, run 9 and T6 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 27 checks passed, clock slew at TT 61.4 to 63.6 ps on three pins (limit 60; run 9 passed); top: SIGNOFF FAIL, 17 checks passed (DRC, LVS, routing, slack, electrical, sdc among them) | run 10 and T6 |
+| slice outline | 12,700 to 12,960 um2 die (goal) | 158.98 x 80.73 um die, 12,834 um2; core 156.82 x 78.57 um, 46.3% at floorplan | run 10, outline check |
+| top outline | 176,360 to 179,920 um2 die (goal), channels at most 12 um | 515.86 x 345.33 um die, 178,143 um2; channels 5.91 to 5.96 um | T8, outline check |
+| SLVT share | at most 32% of cells | 11.2% slice, 9.7% top | SLVT check, run 10 and T8 |
+| IR drop, power | 1.0% slice, 2.0% top | slice 23.9 mW, top 201.9 mW, both pass | sign-off, run 10 and T8 |
+| electrical | slew, capacitance, fanout | both levels pass | run 10 and T8 sign-off |
+| bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20 (top), 29/30 and 19/20 (slice, both survivors proved equal under the slice's input contract); lines and branches 100%; gate-level runs of the routed top pass | sign-off, run 10 and T8 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 27 checks passed, clock slew at TT 61.4 to 63.6 ps on three pins (limit 60; run 9 passed); top: SIGNOFF FAIL, every check passes but slack and levels (nine more failed only on pending rows that had become stale, now removed) | run 10 and T8 |
 
 The outlines are derived in `doc/plan.rst` (Floorplan and clocking). The slice's 5,091 um2 of cells, 562 um2 of
 macros and 47 um2 of taps give 5,700 um2, and at 46% that is a 12,391 um2 core, which at 2:1 on the row and track
@@ -54,30 +54,33 @@ margin of 2.16 um all round.
 
 Closed: specification, reference model, full RTL of both levels, the top-level bench with ten runs passing at both
 update intervals, mutants and coverage, synthesis, scan, floorplan, placement, clock trees, routing and GDS of both
-levels, the S7 reserve (run 10), the slice's sign-off in run 9 (SIGNOFF PASS) and every check of run 10's but
-clock slew, and at the top (T6) setup and hold on the slice views, the slew on
-`test_mode` and on the repair nets, the scan outputs' budget, DRC, LVS and the record row. Both ECO patches
-(denominator clamp, diagonal saturation flag) pass bench, mutants and coverage on the patched RTL at both levels.
-`make handoff` writes GDS, LEF, Liberty at three corners, netlist, SPEF by corner and stand-alone SDC by mode for
-each revision and level, and `doc/integration.rst` and the generated pin table `doc/pin_order.rst` describe the
-block for integration (figures of T4).
+levels. Slice run 10 keeps the S7 reserve (338.7 ps) and passes every sign-off check but clock slew. Top run T8
+passes every sign-off check but slack and levels, among them the netlist checks that the port tree's names stopped in
+T6, port skew, power, IR drop, DRC and LVS. Both ECO patches (denominator clamp, diagonal saturation flag) pass
+bench, mutants and coverage on the patched RTL at both levels. `make handoff` writes GDS, LEF, Liberty at three
+corners, netlist, SPEF by corner and stand-alone SDC by mode for each revision and level, and `doc/integration.rst`
+and the generated pin table `doc/pin_order.rst` describe the block for integration (figures of T4).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The top's port tree named nets as their buffers, which stopped every check that reads the routed netlist in T6
-  (rtl, structure, crossings, equiv, gate-level runs, power, IR, parasitics, and the flat timing and clock checks).
-  The flow names them apart since commit fbeb7a1; the top run with that fix (T7) has not reached sign-off.
-- Port skew at the top (62.8 ps against 50 ps at two lock-up latches), after the closure's clock balance.
-- The routed top clock still moves from its global-route estimate (hold +40.0 ps on global routes, -12.3 ps routed in
-  T6), which the closure's swaps recover; calibrating the clock wire estimate to the extraction is not done.
-- Flat clock skew at FF (131.1 ps in T4) and flat timing, not measured on T6.
-- Clock slew at TT in slice run 10, 61.4 to 63.6 ps on three pins of one leaf (limit 60 ps). The closure's clock
-  stage moves such sinks since commit b06202d; on a copy of run 10's closed slice that passed sign-off's clocks,
-  slack, electrical, routing, DRC and LVS checks (`runs/run10-t8.rst`), and it has not run in a `make signoff`.
-- The top of run 10 (T8), which carries the port-register pass of the closure (commit a5fca5a) and the port tree's
-  own net names, had not reached sign-off when this was written.
-- The ECO revision's physical patch and its sign-off (the slice patch stage is written and routing; `[frozen]`
-  tables in progress), and release 1.0.
+- Top slack on the slice views in T8: setup -4.8 ps on `ctx_req_addr[6]` into slice 1, and hold -6.6 ps on 21
+  configuration inputs of slice 7. Routing still moves hold by about 64 ps from the global-route estimate, because
+  the register tree's wires carry 31% less capacitance in the extraction than the estimate gives them (measured in
+  `runs/run10-t8.rst`); the trial global route that balances the tree does not yet use the fitted values. The
+  closure's hold stage placed 50 buffers in T8 and kept 5 M2 shorts.
+- Clock slew at TT in slice run 10, 61.4 to 63.6 ps on three pins of one leaf (limit 60 ps), and with it the top's
+  levels check. The closure's clock stage moves such sinks since commit b06202d; on a copy of run 10's closed slice
+  that passed sign-off's clocks, slack, electrical, routing, DRC and LVS checks, and it has not run in a
+  `make signoff`.
+- Flat timing and flat clock in T8 (`make check-own`): setup -46.6 ps at SS in mode func, at the register files'
+  `wdata_in` of slices 0 and 4, the two at the end of the longest clock feeds (T4: -48.9 ps), and hold -4.4 ps at FF
+  into `lambda` of slice 7 (T4: -31.9 ps). Over all 44,566 core clock pins insertion reaches 596.7 ps at SS (limit
+  595 ps, skew 82.6 ps) and skew 136.3 ps at FF (limit 100 ps).
+- The ECO revision's physical patch: on run 10 the slice's patch left 7 to 8 M2 shorts at the new scan flops, through
+  rounds of routing, a full detailed route and one free site beside each new cell. No ECO views, ECO sign-off or ECO
+  top were made in this run, and release 1.0 is not cut.
+- A `make signoff` of one commit from an empty folder through to the ECO revision: run 10 and T8 ran their later
+  stages at later commits, as `runs/run10-t8.rst` lists.
 
 ## Use
 
