@@ -37,18 +37,33 @@ set_output_delay 0 -clock clk_core [all_outputs]
 set_clock_uncertainty 0 [get_clocks clk_core]
 set view_period [get_property [get_clocks clk_core] period]
 set delay_kind [expr {$corner eq "ff" ? "min" : "max"}]
-proc measure_arcs {delay_kind} {
+# INPUT SLEW
+# write_timing_model gives each check arc one value, at the ideal slew that a port without a
+# driving cell has. On T8 the top drove slice inputs at up to 190 ps of slew at SS, and flat timing
+# found the register files' wdata_in of slices 0 and 4 46.6 ps late where the views passed: the
+# slice's first buffer alone took 208 ps behind that slew. Each check arc of the views is
+# therefore a table over the input pin's slew, measured at these slews, so that the top times each
+# pin at the slew that it delivers there.
+set view_input_slews {0 20 50 100 200}
+proc measure_arcs {delay_kind slews} {
   set arcs [dict create]
-  foreach port [all_inputs -no_clocks] {
-    foreach edge {rise fall} {
-      foreach {kind delay} {setup_rising max hold_rising min} {
-        set path [lindex [find_timing_paths -path_delay $delay -${edge}_from $port -sort_by_slack -group_path_count 1] 0]
-        if {$path eq ""} continue
-        set slack [get_property $path slack]
-        dict set arcs [get_full_name $port] $kind $edge [expr {$kind eq "setup_rising" ? $::view_period - $slack : -$slack}]
+  foreach slew $slews {
+    set_input_transition $slew [all_inputs -no_clocks]
+    foreach port [all_inputs -no_clocks] {
+      foreach edge {rise fall} {
+        foreach {kind delay} {setup_rising max hold_rising min} {
+          set path [lindex [find_timing_paths -path_delay $delay -${edge}_from $port -sort_by_slack -group_path_count 1] 0]
+          if {$path eq ""} continue
+          set slack [get_property $path slack]
+          set name [get_full_name $port]
+          set values [expr {[dict exists $arcs $name $kind $edge] ? [dict get $arcs $name $kind $edge] : {}}]
+          lappend values [expr {$kind eq "setup_rising" ? $::view_period - $slack : -$slack}]
+          dict set arcs $name $kind $edge $values
+        }
       }
     }
   }
+  set_input_transition 0 [all_inputs -no_clocks]
   foreach port [all_outputs] {
     foreach edge {rise fall} {
       set path [lindex [find_timing_paths -path_delay $delay_kind -${edge}_to $port -sort_by_slack -group_path_count 1] 0]
@@ -74,29 +89,43 @@ proc measure_arcs {delay_kind} {
   }
   return $arcs
 }
-set derated [measure_arcs $delay_kind]
+set derated [measure_arcs $delay_kind $view_input_slews]
 foreach type {-cell_delay -net_delay} {
   set_timing_derate -early 1.0 $type
   set_timing_derate -late 1.0 $type
 }
 set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.0 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set plain [measure_arcs $delay_kind]
+set plain [measure_arcs $delay_kind {0}]
 
 # The model is rewritten line by line: a pin opens, a timing group names its type, and the next
-# values line of a rise or fall group takes the new figures.
+# values line of a rise or fall group takes the new figures. A check arc's group becomes a table
+# over the input slews, whose template goes in ahead of the model's first one.
 set input [open $view.model]
 set output [open $view w]
 set pin ""
 set type ""
 set edge ""
 set changed 0
+set template 0
 while {[gets $input line] >= 0} {
+  if {!$template && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
+    puts $output "${indent}lu_table_template(view_input_slew) \{"
+    puts $output "${indent}  variable_1 : constrained_pin_transition;"
+    puts $output "${indent}  index_1(\"[join [lmap slew $view_input_slews {format %.5f $slew}] {, }]\");"
+    puts $output "${indent}\}"
+    set template 1
+  }
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set type ""
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
   } elseif {[regexp {^\s*(cell|rise|fall)_(rise|fall|constraint)\(} $line -> first second]} {
     set edge [expr {$second eq "constraint" ? $first : $second}]
+    if {$type in {setup_rising hold_rising}} {
+      if {![regsub {\(scalar\)} $line {(view_input_slew)} line]} {
+        error "$pin $type: the model's check arc is not scalar: $line"
+      }
+    }
   } elseif {[regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head numbers tail] && $edge ne ""} {
     if {![dict exists $plain $pin $type $edge] || ![dict exists $derated $pin $type $edge]} {
       error "no measured arc for $pin $type $edge in $view.model"
@@ -105,13 +134,15 @@ while {[gets $input line] >= 0} {
     set after [dict get $derated $pin $type $edge]
     set values [split $numbers ,]
     if {$type in {setup_rising hold_rising min_clock_tree_path max_clock_tree_path}} {
-      if {abs([lindex $values 0] - $before) > 1.0} {
+      if {[llength $before] != 1 || abs([lindex $values 0] - $before) > 1.0} {
         error "$pin $type $edge: the model has [lindex $values 0] ps, measured without derates $before ps"
       }
       if {$type in {min_clock_tree_path max_clock_tree_path}} {
         set after [dict get $derated $pin view_$type $edge]
+      } elseif {[llength $after] != [llength $view_input_slews]} {
+        error "$pin $type $edge: [llength $after] measurements for [llength $view_input_slews] input slews"
       }
-      set values [list $after]
+      set values $after
     } else {
       set values [lmap value $values {expr {[string trim $value] + $after - $before}}]
     }
@@ -125,5 +156,8 @@ while {[gets $input line] >= 0} {
 }
 close $input
 close $output
+if {!$template} {
+  error "no lu_table_template in $view.model"
+}
 file delete $view.model
 puts "views: $changed arcs of $view written with OCV"
