@@ -74,8 +74,11 @@ set max_skew_ps 100
 # Run T4 lost 57 ps of hold at FF from the global route (+20.0 ps) to the routed database
 # (-37.4 ps), on the configuration registers of slice 7, while its clock tree was balanced on
 # placement estimates only. The tree is now balanced again on a trial global route, and the
-# repair on global routes keeps 40 ps, about two thirds of that move.
-set route_hold_margin_ps 40
+# repair on global routes keeps 40 ps, about two thirds of that move. Run T8, with the tree
+# balanced again on the trial global route, still went from +40.0 ps on global routes to -23.7 ps
+# after routing at FF into slice 7's configuration pins, and the closure's swaps left -6.6 ps, so
+# the margin is 55 ps.
+set route_hold_margin_ps 55
 # After routing, cells of short paths move to RVT where 30 ps of setup slack stays.
 set closure_hold_rounds 3
 set closure_hold_setup_margin_ps 30
