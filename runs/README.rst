@@ -165,6 +165,18 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 156.82 x 78.57
      - 51.5 after the tree
+   * - 11
+     - commit f479e9e, ``make signoff-slice`` from an empty folder, the closure's clock stage with its slew rule; views
+       again at a929225 over input slew (``runs/run11-t9.rst``)
+     - SIGNOFF PASS (29 checks)
+     - 36,403
+     - +10.3
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 156.82 x 78.57
+     - 51.5 after the tree
 
  with the same settings and gave the same figures to the last digit.
 

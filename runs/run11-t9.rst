@@ -1,0 +1,93 @@
+=====================================================
+Slice run 11 and top run T9: views over input slew
+=====================================================
+
+Run 11 is ``make signoff-slice`` from an empty build folder at commit f479e9e, the first slice run in which the
+closure's clock stage carries the slew rule of commit b06202d. T9 is the top on run 11's slices, built by make in
+the same folder at commit a929225, after the slice's views were written again with check arcs over input slew
+(commit 23ecef8). Between f479e9e and a929225 no input of a slice stage before the views changed, so make kept the
+slice's databases and ran only its three view stages again.
+
+Slice run 11
+============
+
+Stage times (``build/slice/runs.log``), 15 cores, route on 8 threads::
+
+    synth 93 s, floorplan 39 s, global_place 217 s, place 110 s, cts 198 s, route 2773 s,
+    closure 154 s, closure_clock 699 s, abstract 56 + 51 + 58 s
+
+The closure's clock stage (``closure_clock.log``)::
+
+    closure clock: clkbuf_leaf_7_u_datapath.g_stage_gate\[10\].u_gate.gated_clk (BUFx8_ASAP7_75t_SL) takes BUFx16f_ASAP7_75t_SL
+    closure clock: 33 sinks moved, 1 leaves resized, 17 nets to route
+    [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off at f479e9e: 28 checks passed, and ``clocks`` failed only on the pending row of run 10's slew miss, which
+no longer had anything under it::
+
+    FAIL  clocks       10 of 11 items passed, 513 s
+            fail pending/*: nothing fails under the pending row npa_slice:clocks: remove the row
+    slew/func/TT: 44.205 ps (at most 60), u_datapath.g_taps_pipe[3].held[22]$_DFF_P_/CLK; 0 of 4879 pins over
+
+Commit a929225 removes the row. With the views written again at a929225, sign-off ran once more in the same
+folder::
+
+    SIGNOFF PASS npa_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures of the run (sign-off's own)::
+
+    setup_slack_ns=0.010322 hold_slack_ns=0.010803 power_mw=23.938 wire_length_um=2.3054e+05 synth_cells=36403
+
+Project checks on run 11's slice: ``PASS stage slack: 19 endpoints, worst setup slack 338.7 ps at SS at
+u_datapath.fraction_s7[2]$_SDFF_PP0_/D`` (the S7 reserve, at least 250 ps) and ``PASS slvt slice: 11.15% SLVT``.
+Every stage before the closure's clock stage has the same inputs as run 10's, and gave the same figures.
+
+Views over input slew
+=====================
+
+Flat timing on T8 missed setup by 46.6 ps at SS at ``g_slice[0].u_slice/u_tap_ram.u_macro/wdata_in[53]``, a path
+that the top's own sign-off passed on the slice views. The flat report shows where the views were kind::
+
+     3   42.3  190.1  102.4  983.4 ^ place5268/Y (BUFx3_ASAP7_75t_L)
+     1    1.0   27.2  207.8 1191.2 ^ g_slice[0].u_slice/hold4505/Y (BUFx2_ASAP7_75t_R)
+
+The top delivered 190 ps of slew at the slice pin, and the slice's first buffer took 208 ps behind it.
+``write_timing_model`` writes each setup and hold arc as one scalar, measured at the ideal slew of a port without a
+driving cell, so the top timed every slice input as if it had a sharp edge. From commit 23ecef8 the slice's views
+give each check arc as a table over the input pin's slew (0, 20, 50, 100 and 200 ps), each point measured from the
+port with the SDC's derates. On run 10's closed slice, in the slow view::
+
+    cfg_load setup_rising, rise: -61.2, -55.2, -48.9, -42.2, -33.6 ps
+    cfg_dir  hold_rising,  rise: 109.4, 102.5,  93.4,  82.4,  67.0 ps
+
+The point at 0 ps equals the model's own scalar, which the view writer checks before it writes the table.
+
+Clock feeds at the fast corner
+==============================
+
+The flat clock check on T8 (late arrivals, one corner a session) shows the far slices' feeds slower at FF than the
+near ones, by much more than at SS::
+
+    corner  slice 0 flops      slice 7 flops      top registers (clk_core)
+    SS      520.7 to 589.7 ps  533.2 to 602.2 ps  up to 589.0 ps
+    FF      338.0 to 396.1 ps  386.8 to 444.9 ps  up to 342.5 ps
+
+Each feed has the same number of BUFx16f repeaters, spread along its own length, and the near feeds are padded at
+their heads to the latest one at SS. On the far feeds a stage of about 110 um takes about 28 ps at SS, against
+about 15 ps for a pad with no wire (T8's sign-off path into slice 1), so close to half of a far feed is wire delay,
+which the fast corner does not shorten, while the pads and the register tree are buffers, which it does. The
+feeds balanced at SS therefore come apart at FF, and the top's registers come early against the far slices, which
+is the FF hold miss into slice 7 (flat: launch at 281.9 ps, capture at 405.7 ps).
+
+One change was judged at the trial global route on T8's placement: repeaters every 75 um instead of 110 um
+(``block_clock_spacing``). On the balanced global routes the slice pins at FF spread over 19.6 ps (T8: 24.0 ps),
+while insertion at SS rose by about 8 ps (latest slice window 585.8 ps against 577.6 ps), with flat insertion at
+SS already 1.7 ps over its limit in T8. The change is not taken. A run at 55 um had not finished its balance on
+placement estimates after 25 minutes and was stopped.
+
+T9
+==
+
+T9 builds the top by make at a929225 on run 11's slice and its new views. Against T8 it has the views over input
+slew and a hold margin of 55 ps (was 40 ps) on global routes, since T8 went from +40.0 ps on global routes to
+-23.7 ps routed at FF into slice 7.

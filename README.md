@@ -16,9 +16,9 @@ at placement (registers red, logic blue, hold buffers yellow), and the routed sl
 
 ## Targets and results
 
-Slice figures come from slice run 10, a `make signoff` from an empty build folder whose slice stages ran at
-commit b49800b and whose closure, clock stage and views ran again at 8546c38 (`runs/run10-t8.rst`); the earlier
-slice run 9 (commit 8b3d134, `runs/rebuild.rst`) gave SIGNOFF PASS without the S7 reserve. Top figures come from
+Slice figures come from slice run 11, built by make from an empty build folder at commit f479e9e, with its views
+written again at a929225 (check arcs over input slew) and signed off there: SIGNOFF PASS (`runs/run11-t9.rst`).
+Run 10 (`runs/run10-t8.rst`) is the same slice before the closure's clock stage had its slew rule. Top figures come from
 run T8 on run 10's slices in the same folder, with the clock tree and route at 8546c38 and the closure run by hand
 at ae63a3f with the Makefile's commands (`runs/run10-t8.rst`); T8's placement was made on run 10's first slice views
 (stamp inputs missing, fixed in b06202d). Timing is from sign-off at SS for setup and FF for hold, with extracted parasitics and 5% OCV.
@@ -26,23 +26,23 @@ Macro timing rests on a typical-only view and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, slice | 1.0 GHz | setup +10.4 ps, hold +9.2 ps (run 9: +6.2 ps, +15.6 ps) | run 10 sign-off |
+| clock, slice | 1.0 GHz | setup +10.3 ps, hold +10.8 ps (run 10: +10.4 ps, +9.2 ps) | run 11 sign-off |
 | clock, top | 1.0 GHz core, 400 MHz fabric | setup -4.8 ps (one slice input), hold -6.6 ps (21 configuration inputs of slice 7) on the slice views (miss; T6: +6.3 ps, +2.6 ps) | T8 sign-off |
 | flat timing | setup and hold met across both levels | setup -46.6 ps, hold -4.4 ps (miss; T4: -48.9 ps, -31.9 ps) | flat check, T8 |
 | insertion, skew | at most 595 ps, 100 ps over all flop and register-file pins | over all 44,566 core clock pins 514.1 to 596.7 ps with 82.6 ps of skew at SS, 136.3 ps of skew at FF (miss by 1.7 ps and 36.3 ps; T4: 98.6 ps and 131.1 ps of skew) | flat clock check, T8 |
 | port skew | port registers within 50 ps of their mean | 36.1 ps at SS, 21.6 ps at FF over 579 port registers (T6: 62.8 ps) | T8 sign-off |
-| S7 reserve | at least 250 ps of setup slack at SS | 338.7 ps at `fraction_s7[2]` (run 9: 200.5 ps) | `make check-s7`, run 10 |
+| S7 reserve | at least 250 ps of setup slack at SS | 338.7 ps at `fraction_s7[2]` (run 9: 200.5 ps) | `make check-s7`, run 11 |
 | slice cells | 27,000 estimated, 54,000 locked | planned size corrected to the first synthesis at `UPDATE_INTERVAL` 4: about 36,400 (36,403 in runs 9 and 10) | first synthesis, run 10 |
 | top own cells | 12,000 estimated, 24,000 locked | planned size corrected to the first synthesis: about 30,200 (30,218 in T8, within the 1.5 times that the size check allows) | T8 |
 | throughput | updates_per_kcycle >= 250 | 250 at interval 4 (500 at interval 2) | bench workload |
 | turnaround | at most 20 cycles | 17 plus at most 2 of wait | specification, bench |
 | slice outline | 12,700 to 12,960 um2 die (goal) | 158.98 x 80.73 um die, 12,834 um2; core 156.82 x 78.57 um, 46.3% at floorplan | run 10, outline check |
 | top outline | 176,360 to 179,920 um2 die (goal), channels at most 12 um | 515.86 x 345.33 um die, 178,143 um2; channels 5.91 to 5.96 um | T8, outline check |
-| SLVT share | at most 32% of cells | 11.2% slice, 9.7% top | SLVT check, run 10 and T8 |
-| IR drop, power | 1.0% slice, 2.0% top | slice 23.9 mW, top 201.9 mW, both pass | sign-off, run 10 and T8 |
-| electrical | slew, capacitance, fanout | both levels pass | run 10 and T8 sign-off |
+| SLVT share | at most 32% of cells | 11.2% slice, 9.7% top | SLVT check, run 11 and T8 |
+| IR drop, power | 1.0% slice, 2.0% top | slice 23.9 mW, top 201.9 mW, both pass | sign-off, run 11 and T8 |
+| electrical | slew, capacitance, fanout | both levels pass; slice clock slew at TT at most 44.2 ps (limit 60 ps) | run 11 and T8 sign-off |
 | bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20 (top), 29/30 and 19/20 (slice, both survivors proved equal under the slice's input contract); lines and branches 100%; gate-level runs of the routed top pass | sign-off, run 10 and T8 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 27 checks passed, clock slew at TT 61.4 to 63.6 ps on three pins (limit 60; run 9 passed); top: SIGNOFF FAIL, every check passes but slack and levels (nine more failed only on pending rows that had become stale, now removed) | run 10 and T8 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed; top: SIGNOFF FAIL, every check passes but slack and levels (T8, on run 10's slice) | run 11 and T8 |
 
 The outlines are derived in `doc/plan.rst` (Floorplan and clocking). The slice's 5,091 um2 of cells, 562 um2 of
 macros and 47 um2 of taps give 5,700 um2, and at 46% that is a 12,391 um2 core, which at 2:1 on the row and track
@@ -54,7 +54,7 @@ margin of 2.16 um all round.
 
 Closed: specification, reference model, full RTL of both levels, the top-level bench with ten runs passing at both
 update intervals, mutants and coverage, synthesis, scan, floorplan, placement, clock trees, routing and GDS of both
-levels. Slice run 10 keeps the S7 reserve (338.7 ps) and passes every sign-off check but clock slew. Top run T8
+levels. Slice run 11 keeps the S7 reserve (338.7 ps) and gives SIGNOFF PASS. Top run T8
 passes every sign-off check but slack and levels, among them the netlist checks that the port tree's names stopped in
 T6, port skew, power, IR drop, DRC and LVS. Both ECO patches (denominator clamp, diagonal saturation flag) pass
 bench, mutants and coverage on the patched RTL at both levels. `make handoff` writes GDS, LEF, Liberty at three
@@ -68,10 +68,8 @@ Open, each in `signoff/pending` with its figure and cause:
   the register tree's wires carry 31% less capacitance in the extraction than the estimate gives them (measured in
   `runs/run10-t8.rst`); the trial global route that balances the tree does not yet use the fitted values. The
   closure's hold stage placed 50 buffers in T8 and kept 5 M2 shorts.
-- Clock slew at TT in slice run 10, 61.4 to 63.6 ps on three pins of one leaf (limit 60 ps), and with it the top's
-  levels check. The closure's clock stage moves such sinks since commit b06202d; on a copy of run 10's closed slice
-  that passed sign-off's clocks, slack, electrical, routing, DRC and LVS checks, and it has not run in a
-  `make signoff`.
+- The top's levels check in T8, which read run 10's failing slice report; run 11's slice passes, and the top on it
+  (T9) has not been signed off yet.
 - Flat timing and flat clock in T8 (`make check-own`): setup -46.6 ps at SS in mode func, at the register files'
   `wdata_in` of slices 0 and 4, the two at the end of the longest clock feeds (T4: -48.9 ps), and hold -4.4 ps at FF
   into `lambda` of slice 7 (T4: -31.9 ps). Over all 44,566 core clock pins insertion reaches 596.7 ps at SS (limit
