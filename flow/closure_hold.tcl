@@ -54,6 +54,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "closure hold: [llength $::eco_new_cells] hold buffers"
+# T8's hold buffers among the port buffers kept 5 M2 shorts through the routing rounds; they
+# move to sparser rows nearby first (eco_spread).
+set ::eco_spread_cells $::eco_new_cells
 eco_legalize
 set rerouted [eco_changed_nets]
 puts "closure hold: [llength $rerouted] nets to route"

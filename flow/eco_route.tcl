@@ -26,11 +26,91 @@ proc eco_start_state {} {
   }
 }
 
+# SPREADING
+# A new cell dropped among dense logic keeps M2 shorts that no routing clears: the ECO slice on
+# run 10 kept 8 through two rounds, a full detailed route and a free site either side of each new
+# cell, where the M2 pins and obstructions of a new SDFHx1 (three of the row's M2 tracks over most
+# of its width) lay under wires and pin access of the q00 tree's cells. Each cell named in
+# ::eco_spread_cells moves before legalization to the place within eco_spread_reach um whose
+# surroundings (eco_spread_window um either way, and the rows above and below) hold the least cell
+# and macro area other than fillers, less 0.02 for each micron that the cell moves.
+set eco_spread_reach 12.0
+set eco_spread_window 2.0
+proc eco_spread {} {
+  global eco_spread_reach eco_spread_window
+  if {![info exists ::eco_spread_cells] || ![llength $::eco_spread_cells]} return
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set core [$block getCoreArea]
+  # Occupied area in bins of one micron by one row.
+  set bin [expr {$micron}]
+  array set used {}
+  foreach inst [$block getInsts] {
+    if {[is_filler $inst] || [$inst getName] in $::eco_spread_cells} continue
+    set box [$inst getBBox]
+    set row_index [expr {([$box yMin] - [$core yMin]) / $row_height}]
+    for {set x [expr {[$box xMin] / $bin}]} {$x * $bin < [$box xMax]} {incr x} {
+      set left [expr {max([$box xMin], $x * $bin)}]
+      set right [expr {min([$box xMax], ($x + 1) * $bin)}]
+      set key $x,$row_index
+      set used($key) [expr {([info exists used($key)] ? $used($key) : 0) + $right - $left}]
+    }
+  }
+  set window [expr {int(ceil($eco_spread_window))}]
+  set reach [expr {int(ceil($eco_spread_reach))}]
+  set rows_reach [expr {int(ceil($eco_spread_reach * $micron / $row_height))}]
+  set row_count [llength [$block getRows]]
+  foreach name $::eco_spread_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign [$inst getLocation] x0 y0
+    set bx0 [expr {$x0 / $bin}]
+    set row0 [expr {($y0 - [$core yMin]) / $row_height}]
+    set best ""
+    for {set row_index [expr {max(1, $row0 - $rows_reach)}]} {$row_index <= min($row_count - 2, $row0 + $rows_reach)} {incr row_index} {
+      for {set bx [expr {$bx0 - $reach}]} {$bx <= $bx0 + $reach} {incr bx} {
+        set x [expr {$bx * $bin}]
+        if {$x < [$core xMin] + $window * $bin || $x + [[$inst getMaster] getWidth] > [$core xMax] - $window * $bin} continue
+        set area 0
+        for {set r [expr {$row_index - 1}]} {$r <= $row_index + 1} {incr r} {
+          for {set b [expr {$bx - $window}]} {$b <= $bx + $window} {incr b} {
+            if {[info exists used($b,$r)]} {
+              incr area $used($b,$r)
+            }
+          }
+        }
+        set density [expr {double($area) / ((2 * $window + 1) * $bin * 3)}]
+        set distance [expr {(abs($x - $x0) + abs($row_index - $row0) * $row_height) / double($micron)}]
+        if {$distance > $eco_spread_reach} continue
+        set score [expr {$density + 0.02 * $distance}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+          set best [list $score $x $row_index $density $distance]
+        }
+      }
+    }
+    if {$best eq ""} continue
+    lassign $best score x row_index density distance
+    set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+    $inst setLocation $x [expr {[$core yMin] + $row_index * $row_height}]
+    # The cell's own area counts for the cells that follow, so that they do not pile on one spot.
+    set right [expr {$x + [[$inst getMaster] getWidth]}]
+    for {set b [expr {$x / $bin}]} {$b * $bin < $right} {incr b} {
+      set width [expr {min($right, ($b + 1) * $bin) - max($x, $b * $bin)}]
+      set used($b,$row_index) [expr {([info exists used($b,$row_index)] ? $used($b,$row_index) : 0) + $width}]
+    }
+    puts [format "eco spread: %s moves %.1f um to a place with %.0f%% of its surroundings in cells" $name $distance [expr {100 * $density}]]
+  }
+}
+
 # LEGALIZATION
 # Fillers within 4 um of a new cell make room for it. Every other cell is locked, so the legalizer
 # moves only the new cells, and each filler that no new cell covers goes back in its place.
 proc eco_legalize {} {
   global start_cells
+  eco_spread
   set block [ord::get_db_block]
   set reach [expr {4 * [$block getDbUnitsPerMicron]}]
   set boxes {}

@@ -78,6 +78,7 @@ foreach inst [$block getInsts] {
 }
 
 # PLACEMENT AND GLOBAL ROUTE
+set ::eco_spread_cells $::eco_new_cells
 eco_legalize
 set rerouted [eco_changed_nets]
 puts "eco: [llength $rerouted] nets to route"

@@ -91,3 +91,25 @@ T9
 T9 builds the top by make at a929225 on run 11's slice and its new views. Against T8 it has the views over input
 slew and a hold margin of 55 ps (was 40 ps) on global routes, since T8 went from +40.0 ps on global routes to
 -23.7 ps routed at FF into slice 7.
+
+ECO slice: new cells in sparse rows
+===================================
+
+Run 10's ECO patch (39 patch cells, 6 dead, one hold buffer) kept 8 M2 shorts, 6 of them at the two new SDFHx1
+flops, whose M2 pins and obstructions cover three of the row's M2 tracks over most of the cell's width, dropped
+among the q00 tree's cells. Commit after 56a2129 adds ``eco_spread`` to the ECO legalization: each new cell first
+moves, within 12 um, to the place whose surroundings (2 um either way and the rows above and below) hold the least
+cell area, less 0.02 for each micron moved. The ECO stage on run 10's closed slice, from the same patch::
+
+    eco spread: u_datapath.diagonal_fits_s16$_DFF_P_ moves 4.4 um to a place with 3% of its surroundings in cells
+    eco spread: diagonal_flag$_SDFF_PP0_ moves 5.3 um to a place with 48% of its surroundings in cells
+    [INFO DRT-0199]   Number of violations = 470.   (first pass, 93 nets to route)
+    [INFO DRT-0199]   Number of violations = 4.
+    eco: round 1 left 4 violations, wires of 7 nets destroyed: _06534_ _07097_ eco_net_2 eco_net_23 eco_net_6 net2676 net6567
+    eco: round 2 left the same 4 violations on the same nets
+
+No short is left at the new flops. The 4 left are M2 shorts where new nets reach pins of existing cells in dense
+rows (``eco_net_2`` at x = 146.3 um, ``eco_net_23`` at 123.2 um, and ``eco_net_6`` with two nets of the port
+logic at 150.1 to 150.5 um, y = 44.93 um, among 13 cells and 9 hold buffers within 2 um). In this trial the
+spread ran before one change of the committed version: a placed cell's area now counts for the cells after it,
+so that they do not share one sparse spot.
