@@ -97,7 +97,7 @@ ECO slice: new cells in sparse rows
 
 Run 10's ECO patch (39 patch cells, 6 dead, one hold buffer) kept 8 M2 shorts, 6 of them at the two new SDFHx1
 flops, whose M2 pins and obstructions cover three of the row's M2 tracks over most of the cell's width, dropped
-among the q00 tree's cells. Commit after 56a2129 adds ``eco_spread`` to the ECO legalization: each new cell first
+among the q00 tree's cells. ``eco_spread`` in ``flow/eco_route.tcl`` now runs ahead of the ECO legalization: each new cell first
 moves, within 12 um, to the place whose surroundings (2 um either way and the rows above and below) hold the least
 cell area, less 0.02 for each micron moved. The ECO stage on run 10's closed slice, from the same patch::
 

@@ -75,10 +75,13 @@ Open, each in `signoff/pending` with its figure and cause:
   into `lambda` of slice 7 (T4: -31.9 ps). Over all 44,566 core clock pins insertion reaches 596.7 ps at SS (limit
   595 ps, skew 82.6 ps) and skew 136.3 ps at FF (limit 100 ps).
 - The ECO revision's physical patch: on run 10 the slice's patch left 7 to 8 M2 shorts at the new scan flops, through
-  rounds of routing, a full detailed route and one free site beside each new cell. No ECO views, ECO sign-off or ECO
-  top were made in this run, and release 1.0 is not cut.
-- A `make signoff` of one commit from an empty folder through to the ECO revision: run 10 and T8 ran their later
-  stages at later commits, as `runs/run10-t8.rst` lists.
+  rounds of routing, a full detailed route and one free site beside each new cell. With each new cell moved first to
+  a sparse place nearby (`eco_spread`), the shorts at the new flops are gone and 4 remain at pins of existing cells
+  in dense rows (`runs/run11-t9.rst`). No ECO views, ECO sign-off or ECO top have been made, and release 1.0 is not
+  cut.
+- A `make signoff` of one commit from an empty folder through to the ECO revision. Slice run 11 was made from an
+  empty folder at f479e9e and its views again at a929225; the top on it (T9) is built by make at a929225 in the
+  same folder, and had not been signed off when this README was written.
 
 ## Use
 
