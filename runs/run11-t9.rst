@@ -113,3 +113,33 @@ rows (``eco_net_2`` at x = 146.3 um, ``eco_net_23`` at 123.2 um, and ``eco_net_6
 logic at 150.1 to 150.5 um, y = 44.93 um, among 13 cells and 9 hold buffers within 2 um). In this trial the
 spread ran before one change of the committed version: a placed cell's area now counts for the cells after it,
 so that they do not share one sparse spot.
+
+The full detailed route that follows two rounds with the same nets left the same 4 shorts (``Number of violations
+= 4`` after its last iteration), so these 4 are not a matter of routing order: the pins of the rewired cells in
+those dense rows need room that only their placement can give. The trial then stopped at its layout picture,
+since the session had no offscreen display set (the Makefile sets one); its timing line was ``setup WNS 147.9 ps,
+hold WNS -40.5 ps at FF`` after the full route, which an ECO round must also mend.
+
+T9 through routing
+==================
+
+Stage times: floorplan 45 s, global_place 260 s, place 132 s, cts 1628 s, route 2983 s. On global routes, after
+the two repair rounds, setup -7.5 ps and hold +55.0 ps at FF (T8: -13.0 ps and +40.0 ps). The clock on the
+balanced trial global route put the slice windows at 480.7 to 548.2 ps at SS (T8: 495.6 to 577.6 ps), since run
+11's slice window is 56.7 ps wide against run 10's 68.9 ps.
+
+Routed and extracted (``route.timing``), with 0 router violations::
+
+    setup_wns_ss_ps -41.9   (T8: +4.3)
+    hold_wns_ff_ps -1.9     (T8: -23.7)
+
+The hold move from global routes to extraction at FF is 56.9 ps (T8: 63.7 ps), which the 55 ps margin nearly
+covers. The worst setup path starts at a slice output::
+
+     1   21.3  144.2  430.9  692.6 ^ g_slice[4].u_slice/ctx_rsp_valid (npa_slice)
+     1   24.2  112.0  101.1  793.7 ^ place6058/Y (BUFx3_ASAP7_75t_L)
+
+The slice times its outputs at the SDC's 4 fF load; the top loaded this one with 21.3 fF of wire, and the view's
+output arc followed its table to 430.9 ps. The slice views now give every output pin the SDC's load as its
+``max_capacitance`` (``flow/abstract.tcl``), so that the top's electrical repair buffers any slice output that it
+loads more. That change has not yet run at the top.
