@@ -30,7 +30,7 @@ write_timing_model -scene $corner -library_name ${design}_$role -cell_name $desi
 # one clock. The top's views, which only integration reads, keep the model as written.
 if {$level ne "slice"} {
   file rename -force $view.model $view
-  return
+  exit
 }
 set_input_delay 0 -clock clk_core [all_inputs -no_clocks]
 set_output_delay 0 -clock clk_core [all_outputs]

@@ -155,8 +155,29 @@ if {[info exists closure_hold_rounds]} {
   puts "closure: [llength $slowed] cells moved to RVT for hold"
 }
 
+# SIZES
+# Only the threshold voltage may change. In T9 the setup repair also sized four drivers up (INVx4
+# to INVx5, BUFx3 to BUFx6f, BUFx6f to BUFx12f), whose pins then missed their routed wires: flat
+# timing found those four nets partly annotated. Such a cell goes back to its own size, in SLVT.
+proc cell_size {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+set resized 0
+foreach before $start {
+  lassign $before name location old
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set new [[$inst getMaster] getName]
+  if {[cell_size $new] ne [cell_size $old]} {
+    replace_cell [get_cells $name] [cell_size $old]_ASAP7_75t_SL
+    incr resized
+  }
+}
+puts "closure: $resized cells sized by the setup repair go back to their own size in SLVT"
+
 # SWAPS
-# Nothing may have moved, and no cell may have come or gone.
+# Nothing may have moved, no cell may have come or gone, and none may have changed its size.
 set finish [lmap inst [$block getInsts] {list [$inst getName] [$inst getLocation] [[$inst getMaster] getName]}]
 if {[llength $finish] != [llength $start]} {
   error "closure changed the cell count from [llength $start] to [llength $finish]"
@@ -165,6 +186,9 @@ set swaps {}
 foreach before $start after $finish {
   if {[lindex $before 0] ne [lindex $after 0] || [lindex $before 1] ne [lindex $after 1]} {
     error "closure moved [lindex $before 0]"
+  }
+  if {[cell_size [lindex $before 2]] ne [cell_size [lindex $after 2]]} {
+    error "closure sized [lindex $before 0] from [lindex $before 2] to [lindex $after 2]"
   }
   if {[lindex $before 2] ne [lindex $after 2]} {
     lappend swaps [lindex $before 0] [lindex $before 2] [lindex $after 2]
