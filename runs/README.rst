@@ -271,6 +271,17 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 511.54 x 341.01
      -
+   * - T9
+     - slice run 11, views over input slew (``runs/run11-t9.rst``)
+     - GDS, closure by hand at 4b3ab87's script, sign-off
+     - 30,218
+     - -15.7
+     - -27.3
+     - +21.9
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - 63.0 routed
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
@@ -288,3 +299,6 @@ Records
 - ``top-routed.rst``: the first routed top (T3), its sign-off run and the flat timing across both levels.
 - ``rebuild.rst``: the clean rebuild of both levels (slice run 9, T4), its sign-off and the fixes that followed (T5).
 - ``top-t6.rst``: the first routed top with the T5 fixes, its sign-off, the hold stage and the GRT-0228 trial.
+- ``run10-t8.rst``: slice run 10 and top run T8, the S7 reserve, the port pass and the ECO slice's routing tries.
+- ``run11-t9.rst``: slice run 11 (SIGNOFF PASS), views over input slew, T9 and its flat checks, and new cells
+  in sparse rows for the ECO.

@@ -143,3 +143,56 @@ The slice times its outputs at the SDC's 4 fF load; the top loaded this one with
 output arc followed its table to 430.9 ps. The slice views now give every output pin the SDC's load as its
 ``max_capacitance`` (``flow/abstract.tcl``), so that the top's electrical repair buffers any slice output that it
 loads more. That change has not yet run at the top.
+
+T9 closure and sign-off
+=======================
+
+The closure at a929225 (586 s) balanced the registers to the slices' windows on the extracted routes (its clock
+pass moved them from 423.6 to 490.0 ps up to 503.8 to 570.1 ps at SS, against slice middles of 526.2 to 533.5 ps)
+and ended at setup -15.7 ps and hold +21.9 ps at FF in the flow. The hold stage found no miss and added nothing.
+The top's view stage then stopped at once (``invoked "return" outside of a proc``): the top's views had never been
+made by make, since T8's closure and sign-off ran by hand. Commit 4b3ab87 fixes it; the three top views of T9 were
+written by hand with that script, whose top branch is otherwise the same.
+
+The first sign-off of T9 (stopped after these two results, since their cause was known) failed lvs and placement::
+
+    FAIL  lvs          5 of 7 items passed
+        fail shorts: 3 shorts: ctx_req_wdata[39] to net15086, net8620 to the inside of rebuffer8640, ...
+        fail opens: 3 of 62692 nets open: net8621 (rebuffer8641/Y on M1 ... does not reach rebuffer8640/A), ...
+    FAIL  placement    3 of 4 items passed
+        fail legal: check_placement: ... place5395 (BUFx6f_ASAP7_75t_SL) overlaps FILLER_134_2984 ...
+
+The closure's setup repair, asked for threshold swaps only (``-sequence vt_swap``), had also sized four drivers up
+on the routed top (``_28849_`` INVx4 to INVx5, ``place5395`` BUFx3 to BUFx6f, ``rebuffer8640`` and
+``rebuffer8641`` BUFx6f to BUFx12f), whose larger cells overlapped their neighbours and missed their wires. The
+flat check had found the same four nets partly annotated. Commit 4b3ab87 puts such cells back to their own size in
+SLVT and stops the stage on any size change. The closure was run again by hand with that ``flow/closure.tcl`` on
+T9's routed database (``closure: 4 cells sized by the setup repair go back to their own size in SLVT``, 69 cells
+swapped), with the same timing in the flow (setup -15.7 ps, hold +21.9 ps), and T9's sign-off and own checks below
+are on that closure.
+
+Flat timing and flat clock on T9 (``make check-flat-timing check-clock-flat``)::
+
+    FAIL flat timing func/ss: setup WNS -12.5 ps (TNS -21.6 ps), hold WNS 36.1 ps, 45065 clock sinks
+    PASS flat timing func/ff: setup WNS 233.5 ps (TNS 0.0 ps), hold WNS 6.1 ps, 45065 clock sinks
+    PASS flat timing shift/ss: setup WNS 367.7 ps (TNS 0.0 ps), hold WNS 36.1 ps, 45065 clock sinks
+    PASS flat timing shift/ff: setup WNS 611.2 ps (TNS 0.0 ps), hold WNS 10.8 ps, 45065 clock sinks
+    PASS clock flat clk_core: 44566 sinks, insertion 486.4 to 559.8 ps, skew 73.4 ps (SS)
+    FAIL clock flat clk_core: 44566 sinks, insertion 289.4 to 405.2 ps, skew 115.8 ps (FF; limits 595.0 ps and 100.0 ps)
+
+Against T8: flat setup -12.5 ps (was -46.6 ps), flat hold met (was -4.4 ps), insertion at SS 559.8 ps (was 596.7
+ps, over its limit), skew at FF 115.8 ps (was 136.3 ps). The flat setup miss is now the same path as the views'
+worst, ``u_ctx_engine.ctx_req_addr[4]`` into slice 0's register file address (flat -12.5 ps, views -15.7 ps): the
+views and the layout agree within 3.2 ps where T8's differed by up to 85 ps. That path is a broadcast of 500 um to
+the eight slices, launched by a register that the balance clocks about 270 ps after the slice's pin, into a slice
+budget that wants the address 378 ps before its clock at the pin's 90 ps slew. The FF skew is the feeds' wire delay
+described above: the latest sink is in slice 3, the earliest a top register.
+
+``make -k check-own`` on T9 (same folder, after the re-run closure)::
+
+    PASS slvt slice: 11.15% SLVT; PASS slvt top: 7.08% SLVT, 4377 of 61814 standard cells
+    PASS outline; PASS fourstate
+    PASS scan shift slice: 2 chains, the longest of 2440 elements; PASS scan shift top: 20 chains, the longest of 2743 elements
+    PASS stage slack: 19 endpoints, worst setup slack 338.7 ps at SS at u_datapath.fraction_s7[2]$_SDFF_PP0_/D
+    PASS mutant proof pi_clamp (contract); PASS mutant proof issue_wait (contract)
+    FAIL check-own: check-flat-timing check-clock-flat

@@ -9,7 +9,7 @@ is ASAP7 at 1.0 GHz.
 
 ![Routed top](runs/npa_top_closed.png)
 
-The picture is the closed top of run T8: two columns of four slices facing the spine, which holds the top's own
+The picture is the closed top of run T9: two columns of four slices facing the spine, which holds the top's own
 logic, with the sample and tap pins on the north edge. `runs/npa_top_place_cells.png` shows the spine's own cells
 at placement (registers red, logic blue, hold buffers yellow), and the routed slice is in
 `runs/npa_slice_closed.png`.
@@ -27,9 +27,9 @@ Macro timing rests on a typical-only view and is an estimate.
 | target | specification | measured | source |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | setup +10.3 ps, hold +10.8 ps (run 10: +10.4 ps, +9.2 ps) | run 11 sign-off |
-| clock, top | 1.0 GHz core, 400 MHz fabric | setup -4.8 ps (one slice input), hold -6.6 ps (21 configuration inputs of slice 7) on the slice views (miss; T6: +6.3 ps, +2.6 ps) | T8 sign-off |
-| flat timing | setup and hold met across both levels | setup -46.6 ps, hold -4.4 ps (miss; T4: -48.9 ps, -31.9 ps) | flat check, T8 |
-| insertion, skew | at most 595 ps, 100 ps over all flop and register-file pins | over all 44,566 core clock pins 514.1 to 596.7 ps with 82.6 ps of skew at SS, 136.3 ps of skew at FF (miss by 1.7 ps and 36.3 ps; T4: 98.6 ps and 131.1 ps of skew) | flat clock check, T8 |
+| clock, top | 1.0 GHz core, 400 MHz fabric | setup -15.7 ps at SS on `ctx_req_addr[4]` into slice 0, hold +21.9 ps at FF, on the slice views in the flow (setup miss; T8 sign-off: -4.8 ps, -6.6 ps) | T9 closure |
+| flat timing | setup and hold met across both levels | setup -12.5 ps at SS in mode func on `ctx_req_addr[4]` into slice 0 (miss; T8: -46.6 ps); hold met, +6.1 ps at FF (T8: -4.4 ps); mode shift met | flat check, T9 |
+| insertion, skew | at most 595 ps, 100 ps over all flop and register-file pins | over all 44,566 core clock pins 486.4 to 559.8 ps with 73.4 ps of skew at SS (met; T8: 596.7 ps, 82.6 ps); 115.8 ps of skew at FF (miss by 15.8 ps; T8: 136.3 ps) | flat clock check, T9 |
 | port skew | port registers within 50 ps of their mean | 36.1 ps at SS, 21.6 ps at FF over 579 port registers (T6: 62.8 ps) | T8 sign-off |
 | S7 reserve | at least 250 ps of setup slack at SS | 338.7 ps at `fraction_s7[2]` (run 9: 200.5 ps) | `make check-s7`, run 11 |
 | slice cells | 27,000 estimated, 54,000 locked | planned size corrected to the first synthesis at `UPDATE_INTERVAL` 4: about 36,400 (36,403 in runs 9 and 10) | first synthesis, run 10 |
@@ -38,7 +38,7 @@ Macro timing rests on a typical-only view and is an estimate.
 | turnaround | at most 20 cycles | 17 plus at most 2 of wait | specification, bench |
 | slice outline | 12,700 to 12,960 um2 die (goal) | 158.98 x 80.73 um die, 12,834 um2; core 156.82 x 78.57 um, 46.3% at floorplan | run 10, outline check |
 | top outline | 176,360 to 179,920 um2 die (goal), channels at most 12 um | 515.86 x 345.33 um die, 178,143 um2; channels 5.91 to 5.96 um | T8, outline check |
-| SLVT share | at most 32% of cells | 11.2% slice, 9.7% top | SLVT check, run 11 and T8 |
+| SLVT share | at most 32% of cells | 11.2% slice, 7.1% top | SLVT check, run 11 and T9 |
 | IR drop, power | 1.0% slice, 2.0% top | slice 23.9 mW, top 201.9 mW, both pass | sign-off, run 11 and T8 |
 | electrical | slew, capacitance, fanout | both levels pass; slice clock slew at TT at most 44.2 ps (limit 60 ps) | run 11 and T8 sign-off |
 | bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20 (top), 29/30 and 19/20 (slice, both survivors proved equal under the slice's input contract); lines and branches 100%; gate-level runs of the routed top pass | sign-off, run 10 and T8 |
@@ -54,34 +54,36 @@ margin of 2.16 um all round.
 
 Closed: specification, reference model, full RTL of both levels, the top-level bench with ten runs passing at both
 update intervals, mutants and coverage, synthesis, scan, floorplan, placement, clock trees, routing and GDS of both
-levels. Slice run 11 keeps the S7 reserve (338.7 ps) and gives SIGNOFF PASS. Top run T8
-passes every sign-off check but slack and levels, among them the netlist checks that the port tree's names stopped in
-T6, port skew, power, IR drop, DRC and LVS. Both ECO patches (denominator clamp, diagonal saturation flag) pass
-bench, mutants and coverage on the patched RTL at both levels. `make handoff` writes GDS, LEF, Liberty at three
-corners, netlist, SPEF by corner and stand-alone SDC by mode for each revision and level, and `doc/integration.rst`
-and the generated pin table `doc/pin_order.rst` describe the block for integration (figures of T4).
+levels. Slice run 11 keeps the S7 reserve (338.7 ps) and gives SIGNOFF PASS. Top run T9, on run 11's slice, passes
+sign-off's LVS, placement, routing, grid, power, gate-level, equivalence, crossings, bench, mutants and coverage
+checks, and the project's SLVT, outline, four-state, scan shift, S7 and mutant-proof checks, with flat hold met and
+flat insertion at SS within its limit. Both ECO patches (denominator clamp, diagonal saturation flag) pass bench,
+mutants and coverage on the patched RTL at both levels. `make handoff` writes GDS, LEF, Liberty at three corners,
+netlist, SPEF by corner and stand-alone SDC by mode for each revision and level, and `doc/integration.rst` and the
+generated pin table `doc/pin_order.rst` describe the block for integration (figures of T4).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top slack on the slice views in T8: setup -4.8 ps on `ctx_req_addr[6]` into slice 1, and hold -6.6 ps on 21
-  configuration inputs of slice 7. Routing still moves hold by about 64 ps from the global-route estimate, because
-  the register tree's wires carry 31% less capacitance in the extraction than the estimate gives them (measured in
-  `runs/run10-t8.rst`); the trial global route that balances the tree does not yet use the fitted values. The
-  closure's hold stage placed 50 buffers in T8 and kept 5 M2 shorts.
-- The top's levels check in T8, which read run 10's failing slice report; run 11's slice passes, and the top on it
-  (T9) has not been signed off yet.
-- Flat timing and flat clock in T8 (`make check-own`): setup -46.6 ps at SS in mode func, at the register files'
-  `wdata_in` of slices 0 and 4, the two at the end of the longest clock feeds (T4: -48.9 ps), and hold -4.4 ps at FF
-  into `lambda` of slice 7 (T4: -31.9 ps). Over all 44,566 core clock pins insertion reaches 596.7 ps at SS (limit
-  595 ps, skew 82.6 ps) and skew 136.3 ps at FF (limit 100 ps).
+- Top setup on the slice views in T9: -15.7 ps at SS on `ctx_req_addr[4]` into slice 0 in the flow (flat -12.5
+  ps), a 500 um broadcast to the eight slices launched about 270 ps after the slice's clock pin into a slice budget
+  that wants the address 378 ps ahead of its clock (`runs/run11-t9.rst`). The repair on global routes and the
+  threshold swaps after routing leave it; the next step is useful skew on the `ctx_req_addr` registers. Hold is met in T9 (+21.9 ps at FF in the flow, +6.1 ps flat).
+- Flat clock skew at FF: 115.8 ps over all 44,566 core clock pins (limit 100 ps; T8 136.3 ps). The slices' clock
+  feeds are close to half wire delay, which the fast corner does not shorten, so feeds balanced at SS come apart at
+  FF; a 75 um repeater spacing judged at global route gained 4 ps of FF spread for 8 ps more insertion at SS and was
+  not taken.
+- The top's sign-off of T9 ran on a closure re-run by hand with the closure script of commit 4b3ab87, since T9's
+  closure at a929225 had sized four cells on the routed top (LVS and placement failed on them); the top's views of
+  T9 were written by hand too (the view stage's top branch stopped, fixed in 4b3ab87). Slice outputs now carry a
+  4 fF load limit in the views (commit a0fd7db), which has not run at the top.
 - The ECO revision's physical patch: on run 10 the slice's patch left 7 to 8 M2 shorts at the new scan flops, through
   rounds of routing, a full detailed route and one free site beside each new cell. With each new cell moved first to
   a sparse place nearby (`eco_spread`), the shorts at the new flops are gone and 4 remain at pins of existing cells
-  in dense rows (`runs/run11-t9.rst`). No ECO views, ECO sign-off or ECO top have been made, and release 1.0 is not
-  cut.
+  in dense rows, through a full detailed route (`runs/run11-t9.rst`). No ECO views, ECO sign-off or ECO top have
+  been made, and release 1.0 is not cut.
 - A `make signoff` of one commit from an empty folder through to the ECO revision. Slice run 11 was made from an
-  empty folder at f479e9e and its views again at a929225; the top on it (T9) is built by make at a929225 in the
-  same folder, and had not been signed off when this README was written.
+  empty folder at f479e9e and its views again at a929225; T9 was made by make at a929225 in the same folder up to
+  its closure.
 
 ## Use
 
