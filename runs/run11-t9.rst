@@ -196,3 +196,12 @@ described above: the latest sink is in slice 3, the earliest a top register.
     PASS stage slack: 19 endpoints, worst setup slack 338.7 ps at SS at u_datapath.fraction_s7[2]$_SDFF_PP0_/D
     PASS mutant proof pi_clamp (contract); PASS mutant proof issue_wait (contract)
     FAIL check-own: check-flat-timing check-clock-flat
+
+T9's sign-off (``signoff run signoff/npa_top.toml -j 9 --record`` on the re-run closure) passed lock, size,
+design, structure, equiv, bench, coverage, gatesim, crossings, mutants, lvs, placement, grid, rtl, routing, power,
+macros, electrical, parasitics and corners, and failed slack::
+
+    fail setup/func/SS: -0.030349 ns (at least 0), u_ctx_engine.ctx_req_addr[4]$_DFFE_PP_/QN to
+    g_slice[0].u_slice/ctx_req_addr[4]; 5 of 13179 endpoints miss, by 0.08126 ns in all
+
+Sign-off's own extraction reads this path 14.6 ps worse than the flow's (-15.7 ps) and flat timing's (-12.5 ps).

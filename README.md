@@ -27,7 +27,7 @@ Macro timing rests on a typical-only view and is an estimate.
 | target | specification | measured | source |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | setup +10.3 ps, hold +10.8 ps (run 10: +10.4 ps, +9.2 ps) | run 11 sign-off |
-| clock, top | 1.0 GHz core, 400 MHz fabric | setup -15.7 ps at SS on `ctx_req_addr[4]` into slice 0, hold +21.9 ps at FF, on the slice views in the flow (setup miss; T8 sign-off: -4.8 ps, -6.6 ps) | T9 closure |
+| clock, top | 1.0 GHz core, 400 MHz fabric | sign-off setup -30.3 ps at SS on `ctx_req_addr[4]` into slice 0, 5 endpoints (miss; -15.7 ps in the flow); hold +21.9 ps at FF in the flow (T8 sign-off: -4.8 ps, -6.6 ps) | T9 sign-off and closure |
 | flat timing | setup and hold met across both levels | setup -12.5 ps at SS in mode func on `ctx_req_addr[4]` into slice 0 (miss; T8: -46.6 ps); hold met, +6.1 ps at FF (T8: -4.4 ps); mode shift met | flat check, T9 |
 | insertion, skew | at most 595 ps, 100 ps over all flop and register-file pins | over all 44,566 core clock pins 486.4 to 559.8 ps with 73.4 ps of skew at SS (met; T8: 596.7 ps, 82.6 ps); 115.8 ps of skew at FF (miss by 15.8 ps; T8: 136.3 ps) | flat clock check, T9 |
 | port skew | port registers within 50 ps of their mean | 36.1 ps at SS, 21.6 ps at FF over 579 port registers (T6: 62.8 ps) | T8 sign-off |
@@ -64,8 +64,8 @@ generated pin table `doc/pin_order.rst` describe the block for integration (figu
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top setup on the slice views in T9: -15.7 ps at SS on `ctx_req_addr[4]` into slice 0 in the flow (flat -12.5
-  ps), a 500 um broadcast to the eight slices launched about 270 ps after the slice's clock pin into a slice budget
+- Top setup on the slice views in T9: sign-off -30.3 ps at SS on `ctx_req_addr[4]` into slice 0 (5 endpoints; -15.7
+  ps in the flow, flat -12.5 ps), a 500 um broadcast to the eight slices launched about 270 ps after the slice's clock pin into a slice budget
   that wants the address 378 ps ahead of its clock (`runs/run11-t9.rst`). The repair on global routes and the
   threshold swaps after routing leave it; the next step is useful skew on the `ctx_req_addr` registers. Hold is met in T9 (+21.9 ps at FF in the flow, +6.1 ps flat).
 - Flat clock skew at FF: 115.8 ps over all 44,566 core clock pins (limit 100 ps; T8 136.3 ps). The slices' clock
