@@ -205,3 +205,14 @@ macros, electrical, parasitics and corners, and failed slack::
     g_slice[0].u_slice/ctx_req_addr[4]; 5 of 13179 endpoints miss, by 0.08126 ns in all
 
 Sign-off's own extraction reads this path 14.6 ps worse than the flow's (-15.7 ps) and flat timing's (-12.5 ps).
+
+The rest of the run::
+
+    PASS  drc; PASS  clocks (16 items, port skew among them); PASS  ir; PASS  goals; PASS  constrained, exceptions, sdc
+    FAIL  levels       1 of 2 items passed
+            fail pending/*: nothing fails under the pending row npa_top:levels: remove the row
+    figures: setup_slack_ns=-0.030349 hold_slack_ns=0.020215 power_mw=201.56 wire_length_um=4.7805e+05
+    SIGNOFF FAIL npa_top (not signed off): 27 passed; failed: levels; open: slack
+
+The levels row is removed, since the top's levels check now fails on nothing but that row. ``runs/signoff.csv``
+holds the top's figures of this run (written by ``--record``).

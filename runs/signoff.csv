@@ -13,16 +13,16 @@ npa_slice,synth_cells,36403
 npa_slice,timed_endpoints,20140
 npa_slice,wire_length_um,230680
 npa_top,bench_updates_per_kcycle,250
-npa_top,cell_area_um2,6487.85
+npa_top,cell_area_um2,7008.88
 npa_top,core_area_um2,174441
 npa_top,die_area_um2,178143
 npa_top,excepted_endpoints,1412
 npa_top,exceptions,8
-npa_top,hold_slack_ns,-0.006558
+npa_top,hold_slack_ns,0.020215
 npa_top,max_delays_ns,1
 npa_top,period_ns,1
-npa_top,power_mw,201.919
-npa_top,setup_slack_ns,-0.004803
+npa_top,power_mw,201.564
+npa_top,setup_slack_ns,-0.030349
 npa_top,synth_cells,30218
 npa_top,timed_endpoints,27442
-npa_top,wire_length_um,467253
+npa_top,wire_length_um,478051

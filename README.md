@@ -27,7 +27,7 @@ Macro timing rests on a typical-only view and is an estimate.
 | target | specification | measured | source |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | setup +10.3 ps, hold +10.8 ps (run 10: +10.4 ps, +9.2 ps) | run 11 sign-off |
-| clock, top | 1.0 GHz core, 400 MHz fabric | sign-off setup -30.3 ps at SS on `ctx_req_addr[4]` into slice 0, 5 endpoints (miss; -15.7 ps in the flow); hold +21.9 ps at FF in the flow (T8 sign-off: -4.8 ps, -6.6 ps) | T9 sign-off and closure |
+| clock, top | 1.0 GHz core, 400 MHz fabric | sign-off setup -30.3 ps at SS on `ctx_req_addr[4]` into slice 0, 5 endpoints (miss; -15.7 ps in the flow); hold +20.2 ps (T8: -4.8 ps, -6.6 ps) | T9 sign-off |
 | flat timing | setup and hold met across both levels | setup -12.5 ps at SS in mode func on `ctx_req_addr[4]` into slice 0 (miss; T8: -46.6 ps); hold met, +6.1 ps at FF (T8: -4.4 ps); mode shift met | flat check, T9 |
 | insertion, skew | at most 595 ps, 100 ps over all flop and register-file pins | over all 44,566 core clock pins 486.4 to 559.8 ps with 73.4 ps of skew at SS (met; T8: 596.7 ps, 82.6 ps); 115.8 ps of skew at FF (miss by 15.8 ps; T8: 136.3 ps) | flat clock check, T9 |
 | port skew | port registers within 50 ps of their mean | 36.1 ps at SS, 21.6 ps at FF over 579 port registers (T6: 62.8 ps) | T8 sign-off |
@@ -39,10 +39,10 @@ Macro timing rests on a typical-only view and is an estimate.
 | slice outline | 12,700 to 12,960 um2 die (goal) | 158.98 x 80.73 um die, 12,834 um2; core 156.82 x 78.57 um, 46.3% at floorplan | run 10, outline check |
 | top outline | 176,360 to 179,920 um2 die (goal), channels at most 12 um | 515.86 x 345.33 um die, 178,143 um2; channels 5.91 to 5.96 um | T8, outline check |
 | SLVT share | at most 32% of cells | 11.2% slice, 7.1% top | SLVT check, run 11 and T9 |
-| IR drop, power | 1.0% slice, 2.0% top | slice 23.9 mW, top 201.9 mW, both pass | sign-off, run 11 and T8 |
-| electrical | slew, capacitance, fanout | both levels pass; slice clock slew at TT at most 44.2 ps (limit 60 ps) | run 11 and T8 sign-off |
+| IR drop, power | 1.0% slice, 2.0% top | slice 23.9 mW, top 201.6 mW, both pass | sign-off, run 11 and T9 |
+| electrical | slew, capacitance, fanout | both levels pass; slice clock slew at TT at most 44.2 ps (limit 60 ps) | run 11 and T9 sign-off |
 | bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20 (top), 29/30 and 19/20 (slice, both survivors proved equal under the slice's input contract); lines and branches 100%; gate-level runs of the routed top pass | sign-off, run 10 and T8 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed; top: SIGNOFF FAIL, every check passes but slack and levels (T8, on run 10's slice) | run 11 and T8 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed; top: SIGNOFF FAIL, 27 checks passed, open: slack (setup); levels failed only on its pending row, which nothing failed under and is now removed | run 11 and T9 |
 
 The outlines are derived in `doc/plan.rst` (Floorplan and clocking). The slice's 5,091 um2 of cells, 562 um2 of
 macros and 47 um2 of taps give 5,700 um2, and at 46% that is a 12,391 um2 core, which at 2:1 on the row and track
@@ -67,7 +67,7 @@ Open, each in `signoff/pending` with its figure and cause:
 - Top setup on the slice views in T9: sign-off -30.3 ps at SS on `ctx_req_addr[4]` into slice 0 (5 endpoints; -15.7
   ps in the flow, flat -12.5 ps), a 500 um broadcast to the eight slices launched about 270 ps after the slice's clock pin into a slice budget
   that wants the address 378 ps ahead of its clock (`runs/run11-t9.rst`). The repair on global routes and the
-  threshold swaps after routing leave it; the next step is useful skew on the `ctx_req_addr` registers. Hold is met in T9 (+21.9 ps at FF in the flow, +6.1 ps flat).
+  threshold swaps after routing leave it; the next step is useful skew on the `ctx_req_addr` registers. Hold is met in T9 (+20.2 ps in sign-off, +6.1 ps flat).
 - Flat clock skew at FF: 115.8 ps over all 44,566 core clock pins (limit 100 ps; T8 136.3 ps). The slices' clock
   feeds are close to half wire delay, which the fast corner does not shorten, so feeds balanced at SS come apart at
   FF; a 75 um repeater spacing judged at global route gained 4 ps of FF spread for 8 ps more insertion at SS and was
