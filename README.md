@@ -19,9 +19,10 @@ at placement (registers red, logic blue, hold buffers yellow), and the routed sl
 Slice figures come from slice run 11, built by make from an empty build folder at commit f479e9e, with its views
 written again at a929225 (check arcs over input slew) and signed off there: SIGNOFF PASS (`runs/run11-t9.rst`).
 Run 10 (`runs/run10-t8.rst`) is the same slice before the closure's clock stage had its slew rule. Top figures come from
-run T8 on run 10's slices in the same folder, with the clock tree and route at 8546c38 and the closure run by hand
-at ae63a3f with the Makefile's commands (`runs/run10-t8.rst`); T8's placement was made on run 10's first slice views
-(stamp inputs missing, fixed in b06202d). Timing is from sign-off at SS for setup and FF for hold, with extracted parasitics and 5% OCV.
+run T9 on run 11's slices in the same folder, made by make at a929225 through routing and its first closure; the
+closure was run again by hand with the closure script of 4b3ab87 (which keeps cell sizes) and the top's views
+written by hand, and sign-off and the own checks ran on that (`runs/run11-t9.rst`). Figures marked T8 come from
+`runs/run10-t8.rst`. Timing is from sign-off at SS for setup and FF for hold, with extracted parasitics and 5% OCV.
 Macro timing rests on a typical-only view and is an estimate.
 
 | target | specification | measured | source |
