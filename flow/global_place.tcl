@@ -20,8 +20,23 @@ if {$level eq "slice"} {
   source flow/pins_slice.tcl
 }
 
+# BROADCAST DRIVERS
+# flow/broadcast.tcl: registers that reach many slices go to the centre of their slice pins,
+# held there through the timing-driven placement, which buffers their nets from that place.
+set broadcast_cells {}
+if {$level eq "top"} {
+  source flow/broadcast.tcl
+  set broadcast_cells [place_broadcast_drivers $broadcast_min_blocks $out/broadcast_drivers.rpt]
+  if {![llength $broadcast_cells]} {
+    error "no broadcast driver found"
+  }
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density
+if {[llength $broadcast_cells]} {
+  release_broadcast_drivers $broadcast_cells
+}
 
 # SCAN CHAINS
 stitch_scan_chains $scan_chains

@@ -40,6 +40,9 @@ set port_trees {
 
 # PLACEMENT
 set place_density 0.55
+# Registers that reach this many slices or more go to the centre of their slice pins
+# (flow/broadcast.tcl).
+set broadcast_min_blocks 4
 # Run T4 left net5839, a BUFx10 that the repair at placement put in front of 84 decoder loads,
 # at 340 ps of slew at FF after routing (limit 320 ps), while global-route parasitics had it
 # inside. The electrical repairs at placement and on global routes keep 20% of slew margin.
