@@ -47,16 +47,13 @@ set delay_kind [expr {$corner eq "ff" ? "min" : "max"}]
 set view_input_slews {0 20 50 100 200}
 
 # OUTPUT LOAD
-# The slice's outputs are timed at the SDC's load, and the view's output arcs only reach the top's
-# load through the model's table. On T9's routed top, ctx_rsp_valid of slice 4 drove 21.3 fF of
-# wire to a buffer, 144 ps of slew and 430.9 ps from the clock pin, the worst setup path (-41.9 ps).
-# Each output pin of the view takes the SDC's load as its max_capacitance, so that the top's
-# electrical repair puts a buffer next to any slice output that it loads more.
-set sdc_text [read [set channel [open $sdc_file]]]
-close $channel
-if {![regexp {set_load\s+([0-9.]+)\s+\[all_outputs\]} $sdc_text -> view_output_load]} {
-  error "no set_load on all outputs in $sdc_file"
-}
+# The views carry no max_capacitance on the slice's outputs. Commit a0fd7db gave each output pin
+# the SDC's 4 fF load as its limit, after T9's worst routed path (ctx_rsp_valid of slice 4 driving
+# 21.3 fF of top wire). On the top T10 the electrical repair at placement then found 772
+# capacitance violations and put 1,509 buffers on 829 nets (T9: 10, and 194 buffers on 48 nets),
+# and the hold repair after the clock tree, which on T9 added 69 buffers, added 8,659 and stopped
+# on its buffer limit (RSZ-0060). The limit is taken out until
+# that interaction is understood; T9's closure mended the ctx_rsp_valid path without it.
 proc measure_arcs {delay_kind slews} {
   set arcs [dict create]
   foreach slew $slews {
@@ -119,7 +116,6 @@ set pin ""
 set type ""
 set edge ""
 set changed 0
-set outputs 0
 set template 0
 while {[gets $input line] >= 0} {
   if {!$template && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
@@ -131,10 +127,6 @@ while {[gets $input line] >= 0} {
   }
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set type ""
-  } elseif {[regexp {^(\s*)direction : output;} $line -> indent]} {
-    puts $output $line
-    set line "${indent}max_capacitance : [format %.5f $view_output_load];"
-    incr outputs
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
   } elseif {[regexp {^\s*(cell|rise|fall)_(rise|fall|constraint)\(} $line -> first second]} {
     set edge [expr {$second eq "constraint" ? $first : $second}]
@@ -177,4 +169,4 @@ if {!$template} {
   error "no lu_table_template in $view.model"
 }
 file delete $view.model
-puts "views: $changed arcs of $view written with OCV, $outputs outputs limited to $view_output_load fF"
+puts "views: $changed arcs of $view written with OCV"
