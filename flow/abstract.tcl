@@ -49,11 +49,11 @@ set view_input_slews {0 20 50 100 200}
 # OUTPUT LOAD
 # The views carry no max_capacitance on the slice's outputs. Commit a0fd7db gave each output pin
 # the SDC's 4 fF load as its limit, after T9's worst routed path (ctx_rsp_valid of slice 4 driving
-# 21.3 fF of top wire). On the top T10 the electrical repair at placement then found 772
-# capacitance violations and put 1,509 buffers on 829 nets (T9: 10, and 194 buffers on 48 nets),
-# and the hold repair after the clock tree, which on T9 added 69 buffers, added 8,659 and stopped
-# on its buffer limit (RSZ-0060). The limit is taken out until
-# that interaction is understood; T9's closure mended the ctx_rsp_valid path without it.
+# 21.3 fF of top wire). The top T10a, with that limit, found 772 capacitance violations at
+# placement (T9: 10) and stopped in the clock tree stage's hold repair (RSZ-0060); T10b, without
+# it, stopped there the same way, so the limit was not that stop's cause (runs/run12-t10.rst).
+# T10 keeps T9's views so that the broadcast placement is judged alone; the limit comes back once
+# a top has run with it.
 proc measure_arcs {delay_kind slews} {
   set arcs [dict create]
   foreach slew $slews {

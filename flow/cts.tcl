@@ -185,9 +185,16 @@ report_timing_summary $out/cts_pre_repair
 
 # TIMING REPAIR
 # Hold is repaired with a margin at the fast corner, since timing across the hierarchy reads
-# hold inside a slice a few picoseconds worse than the slice alone.
+# hold inside a slice a few picoseconds worse than the slice alone. A top's tree is balanced again
+# on a trial global route after this (flow/cts_top.tcl), and its hold is repaired on global routes
+# in the route stage, so it gets no hold repair here: T9 found 8,358 endpoints short of the margin
+# at this point and 495 on global routes after the balance, and T10b repaired the first set with
+# 8,410 buffers until it stopped on the buffer limit (RSZ-0060).
+set repair_hold_here [expr {![llength $block_iterms]}]
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $route_hold_margin_ps
+if {$repair_hold_here} {
+  repair_timing -hold -hold_margin $route_hold_margin_ps
+}
 detailed_placement
 optimize_mirroring
 
@@ -195,7 +202,9 @@ optimize_mirroring
 # second, smaller round of repair follows them.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $route_hold_margin_ps
+if {$repair_hold_here} {
+  repair_timing -hold -hold_margin $route_hold_margin_ps
+}
 detailed_placement
 check_placement
 
