@@ -177,6 +177,17 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 156.82 x 78.57
      - 51.5 after the tree
+   * - 12
+     - commit 309f196, ``make signoff`` from an empty folder; views again at ade786f (``runs/run12-t10.rst``)
+     - SIGNOFF PASS (29 checks), at 309f196 and again at ade786f
+     - 36,403
+     - +10.3
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 156.82 x 78.57
+     - 51.5 after the tree
 
  with the same settings and gave the same figures to the last digit.
 
@@ -282,6 +293,28 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 511.54 x 341.01
      - 63.0 routed
+   * - T10a
+     - slice run 12, views with output load limits; broadcast registers in the spine (``runs/run12-t10.rst``)
+     - clock tree stage stopped in hold repair (RSZ-0060)
+     - 30,218
+     - +4.0 (placement)
+     - 0
+     - +9.5 (placement)
+     -
+     -
+     - 511.54 x 341.01
+     -
+   * - T10b
+     - slice run 12, T9's views; broadcast registers in the spine
+     - clock tree stage stopped in hold repair (RSZ-0060)
+     - 30,218
+     - +4.0 (placement)
+     - 0
+     - +9.5 (placement)
+     -
+     -
+     - 511.54 x 341.01
+     -
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
@@ -302,3 +335,5 @@ Records
 - ``run10-t8.rst``: slice run 10 and top run T8, the S7 reserve, the port pass and the ECO slice's routing tries.
 - ``run11-t9.rst``: slice run 11 (SIGNOFF PASS), views over input slew, T9 and its flat checks, and new cells
   in sparse rows for the ECO.
+- ``run12-t10.rst``: slice run 12 from an empty folder (SIGNOFF PASS), the broadcast registers moved into the
+  spine, the top's hold repair after the clock tree (T10a, T10b), T10, and a relocation trial for the ECO's shorts.
