@@ -214,8 +214,14 @@ proc balance_block_clocks {port_net iterms clock window tolerance} {
   puts [format "slice pins %s ps after padding" [lmap value [block_middles $iterms 0] {format %.1f $value}]]
 
   # REGISTERS
+  # A step is taken only while the offset is more than half of what the last step moved, and not
+  # once the offset has changed sign: T10's registers came within 7.7 ps of the slices and then
+  # went back and forth between a delay at the roots and a pad on every chain (about 16 ps each,
+  # 5 ps of tolerance) until the step limit, which left the slice windows 34 ps later than needed.
   set port_box [[[ord::get_db_block] findBTerm [$port_net getName]] getBBox]
   set location [list [$port_box xMin] [expr {[$port_box yMin] - 4 * [[ord::get_db_block] getDbUnitsPerMicron]}]]
+  set step_ps 0.0
+  set previous ""
   for {set step 0} {$step < 16} {incr step} {
     lassign [register_window $clock] low high
     set target [expr {($low + $high) / 2.0}]
@@ -223,7 +229,13 @@ proc balance_block_clocks {port_net iterms clock window tolerance} {
     set mean [expr {[tcl::mathop::+ {*}$blocks] / [llength $blocks]}]
     puts [format "registers %.1f to %.1f ps, slice middles %.1f to %.1f ps" $low $high \
       [tcl::mathfunc::min {*}$blocks] [tcl::mathfunc::max {*}$blocks]]
-    if {abs($mean - $target) <= $tolerance} break
+    set offset [expr {$mean - $target}]
+    if {$previous ne ""} {
+      set step_ps [expr {abs($previous - $offset)}]
+      if {($previous > 0) != ($offset > 0)} break
+    }
+    set previous $offset
+    if {abs($offset) <= max($tolerance, $step_ps / 2.0)} break
     if {$mean > $target} {
       set roots {}
       foreach iterm [$root_net getITerms] {

@@ -67,7 +67,9 @@ set block_clock_spacing 110.0
 set block_trim_buffer BUFx2_ASAP7_75t_SL
 set block_split_buffer BUFx4_ASAP7_75t_SL
 set block_trim_tolerance_ps 25
-set block_trim_rounds 4
+# T10's broadcast registers in the middle of the spine widened the registers' first window from
+# 60 to 87 ps, and four rounds of trim left 46 ps of it (T9: 31 ps), so the trim takes six.
+set block_trim_rounds 6
 set block_view_slow build/slice/views/npa_slice_slow.lib
 set block_view_fast build/slice/views/npa_slice_fast.lib
 set block_clock_tolerance_ps 5
