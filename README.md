@@ -16,18 +16,18 @@ at placement (registers red, logic blue, hold buffers yellow), and the routed sl
 
 ## Targets and results
 
-Slice figures come from slice run 11, built by make from an empty build folder at commit f479e9e, with its views
-written again at a929225 (check arcs over input slew) and signed off there: SIGNOFF PASS (`runs/run11-t9.rst`).
-Run 10 (`runs/run10-t8.rst`) is the same slice before the closure's clock stage had its slew rule. Top figures come from
-run T9 on run 11's slices in the same folder, made by make at a929225 through routing and its first closure; the
-closure was run again by hand with the closure script of 4b3ab87 (which keeps cell sizes) and the top's views
-written by hand, and sign-off and the own checks ran on that (`runs/run11-t9.rst`). Figures marked T8 come from
-`runs/run10-t8.rst`. Timing is from sign-off at SS for setup and FF for hold, with extracted parasitics and 5% OCV.
-Macro timing rests on a typical-only view and is an estimate.
+Slice figures come from slice run 12, built by `make signoff` from an empty build folder at commit 309f196 (and
+its views again at ade786f), with SIGNOFF PASS at both commits and run 11's figures to the last digit
+(`runs/run12-t10.rst`). Top figures come from run T9 on run 11's slices, made by make at a929225 through routing
+and its first closure; the closure was run again by hand with the closure script of 4b3ab87 (which keeps cell sizes)
+and the top's views written by hand, and sign-off and the own checks ran on that (`runs/run11-t9.rst`). The tops of
+run 12 (T10a, T10b) stopped in their clock tree stage and are described in `runs/run12-t10.rst`. Figures marked T8
+come from `runs/run10-t8.rst`. Timing is from sign-off at SS for setup and FF for hold, with extracted parasitics
+and 5% OCV. Macro timing rests on a typical-only view and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, slice | 1.0 GHz | setup +10.3 ps, hold +10.8 ps (run 10: +10.4 ps, +9.2 ps) | run 11 sign-off |
+| clock, slice | 1.0 GHz | setup +10.3 ps, hold +10.8 ps (run 10: +10.4 ps, +9.2 ps) | run 12 sign-off (and run 11) |
 | clock, top | 1.0 GHz core, 400 MHz fabric | sign-off setup -30.3 ps at SS on `ctx_req_addr[4]` into slice 0, 5 endpoints (miss; -15.7 ps in the flow); hold +20.2 ps (T8: -4.8 ps, -6.6 ps) | T9 sign-off |
 | flat timing | setup and hold met across both levels | setup -12.5 ps at SS in mode func on `ctx_req_addr[4]` into slice 0 (miss; T8: -46.6 ps); hold met, +6.1 ps at FF (T8: -4.4 ps); mode shift met | flat check, T9 |
 | insertion, skew | at most 595 ps, 100 ps over all flop and register-file pins | over all 44,566 core clock pins 486.4 to 559.8 ps with 73.4 ps of skew at SS (met; T8: 596.7 ps, 82.6 ps); 115.8 ps of skew at FF (miss by 15.8 ps; T8: 136.3 ps) | flat clock check, T9 |
@@ -43,7 +43,7 @@ Macro timing rests on a typical-only view and is an estimate.
 | IR drop, power | 1.0% slice, 2.0% top | slice 23.9 mW, top 201.6 mW, both pass | sign-off, run 11 and T9 |
 | electrical | slew, capacitance, fanout | both levels pass; slice clock slew at TT at most 44.2 ps (limit 60 ps) | run 11 and T9 sign-off |
 | bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20 (top), 29/30 and 19/20 (slice, both survivors proved equal under the slice's input contract); lines and branches 100%; gate-level runs of the routed top pass | sign-off, run 10 and T8 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed; top: SIGNOFF FAIL, 27 checks passed, open: slack (setup); levels failed only on its pending row, which nothing failed under and is now removed | run 11 and T9 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed (run 12, from an empty folder at 309f196); top: SIGNOFF FAIL, 27 checks passed, open: slack (setup); levels failed only on its pending row, which nothing failed under and is now removed | run 12 and T9 |
 
 The outlines are derived in `doc/plan.rst` (Floorplan and clocking). The slice's 5,091 um2 of cells, 562 um2 of
 macros and 47 um2 of taps give 5,700 um2, and at 46% that is a 12,391 um2 core, which at 2:1 on the row and track
@@ -55,7 +55,8 @@ margin of 2.16 um all round.
 
 Closed: specification, reference model, full RTL of both levels, the top-level bench with ten runs passing at both
 update intervals, mutants and coverage, synthesis, scan, floorplan, placement, clock trees, routing and GDS of both
-levels. Slice run 11 keeps the S7 reserve (338.7 ps) and gives SIGNOFF PASS. Top run T9, on run 11's slice, passes
+levels. Slice runs 11 and 12 keep the S7 reserve (338.7 ps) and give SIGNOFF PASS; run 12 was made by `make
+signoff` from an empty folder. Top run T9, on run 11's slice, passes
 sign-off's LVS, placement, routing, grid, power, gate-level, equivalence, crossings, bench, mutants and coverage
 checks, and the project's SLVT, outline, four-state, scan shift, S7 and mutant-proof checks, with flat hold met and
 flat insertion at SS within its limit. Both ECO patches (denominator clamp, diagonal saturation flag) pass bench,
@@ -66,25 +67,27 @@ generated pin table `doc/pin_order.rst` describe the block for integration (figu
 Open, each in `signoff/pending` with its figure and cause:
 
 - Top setup on the slice views in T9: sign-off -30.3 ps at SS on `ctx_req_addr[4]` into slice 0 (5 endpoints; -15.7
-  ps in the flow, flat -12.5 ps), a 500 um broadcast to the eight slices launched about 270 ps after the slice's clock pin into a slice budget
-  that wants the address 378 ps ahead of its clock (`runs/run11-t9.rst`). The repair on global routes and the
-  threshold swaps after routing leave it; the next step is useful skew on the `ctx_req_addr` registers. Hold is met in T9 (+20.2 ps in sign-off, +6.1 ps flat).
-- Flat clock skew at FF: 115.8 ps over all 44,566 core clock pins (limit 100 ps; T8 136.3 ps). The slices' clock
-  feeds are close to half wire delay, which the fast corner does not shorten, so feeds balanced at SS come apart at
-  FF; a 75 um repeater spacing judged at global route gained 4 ps of FF spread for 8 ps more insertion at SS and was
-  not taken.
-- The top's sign-off of T9 ran on a closure re-run by hand with the closure script of commit 4b3ab87, since T9's
-  closure at a929225 had sized four cells on the routed top (LVS and placement failed on them); the top's views of
-  T9 were written by hand too (the view stage's top branch stopped, fixed in 4b3ab87). Slice outputs now carry a
-  4 fF load limit in the views (commit a0fd7db), which has not run at the top.
-- The ECO revision's physical patch: on run 10 the slice's patch left 7 to 8 M2 shorts at the new scan flops, through
-  rounds of routing, a full detailed route and one free site beside each new cell. With each new cell moved first to
-  a sparse place nearby (`eco_spread`), the shorts at the new flops are gone and 4 remain at pins of existing cells
-  in dense rows, through a full detailed route (`runs/run11-t9.rst`). No ECO views, ECO sign-off or ECO top have
+  ps in the flow, flat -12.5 ps). The register sat at the south end of the spine, 355 um of wire from slice 0 (267
+  ps where the port budget allows 150). Since 309f196 the top's placement moves every register that reaches four or
+  more slices to the centre of their pins (`flow/broadcast.tcl`), which on T9's floorplan took that path's arrival
+  at placement from 359 to 277 ps; no top with it has been routed yet (`runs/run12-t10.rst`).
+- The top of run 12: T10a and T10b stopped in the clock tree stage, whose hold repair added over 8,400 buffers
+  before the balance on global routes and hit its buffer limit; since d99f91e the top's hold is repaired on global
+  routes only. T10c, from T10b's placement at d99f91e, then stopped on its insertion check on the trial global
+  route (615.3 ps, limit 595), after the balance on placement estimates had gone back and forth to its step limit;
+  7259af5 stops that balance at its target and gives the leaf trim six rounds.
+- Flat clock skew at FF: 115.8 ps over all 44,566 core clock pins in T9 (limit 100 ps; T8 136.3 ps). The slices'
+  clock feeds are close to half wire delay, which the fast corner does not shorten, so feeds balanced at SS come
+  apart at FF: the bottom row's slices come 36 ps later than the top row's at FF, 3 ps at SS. A 75 um repeater
+  spacing judged at global route gained 4 ps of FF spread for 8 ps more insertion at SS and was not taken.
+- Slice output load limits in the views (commit a0fd7db) are out again since ade786f; T10a ran with them and T10b
+  without, and both stopped at the same point, so they were not its cause, but no top has been routed with them.
+- The ECO revision's physical patch: on run 10's closed slice the patch leaves 4 to 6 M2 shorts through rounds of
+  routing and a full detailed route, at pins of existing cells that the patch reconnects in dense rows; moving the
+  new cells near them again did not clear them (`runs/run12-t10.rst`). No ECO views, ECO sign-off or ECO top have
   been made, and release 1.0 is not cut.
-- A `make signoff` of one commit from an empty folder through to the ECO revision. Slice run 11 was made from an
-  empty folder at f479e9e and its views again at a929225; T9 was made by make at a929225 in the same folder up to
-  its closure.
+- A `make signoff` of one commit from an empty folder through the top and the ECO revision. Run 12 ran from an
+  empty folder at 309f196 and passed at the slice; its top stopped in the clock tree stage.
 
 ## Use
 
