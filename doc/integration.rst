@@ -8,8 +8,9 @@ runs on two asynchronous clocks, routes its signals on M1 to M7 and takes its su
 the status map and the context words are given in *Errai-NPA interface*, and the arithmetic, resets and floorplan in
 *Errai-NPA design specification*. These notes cover what integration needs beyond them.
 
-Figures come from the last complete build, slice run 9 and top run T4 (see *Runs*). The top of
-that build has not signed off, and the misses are listed under Open items.
+Figures come from the last top that ran through sign-off, run T9 on the slice of run 11, whose slice run 12
+rebuilt from an empty folder with the same figures (see *Runs*). The top has not signed off, and the misses are
+listed under Open items. Figures of the hand-off SDC come from the last hand-off run, on T4.
 
 Hand-off views
 ==============
@@ -91,7 +92,7 @@ holds for the fabric logic on ``clk_fab``. Any difference between the two is tak
 specification allows at most 595 ps of insertion delay to every flop and register-file clock pin, with at most
 100 ps of skew across both levels.
 
-.. list-table:: Clock latency of run T4 (slices of run 9), in ps
+.. list-table:: Clock latency of run T9 (slices of run 11), in ps
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -100,37 +101,37 @@ specification allows at most 595 ps of insertion delay to every flop and registe
      - TT
      - FF
    * - ``clk_core`` mean arrival at the top's registers, sign-off
-     - 472.4
-     - 350.8
-     - 283.5
-   * - ``clk_core`` mean arrival, hand-off SDC on the handed-over parasitics
+     - 506.1
+     - 374.7
+     - 301.9
+   * - ``clk_core`` mean arrival, hand-off SDC on the handed-over parasitics (run T4)
      - 463.6
      -
      - 273.1
    * - ``clk_core`` port register farthest from the mean, sign-off
-     - 33.1
-     - 25.4
-     - 20.8
-   * - ``clk_core`` all 44,566 flop and register-file pins, flat check
-     - 444.3 to 542.9 (skew 98.6)
+     - 36.8
      -
-     - 260.4 to 391.5 (skew 131.1)
+     -
+   * - ``clk_core`` all 44,566 flop and register-file pins, flat check
+     - 486.4 to 559.8 (skew 73.4)
+     -
+     - 289.4 to 405.2 (skew 115.8)
    * - ``clk_fab`` mean arrival at the top's registers, sign-off
-     - 175.5
-     - 132.1
-     - 109.5
-   * - ``clk_fab`` mean arrival, hand-off SDC on the handed-over parasitics
+     - 181.6
+     - 137.0
+     - 113.8
+   * - ``clk_fab`` mean arrival, hand-off SDC on the handed-over parasitics (run T4)
      - 173.0
      -
      - 106.7
    * - ``clk_fab`` all 499 flop pins, flat check
-     - 148.4 to 163.9
+     - 179.2 to 199.1
      -
-     - 94.2 to 114.0
+     - 108.5 to 131.3
 
-Sign-off extracts its own parasitics, and its means differ from those of the hand-off SDC by up to 10.4 ps. The
-detector is timed against the reference register that the hand-off SDC names, so the hand-off figures are the ones
-to match.
+Sign-off extracts its own parasitics, and on T4 its means differed from those of the hand-off SDC by up to 10.4 ps.
+The detector is timed against the reference register that the hand-off SDC names, so the hand-off figures are the
+ones to match; they must be taken again from the hand-off of the top that signs off.
 
 Resets
 ======
@@ -327,22 +328,22 @@ on top of the block's 3%.
      - run
    * - power of ``npa_top``, slices included
      -
-     - 201.1 mW
-     - T4
+     - 201.6 mW
+     - T9
    * - power of one slice
      -
      - 23.9 mW
-     - 9
+     - 12
    * - IR drop in a slice, VDD and VSS
      - 1.0%
-     - 0.89% and 0.85%
-     - 9
+     - 0.83% and 0.81%
+     - 12
    * - IR drop at the top, VDD and VSS
      - 2.0%
      - 1.93% and 1.89%
-     - T4
+     - T9
 
-The top's figure counts each slice at the power of its own run, 191.6 mW for the eight. Each register file is taken
+The top's figure counts each slice at the power of its own run, 191.5 mW for the eight. Each register file is taken
 at the power that its typical Liberty view gives on the workload plus the 1.2 mW that the specification assumes,
 6.7 mW in all in run 9.
 
@@ -392,14 +393,12 @@ code, so it must be told which one the SoC carries.
 Open items
 ==========
 
-- The top of run T4 has not signed off. It misses hold by 17.1 ps at FF on 51 endpoints (14.5 ps at SS on one scan
-  path), and slew on the ``test_mode`` port net (583 ps at SS against 320 ps). Setup holds with 31.8 ps at SS. These
-  misses stand in ``signoff/pending`` with their causes.
-- T4 was signed off with 0 ps on the scan outputs in mode ``func``. The constraints now give them the 50 ps of the
-  test port budget, and the hand-off SDC carries the 50 ps.
-- Flat timing across both levels (T4 with run 9) misses setup by 48.9 ps at SS and hold by 13.5 ps at SS and
-  31.9 ps at FF.
-- At FF the ``clk_core`` sinks spread 131.1 ps across both levels. The project's clock check judges SS, where the
-  spread is 98.6 ps.
-- The S7 registers of run 9 keep 200.5 ps of setup slack at SS, under the 250 ps that the clamp needs.
-- The ECO revision has not been built, so ``make handoff`` writes no ``eco`` folders yet.
+- The top has not signed off. On T9, sign-off misses setup by 30.3 ps at SS on five endpoints, all on the
+  ``ctx_req_addr`` broadcast into slice 0; hold passes with 20.2 ps at FF. The flow now places the registers of such
+  broadcasts in the middle of the spine, and the top built so (T10) has not finished sign-off yet. The misses stand
+  in ``signoff/pending`` with their causes.
+- Flat timing across both levels (T9 with run 11) misses setup by 12.5 ps at SS on the same path; hold passes.
+- At FF the ``clk_core`` sinks spread 115.8 ps across both levels (limit 100 ps); at SS 73.4 ps. The slices' clock
+  feeds are about half wire delay, which the fast corner does not shorten.
+- The ECO revision's layout has not been closed: its slice patch leaves M2 shorts, so ``make handoff`` writes no
+  ``eco`` folders yet.
