@@ -90,9 +90,46 @@ stage (the slice, which has no such balance, keeps it); the top's hold is repair
 routes with the 55 ps margin. The limit on slice outputs stays out for T10, so that the broadcast placement is
 judged alone.
 
-T10 (T10c) is the top from T10b's placement on, by hand in the same folder at d99f91e with the stage scripts in
-make's order (cts_top, route, closure, closure_hold, three view sessions), since d99f91e changes the clock tree
-script that the slice's stages also read, and make would have rebuilt the slice first.
+T10c and T10d: the balance of the clock on placement estimates
+=============================================================
+
+T10c is the top from T10b's placement on, by hand in the same folder at d99f91e with the stage scripts in make's
+order, since d99f91e changes the clock tree script that the slice's stages also read, and make would have rebuilt
+the slice first. Its clock tree stage stopped on its own insertion check on the trial global route::
+
+    clock: 5510 sinks, insertion 543.1 to 615.3 ps and skew 72.3 ps at SS, skew 75.2 ps at FF
+    Error: cts_top.tcl, 35 clock insertion delay on global routes is 615.3347140000001 ps, above 595 ps
+
+The feeds were not the cause: a fresh global route of T9's and T10c's clock tree databases gives each feed stage the
+same wire delay within 1.7 ps (``clkbuf_feed_*``, stage by stage). The balance on placement estimates was: after
+the leaf trims the registers' window was 387.5 to 433.8 ps (T9: 417.6 to 448.6 ps, since the first window was 87 ps
+wide against T9's 60 ps), and the balance then came within 7.7 ps of the slices and went back and forth between a
+delay at the registers' roots and a pad on every chain (about 16 ps each, with 5 ps of tolerance) to its step
+limit::
+
+    registers 458.1 to 504.5 ps, slice middles 483.3 to 493.8 ps
+    registers 473.6 to 520.0 ps, slice middles 483.3 to 493.8 ps
+    registers 473.6 to 520.0 ps, slice middles 500.6 to 510.7 ps
+    ...
+    registers 535.6 to 581.9 ps, slice middles 551.2 to 561.2 ps
+
+which put every slice window 68 ps later than needed. Commit 7259af5 stops that balance once the offset changes
+sign or falls within half the last step (the rule of the balance on global routes), and gives the leaf trim six
+rounds. T10d, from the same placement at 7259af5, balanced in four steps (registers 472.7 to 504.5 ps, slice
+middles 483.3 to 493.8 ps) and passed its checks on the trial global route (insertion 496.9 to 563.7 ps, skew 66.8
+ps at SS and 76.2 ps at FF; T9: 474.5 to 541.9 ps); its stage took 663 s without the hold repair (T9: 1,628 s).
+
+On global routes in the route stage, T10d's setup repair ended at -0.4 ps (T9: -13.9 ps), the broadcast path no
+longer among the worst. Its hold repair, however, found 8,100 endpoints short of the 55 ps margin (T9: 495), the
+worst a scan input at -60.1 ps::
+
+    [INFO RSZ-0046] Found 8100 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -60.135 | -11515.389 | g_slice[3].u_config.cfg_lambda[4]$_SDFFE_PP0P_/SI
+
+The registers' window on global routes was 56 ps wide before the leaf trim (T9: 33 ps), and the trim added 668
+buffers in front of early leaves (T9: 37). The likely reading, not yet taken apart path by path, is that these
+buffers delay the capture clocks of the early leaves, which short shift paths from other leaves then feel; why
+the broadcast placement leaves the register tree so much wider is open.
 
 ECO slice: moving the new cells at the shorts again
 ===================================================

@@ -75,7 +75,10 @@ Open, each in `signoff/pending` with its figure and cause:
   before the balance on global routes and hit its buffer limit; since d99f91e the top's hold is repaired on global
   routes only. T10c, from T10b's placement at d99f91e, then stopped on its insertion check on the trial global
   route (615.3 ps, limit 595), after the balance on placement estimates had gone back and forth to its step limit;
-  7259af5 stops that balance at its target and gives the leaf trim six rounds.
+  7259af5 stops that balance at its target and gives the leaf trim six rounds. T10d, from the same placement at
+  7259af5, passed the clock tree stage (insertion 496.9 to 563.7 ps on the trial global route) and ended the setup
+  repair on global routes at -0.4 ps (T9: -13.9 ps), but its hold repair there met 8,100 endpoints short of the
+  55 ps margin (T9: 495), after a leaf trim of 668 buffers on a register window of 56 ps (T9: 37 and 33 ps).
 - Flat clock skew at FF: 115.8 ps over all 44,566 core clock pins in T9 (limit 100 ps; T8 136.3 ps). The slices'
   clock feeds are close to half wire delay, which the fast corner does not shorten, so feeds balanced at SS come
   apart at FF: the bottom row's slices come 36 ps later than the top row's at FF, 3 ps at SS. A 75 um repeater
