@@ -21,7 +21,7 @@ its views again at ade786f), with SIGNOFF PASS at both commits and run 11's figu
 (`runs/run12-t10.rst`). Top figures come from run T9 on run 11's slices, made by make at a929225 through routing
 and its first closure; the closure was run again by hand with the closure script of 4b3ab87 (which keeps cell sizes)
 and the top's views written by hand, and sign-off and the own checks ran on that (`runs/run11-t9.rst`). The tops of
-run 12 (T10a, T10b) stopped in their clock tree stage and are described in `runs/run12-t10.rst`. Figures marked T8
+run 12 (T10a to T10d) did not reach sign-off and are described in `runs/run12-t10.rst`. Figures marked T8
 come from `runs/run10-t8.rst`. Timing is from sign-off at SS for setup and FF for hold, with extracted parasitics
 and 5% OCV. Macro timing rests on a typical-only view and is an estimate.
 
@@ -62,7 +62,8 @@ checks, and the project's SLVT, outline, four-state, scan shift, S7 and mutant-p
 flat insertion at SS within its limit. Both ECO patches (denominator clamp, diagonal saturation flag) pass bench,
 mutants and coverage on the patched RTL at both levels. `make handoff` writes GDS, LEF, Liberty at three corners,
 netlist, SPEF by corner and stand-alone SDC by mode for each revision and level, and `doc/integration.rst` and the
-generated pin table `doc/pin_order.rst` describe the block for integration (figures of T4).
+generated pin table `doc/pin_order.rst` describe the block for integration (sign-off figures of T9 and run 12; the
+hand-off SDC's latencies and the pin table from T4, the last top through `make handoff`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
