@@ -129,7 +129,9 @@ worst a scan input at -60.1 ps::
 The registers' window on global routes was 56 ps wide before the leaf trim (T9: 33 ps), and the trim added 668
 buffers in front of early leaves (T9: 37). The likely reading, not yet taken apart path by path, is that these
 buffers delay the capture clocks of the early leaves, which short shift paths from other leaves then feel; why
-the broadcast placement leaves the register tree so much wider is open.
+the broadcast placement leaves the register tree so much wider is open. T10d's route stage had not finished 100
+minutes after it began (T9's took 50), with nothing logged for the last 40, and it ended with the session: no
+routed database, sign-off or flat check of T10 exists, and the top's figures stand from T9.
 
 ECO slice: moving the new cells at the shorts again
 ===================================================
