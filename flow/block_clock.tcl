@@ -165,6 +165,85 @@ proc trim_register_leaves {clock tolerance rounds} {
   return $added
 }
 
+# UNTRIM
+# A trim chosen on placement estimates can be wrong on global routes. T10d's leaves of
+# g_slice[4].u_config took three trim buffers at the clock tree stage, behind a 90 um branch that
+# the estimates undervalued, and came out 20 ps later than every other register on the trial
+# global route; the trim on global routes then delayed 668 leaves to meet them, and 8,100
+# endpoints fell short of the hold margin. A leaf whose latest register is later than the given
+# quantile of all register arrivals by more than half the tolerance loses its nearest trim
+# buffer, in a few rounds.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc leaf_trims {net} {
+  set trims {}
+  set driver [net_driver $net]
+  while {$driver ne "" && [regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+    if {[regexp {^clkbuf_trim_} [$driver getName]]} {
+      lappend trims $driver
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getITerms]] != 2} break
+    set driver [net_driver $input]
+  }
+  return $trims
+}
+
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc untrim_late_leaves {clock quantile tolerance rounds} {
+  set removed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set latest [dict create]
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      lappend arrivals $arrival
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      if {![dict exists $latest $net] || [dict get $latest $net] < $arrival} {
+        dict set latest $net $arrival
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    set bound [lindex $arrivals [expr {int($quantile * ([llength $arrivals] - 1))}]]
+    set count 0
+    set late 0
+    dict for {net arrival} $latest {
+      if {$arrival - $bound <= $tolerance / 2.0} continue
+      incr late
+      set trims [leaf_trims $net]
+      if {![llength $trims]} continue
+      remove_clock_buffer [lindex $trims 0]
+      incr count
+    }
+    puts [format "untrim round %d: %d late leaves above %.1f ps, %d trim buffers removed" $round $late \
+      [expr {$bound + $tolerance / 2.0}] $count]
+    incr removed $count
+    if {$count == 0} break
+    clock_estimate
+  }
+  return $removed
+}
+
 # BALANCE
 # The chains are padded at their heads to the latest slice pin, and the top's registers are then
 # delayed as a whole by buffers ahead of the tree's roots until the middle of their window meets
@@ -328,6 +407,9 @@ proc route_balance_block_clocks {port_net iterms clock window tolerance rounds} 
     set pad_ps [expr {max(2.0, [tcl::mathop::+ {*}$steps] / [llength $steps])}]
     puts [format "route balance %d: %d chains padded, %.1f ps a pad" $round [expr {[llength $padded] / 3}] $pad_ps]
   }
+
+  # LATE LEAVES
+  untrim_late_leaves $clock $::block_untrim_quantile $block_trim_tolerance_ps 2
 
   # REGISTERS
   # A step (a delay at the roots or a pad on every chain) is taken only while the offset is more

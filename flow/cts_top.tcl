@@ -16,7 +16,7 @@ set ::block_root_net [[[[ord::get_db_block] findInst clkbuf_root] findITerm Y] g
 set block_iterms [lmap slice [find_blocks $slice_pattern] {$slice findITerm $block_clock_pin}]
 set added [route_balance_block_clocks $port_net $block_iterms clk_core \
   [view_clock_window $block_view_slow $block_clock_pin] $block_clock_tolerance_ps $block_route_rounds]
-puts "balance on global routes: $added clock buffers added"
+puts "balance on global routes: $added clock buffers added, net of those removed"
 
 # Timing is repaired on global-route parasitics in the route stage, which routes again from this
 # placement. A repair here, after the balance rounds, stopped on the parasitic estimates (EST-0104).

@@ -70,6 +70,10 @@ set block_trim_tolerance_ps 25
 # T10's broadcast registers in the middle of the spine widened the registers' first window from
 # 60 to 87 ps, and four rounds of trim left 46 ps of it (T9: 31 ps), so the trim takes six.
 set block_trim_rounds 6
+# On the trial global route, a leaf later than 95% of the registers by more than half the
+# tolerance loses its nearest trim buffer before the registers are balanced (T10d: 118 registers
+# 20 ps behind the rest, each behind three trim buffers from the clock tree stage).
+set block_untrim_quantile 0.95
 set block_view_slow build/slice/views/npa_slice_slow.lib
 set block_view_fast build/slice/views/npa_slice_fast.lib
 set block_clock_tolerance_ps 5
