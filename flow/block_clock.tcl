@@ -173,7 +173,7 @@ proc trim_register_leaves {clock tolerance rounds} {
 # endpoints fell short of the hold margin. A leaf whose latest register is later than the given
 # quantile of all register arrivals by more than half the tolerance loses its nearest trim
 # buffer, in a few rounds.
-proc net_driver {net} {
+proc clock_driver_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
@@ -184,14 +184,14 @@ proc net_driver {net} {
 
 proc leaf_trims {net} {
   set trims {}
-  set driver [net_driver $net]
+  set driver [clock_driver_inst $net]
   while {$driver ne "" && [regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
     if {[regexp {^clkbuf_trim_} [$driver getName]]} {
       lappend trims $driver
     }
     set input [[$driver findITerm A] getNet]
     if {$input eq "NULL" || [llength [$input getITerms]] != 2} break
-    set driver [net_driver $input]
+    set driver [clock_driver_inst $input]
   }
   return $trims
 }
@@ -347,6 +347,59 @@ proc balance_block_clocks {port_net iterms clock window tolerance} {
 }
 
 
+# CORNER WINDOWS
+# Register arrivals and slice sink windows (pin arrival plus the view's clock tree paths) at SS
+# (late) and FF (early): {registers low, registers high, slices low, slices high} per corner.
+proc corner_windows {clock iterms} {
+  global block_view_slow block_view_fast block_clock_pin
+  set views [dict create ss [view_clock_window $block_view_slow $block_clock_pin] \
+    ff [view_clock_window $block_view_fast $block_clock_pin]]
+  set result [dict create]
+  foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+      lappend arrivals [get_property $pin $property]
+    }
+    lassign [dict get $views $corner] first last
+    set low inf
+    set high -inf
+    foreach iterm $iterms {
+      set arrival [get_property [iterm_pin $iterm] $property]
+      set low [expr {min($low, $arrival + $first)}]
+      set high [expr {max($high, $arrival + $last)}]
+    }
+    dict set result $corner [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $low $high]
+  }
+  return $result
+}
+
+# The SS delay to add to the registers (negative: to every slice) that gives the smallest larger
+# skew of the two corners with the SS insertion at most the limit, and the skews it predicts. A
+# step moves FF arrivals by the FF to SS ratio of the registers' own latency.
+proc best_register_shift {windows limit} {
+  lassign [dict get $windows ss] rl_ss rh_ss sl_ss sh_ss
+  lassign [dict get $windows ff] rl_ff rh_ff sl_ff sh_ff
+  set ratio [expr {($rl_ff + $rh_ff) / ($rl_ss + $rh_ss)}]
+  set best ""
+  for {set tenth -1000} {$tenth <= 1000} {incr tenth} {
+    set shift [expr {$tenth / 10.0}]
+    set registers [expr {max($shift, 0.0)}]
+    set slices [expr {max(-$shift, 0.0)}]
+    set top_ss [expr {max($rh_ss + $registers, $sh_ss + $slices)}]
+    set skew_ss [expr {$top_ss - min($rl_ss + $registers, $sl_ss + $slices)}]
+    set skew_ff [expr {max($rh_ff + $ratio * $registers, $sh_ff + $ratio * $slices) \
+      - min($rl_ff + $ratio * $registers, $sl_ff + $ratio * $slices)}]
+    if {$top_ss > $limit && $shift != 0} continue
+    set worst [expr {max($skew_ss, $skew_ff)}]
+    if {$best eq "" || $worst < [lindex $best 0] - 1e-6 ||
+        (abs($worst - [lindex $best 0]) <= 1e-6 && abs($shift) < abs([lindex $best 1]))} {
+      set best [list $worst $shift $skew_ss $skew_ff]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
 # BALANCE ON GLOBAL ROUTES
 # The tree is balanced on placement estimates, and the routed clock came out with the top's
 # registers about 40 ps early against the slices and the longest chains 25 ps late. Before
@@ -412,21 +465,28 @@ proc route_balance_block_clocks {port_net iterms clock window tolerance rounds} 
   untrim_late_leaves $clock $::block_untrim_quantile $block_trim_tolerance_ps 2
 
   # REGISTERS
-  # A step (a delay at the roots or a pad on every chain) is taken only while the offset is more
-  # than half of what the last step moved, so that the window does not pass its target.
+  # The slices' feeds are about half wire delay, which does not shrink at FF, while the register
+  # tree is nearly all gate delay: T9, balanced at SS, had the top's registers 20 to 100 ps ahead
+  # of the slices at FF (skew 115.8 ps there, 73.4 ps at SS). The registers therefore move to the
+  # shift that gives the smallest larger skew of the two corners, within the insertion limit. A
+  # step (a delay at the roots or a pad on every chain) is taken only while the distance to that
+  # shift is more than half of what the last step moved, so that the window does not pass it.
   set step_ps 0.0
   set previous ""
   for {set round 0} {$round < $rounds} {incr round} {
-    lassign [register_window $clock] low high
-    set blocks [block_middles $iterms $middle]
-    set mean [expr {[tcl::mathop::+ {*}$blocks] / [llength $blocks]}]
-    set offset [expr {$mean - ($low + $high) / 2.0}]
+    set windows [corner_windows $clock $iterms]
+    lassign [best_register_shift $windows [expr {$::max_insertion_ps - $::block_insertion_reserve_ps}]] \
+      offset skew_ss skew_ff
     if {$previous ne ""} {
       set step_ps [expr {abs($previous - $offset)}]
     }
     set previous $offset
-    puts [format "route balance %d: registers %.1f to %.1f ps, slice middles %.1f to %.1f ps" $round $low $high \
-      [tcl::mathfunc::min {*}$blocks] [tcl::mathfunc::max {*}$blocks]]
+    dict with windows {
+      puts [format "route balance %d: SS registers %.1f to %.1f, slices %.1f to %.1f; FF registers %.1f to %.1f,\
+ slices %.1f to %.1f ps" $round {*}$ss {*}$ff]
+    }
+    puts [format "route balance %d: register shift %.1f ps for skew %.1f ps at SS and %.1f ps at FF" $round \
+      $offset $skew_ss $skew_ff]
     if {abs($offset) <= max($tolerance, $step_ps / 2.0)} break
     if {$offset > 0} {
       set roots {}

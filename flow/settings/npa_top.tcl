@@ -74,6 +74,9 @@ set block_trim_rounds 6
 # tolerance loses its nearest trim buffer before the registers are balanced (T10d: 118 registers
 # 20 ps behind the rest, each behind three trim buffers from the clock tree stage).
 set block_untrim_quantile 0.95
+# The register shift on the trial global route keeps the SS insertion 20 ps under the limit, for
+# what detailed routing and the closure move (T9: 559.8 ps at sign-off).
+set block_insertion_reserve_ps 20
 set block_view_slow build/slice/views/npa_slice_slow.lib
 set block_view_fast build/slice/views/npa_slice_fast.lib
 set block_clock_tolerance_ps 5
