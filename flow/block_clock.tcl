@@ -108,7 +108,8 @@ proc feed_block_clocks {root_net iterms} {
 proc trim_register_leaves {clock tolerance rounds} {
   global block_trim_buffer block_split_buffer
   set added 0
-  set first [count_insts {^clkbuf_trim_}]
+  # Numbers follow the highest in use, since the untrim takes some out.
+  set first [next_index clkbuf_trim_]
   for {set round 0} {$round < $rounds} {incr round} {
     set latest [dict create]
     set high -inf
@@ -415,6 +416,16 @@ proc clock_estimate {} {
   } else {
     estimate_parasitics -placement
   }
+}
+
+proc next_index {prefix} {
+  set next 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}(\\d+)\$" [$inst getName] -> index]} {
+      set next [expr {max($next, $index + 1)}]
+    }
+  }
+  return $next
 }
 
 proc count_insts {pattern} {

@@ -106,17 +106,52 @@ proc eco_spread {} {
 }
 
 # LEGALIZATION
-# Fillers within 4 um of a new cell make room for it. Every other cell is locked, so the legalizer
-# moves only the new cells, and each filler that no new cell covers goes back in its place.
+# Fillers near a cell that moves (a new cell, or an existing one named in ::eco_relieved_cells)
+# make room for it. Every other cell is locked, so the legalizer moves only those, never further
+# than the fillers were lifted, and each filler that no moved cell covers goes back in its place.
+# The base closure's stages keep 4 um and no displacement limit; the ECO slice, which also moves
+# existing cells, sets its own (flow/eco_slice.tcl).
+set eco_lift_reach 4.0
+set eco_legalize_displacement ""
+# STA names drop the database's escapes, and get_cells reads brackets as a pattern, so instances
+# are found by their full names in a map.
+proc sta_cells {names} {
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted [string map {\\ {}} $name] 1
+  }
+  set cells {}
+  foreach cell [get_cells *] {
+    if {[dict exists $wanted [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  if {[llength $cells] != [dict size $wanted]} {
+    error "[dict size $wanted] cells named, [llength $cells] found"
+  }
+  return $cells
+}
+
 proc eco_legalize {} {
-  global start_cells
+  global start_cells eco_lift_reach eco_legalize_displacement
+  if {![info exists ::eco_relieved_cells]} {
+    set ::eco_relieved_cells {}
+  }
+  set movable [concat $::eco_new_cells $::eco_relieved_cells]
   eco_spread
   set block [ord::get_db_block]
-  set reach [expr {4 * [$block getDbUnitsPerMicron]}]
+  set reach [expr {int($eco_lift_reach * [$block getDbUnitsPerMicron])}]
   set boxes {}
-  foreach name $::eco_new_cells {
-    lassign [[$block findInst $name] getLocation] x y
-    lappend boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+  # Around the cell's origin in the base closure's stages, around its whole outline in the ECO.
+  foreach name $movable {
+    set box [[$block findInst $name] getBBox]
+    if {[llength $::eco_relieved_cells]} {
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    } else {
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMin] + $reach}] [expr {[$box yMin] + $reach}]]
+    }
   }
   set fillers {}
   set locked {}
@@ -131,23 +166,30 @@ proc eco_legalize {} {
           break
         }
       }
-    } elseif {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+        [$inst getName] ni $::eco_relieved_cells} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
   # A new cell squeezed between locked neighbours left shorts on M2 at its pins that no routing
-  # could clear (the ECO slice on run 10, the same 8 after a full route), so each new cell keeps
-  # one free site on either side.
-  if {[llength $::eco_new_cells]} {
-    set_placement_padding -instances [get_cells $::eco_new_cells] -left 1 -right 1
+  # could clear (the ECO slice on run 10, the same 8 after a full route), so each cell that moves
+  # keeps one free site on either side.
+  if {[llength $::eco_relieved_cells]} {
+    set_placement_padding -instances [sta_cells $movable] -left 1 -right 1
+  } elseif {[llength $movable]} {
+    set_placement_padding -instances [get_cells $movable] -left 1 -right 1
   }
-  detailed_placement
+  if {$eco_legalize_displacement ne ""} {
+    detailed_placement -max_displacement $eco_legalize_displacement
+  } else {
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 
-  set new_boxes [lmap name $::eco_new_cells {[$block findInst $name] getBBox}]
+  set new_boxes [lmap name $movable {[$block findInst $name] getBBox}]
   set restored 0
   foreach filler $fillers {
     lassign $filler name master_name x y orient
