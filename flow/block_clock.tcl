@@ -105,7 +105,8 @@ proc feed_block_clocks {root_net iterms} {
 # 90 ps apart. A leaf whose latest register is early by more than the tolerance gets a small
 # buffer in front of its driver, in a few rounds, until the registers' window is narrow enough
 # to sit inside the slices' own.
-proc trim_register_leaves {clock tolerance rounds} {
+# With a floor, a leaf is trimmed only while its latest register is earlier than the floor.
+proc trim_register_leaves {clock tolerance rounds {floor ""}} {
   global block_trim_buffer block_split_buffer
   set added 0
   # Numbers follow the highest in use, since the untrim takes some out.
@@ -125,7 +126,7 @@ proc trim_register_leaves {clock tolerance rounds} {
     }
     set count 0
     dict for {net arrival} $latest {
-      if {$high - $arrival <= $tolerance} continue
+      if {$floor ne "" ? $arrival >= $floor : $high - $arrival <= $tolerance} continue
       set driver ""
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -516,7 +517,15 @@ proc route_balance_block_clocks {port_net iterms clock window tolerance rounds} 
   }
 
   # REGISTER LEAVES
-  trim_register_leaves $clock $block_trim_tolerance_ps 2
+  # On global routes a leaf is trimmed only where its registers come before the slices' earliest
+  # sink at SS, which is all that the skew over every sink asks. T11 trimmed every leaf more than
+  # 25 ps before the latest register: 538 buffers on a window that already lay within 4.5 ps of
+  # the slices' (502.9 to 557.9 against 486.4 to 553.4 ps), which raised the registers' top to
+  # 572.2 ps; its database after the stage had 5,957 scan shift paths (Q to SI) within the 55 ps
+  # hold margin at FF on placement estimates, where T9's, with 48 buffers from this balance, had 202.
+  set floor [lindex [dict get [corner_windows $clock $iterms] ss] 2]
+  puts [format "route balance: leaves trimmed up to the slices' earliest sink, %.1f ps" $floor]
+  trim_register_leaves $clock $block_trim_tolerance_ps 2 $floor
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
