@@ -24,11 +24,11 @@ report_timing_summary $out/global_route
 # Legalizing the hold buffers and rerouting their nets moves the macro input paths by up to
 # 20 ps, so the repair runs a second round on the new routes.
 proc repair_round {name} {
-  global setup_margin_ps route_hold_margin_ps route_repair_options repair_design_options out
+  global setup_margin_ps route_hold_margin_ps route_repair_options repair_design_options route_hold_options out
   global_route -start_incremental
   repair_design {*}$repair_design_options
   repair_timing -setup -setup_margin $setup_margin_ps {*}$route_repair_options
-  repair_timing -hold -hold_margin $route_hold_margin_ps
+  repair_timing -hold -hold_margin $route_hold_margin_ps {*}$route_hold_options
   detailed_placement
   check_placement
   global_route -end_incremental -congestion_report_file $out/route_congestion_$name.rpt
@@ -40,6 +40,9 @@ if {![info exists route_repair_options]} {
 }
 if {![info exists repair_design_options]} {
   set repair_design_options {}
+}
+if {![info exists route_hold_options]} {
+  set route_hold_options {}
 }
 repair_round repair
 repair_round second_repair

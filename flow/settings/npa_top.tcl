@@ -91,6 +91,11 @@ set max_skew_ps 100
 # after routing at FF into slice 7's configuration pins, and the closure's swaps left -6.6 ps, so
 # the margin is 55 ps.
 set route_hold_margin_ps 55
+# Every scan shift link of the top (5,957, Q to SI) comes out of the clock tree with 0 to 30 ps of
+# hold at FF on global routes, so the margin takes about 27,000 hold buffers (T9 had 27,758 after
+# its clock tree stage). The resizer's default cap of 20% of the instances stopped T10a and T10b
+# at about 8,400 (RSZ-0060), so the top's repair on global routes may add as many as it needs.
+set route_hold_options {-max_buffer_percent 100}
 # After routing, cells of short paths move to RVT where 30 ps of setup slack stays.
 set closure_hold_rounds 3
 set closure_hold_setup_margin_ps 30
