@@ -14,19 +14,6 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 eco_start_state
-# Each cell's connections at the start, so that the cells whose pins the patch moves are known.
-proc cell_connections {inst} {
-  lmap iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    expr {$net eq "NULL" || [$net isSpecial] ? [continue] : "[[$iterm getMTerm] getName]=[$net getName]"}
-  }
-}
-set start_connections [dict create]
-foreach inst [$block getInsts] {
-  if {![is_filler $inst]} {
-    dict set start_connections [$inst getName] [cell_connections $inst]
-  }
-}
 
 # GLOBAL ROUTE
 # The start database has wires but no guides. Every net is routed globally once, so that the
@@ -90,42 +77,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ROOM FOR RECONNECTED CELLS
-# On run 10's ECO slice the router's last 6 shorts on M2 stayed through its rounds, a full detailed
-# route of the block and a move of the new cells near them: they sat at existing cells whose pins
-# the patch reconnects in dense rows (the S7 registers that the clamp now drives, and a scan
-# neighbour of a new flop). Those cells move with the new ones to sparse places nearby, keep a
-# free site on either side, count as moved, and every net of theirs is routed again.
-set ::eco_relieved_cells {}
-dict for {name connections} $start_connections {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED" || $name in $::eco_new_cells} continue
-  if {[cell_connections $inst] ne $connections} {
-    lappend ::eco_relieved_cells $name
-  }
-}
-puts "eco: [llength $::eco_relieved_cells] existing cells reconnected by the patch: $::eco_relieved_cells"
-
-# The fillers within 8 um of a moving cell are lifted, and the legalizer moves no cell further
-# than 6 um (whole microns), so that no cell lands on a filler left in place: with 4 um and no
-# limit, cells moved up to 7.2 um and check_placement found 81 overlaps.
-set eco_lift_reach 8.0
-set eco_legalize_displacement 6
-
 # PLACEMENT AND GLOBAL ROUTE
-set ::eco_spread_cells [concat $::eco_new_cells $::eco_relieved_cells]
+# Moving the 21 existing cells whose pins the patch reconnects along with the new ones
+# (::eco_relieved_cells of flow/eco_route.tcl: sparse places, a free site either side, all their
+# nets routed again) was tried on run 10's ECO base and left 108 violations after a full detailed
+# route (82 shorts on M2, 24 end-of-line keep-outs) against 6 without it, so only new cells move.
+set ::eco_spread_cells $::eco_new_cells
 eco_legalize
 set rerouted [eco_changed_nets]
-foreach name $::eco_relieved_cells {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted [$net getName]
-  }
-}
 puts "eco: [llength $rerouted] nets to route"
 global_route -end_incremental -congestion_report_file $out/eco_congestion_incremental.rpt
 
