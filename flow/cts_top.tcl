@@ -1,5 +1,16 @@
 source flow/cts.tcl
 
+# HOLD ON PLACEMENT ESTIMATES
+# The top's scan shift links leave the tree with 0 to 30 ps of hold at FF, so the route stage's
+# margin takes about 27,000 hold buffers. On global routes the resizer had not finished that after
+# 45 minutes (T11c, T11d, 8,109 endpoints); on placement estimates, as in T9's clock tree stage
+# (27,758 hold buffers in 1,628 s for the whole stage), it is quick, and the balance on global
+# routes below then sees the buffers' load. The route stage repairs what is left.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $route_hold_margin_ps {*}$route_hold_options
+detailed_placement
+check_placement
+
 # BALANCE ON GLOBAL ROUTES
 # The tree above is balanced on placement estimates, which the routed top did not keep: its
 # registers came about 40 ps early against the slices and the longest chains 25 ps late. A trial
