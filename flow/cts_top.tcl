@@ -3,7 +3,7 @@ source flow/cts.tcl
 # HOLD ON PLACEMENT ESTIMATES
 # The top's scan shift links leave the tree with 0 to 30 ps of hold at FF, so the route stage's
 # margin takes about 27,000 hold buffers. On global routes the resizer had not finished that after
-# 45 minutes (T11c, T11d, 8,109 endpoints); on placement estimates, as in T9's clock tree stage
+# 45 minutes (T11d, 8,109 endpoints); on placement estimates, as in T9's clock tree stage
 # (27,758 hold buffers in 1,628 s for the whole stage), it is quick, and the balance on global
 # routes below then sees the buffers' load. The route stage repairs what is left.
 estimate_parasitics -placement

@@ -11,6 +11,19 @@ set_dont_use $dont_use_cells
 set_thread_count $route_threads
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# HOLD ON PLACEMENT ESTIMATES
+# A top repairs hold on placement estimates once more before the global route: the balance on
+# global routes in the clock tree stage moves the registers, and on global routes the resizer
+# took 30 minutes for T11f's 4,412 endpoints short of the margin (6,652 buffers), against about
+# 5 minutes here in T11g (7,108 buffers), which left 196 for the repair on global routes.
+if {[info exists route_hold_before_global_route] && $route_hold_before_global_route} {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $route_hold_margin_ps {*}$route_hold_options
+  detailed_placement
+  check_placement
+  report_timing_summary $out/pre_route_hold
+}
+
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops with an error on any overflow left after its
 # extra iterations, so detailed routing never starts on a congested guide.

@@ -96,6 +96,7 @@ set route_hold_margin_ps 55
 # its clock tree stage). The resizer's default cap of 20% of the instances stopped T10a and T10b
 # at about 8,400 (RSZ-0060), so the top's repair on global routes may add as many as it needs.
 set route_hold_options {-max_buffer_percent 100}
+set route_hold_before_global_route 1
 # After routing, cells of short paths move to RVT where 30 ps of setup slack stays.
 set closure_hold_rounds 3
 set closure_hold_setup_margin_ps 30

@@ -1,0 +1,87 @@
+================================================================
+Slice run 13 and top run T11: the clock of the broadcast top
+================================================================
+
+Run 13 is ``make signoff RECORD=--record`` from an empty build folder. It was started at commit b354bd2 and
+stopped during the slice's route stage when T11b (below) showed a fault in the top's clock stage; it was started
+again from an empty folder at 273ab44. During the slice's route stage the worktree moved to 4e5b371, which
+changes only ``flow/block_clock.tcl``, a script that no slice stage reads, so every slice stamp is the one a run
+at 4e5b371 would write. Its top was stopped in the route stage (below), so run 13 is a slice run only.
+
+T11 is the top from T10d's placement (``place.odb`` of run 12's folder, 309f196's placement scripts, unchanged
+since) on run 12's slice views, by hand at the commits named, in the stage order of make.
+
+Slice run 13
+============
+
+Stage times (``build/slice/runs.log``), 15 cores, route on 8 threads, other runs beside it::
+
+    synth 88 s, floorplan 41 s, global_place 223 s, place 107 s, cts 204 s, route 2797 s,
+    closure 171 s, closure_clock 689 s, abstract 115 + 87 + 111 s
+
+Sign-off (``signoff run signoff/npa_slice.toml -j 6 --record``)::
+
+    setup_slack_ns=0.010322 hold_slack_ns=0.010803 power_mw=23.938 ir_drop_pct=0.830 clock_skew_ns=0.057879
+    SIGNOFF PASS npa_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 11's and run 12's figures again, to the last digit.
+
+T11a to T11d: balancing the clock on global routes
+==================================================
+
+T10d's trim on global routes had added 668 buffers. Its first window on the trial global route (``cts_global_route
+.clock_sinks.rpt``) held the registers at 483.7 to 539.5 ps at SS, but 5,384 of its 5,502 registers lay between
+483.7 and 520 ps: the 118 late ones were ``g_slice[4].u_config`` registers behind three trim buffers that the clock
+tree stage had put on their leaves on placement estimates, at the end of a 90 um branch (``clknet_3_7_0``) that
+the estimates undervalued. The trim on global routes then delayed every leaf more than 25 ps earlier than those.
+
+Commit 1b83a59 takes the nearest trim buffer off every leaf that is later than 95% of the registers by more than
+half the tolerance, before the registers are balanced on global routes. Commit b354bd2 then changes the
+registers' target: T9, balanced at SS only, had 73.4 ps of skew at SS and 115.8 ps at FF over all clock pins,
+since the slices' feeds are about half wire delay, which the fast corner does not shorten, while the register tree
+is nearly all gate delay. The registers now move to the shift that gives the smallest larger skew of the two
+corners, with the SS insertion kept 20 ps under the limit. Offline, on T9's sign-off figures, the rule gives a
+shift of 12.8 ps and skews of 83.1 ps at SS and 108.3 ps at FF.
+
+* T11a (1b83a59) stopped in the clock tree stage: the untrim's ``net_driver`` shadowed the tree stage's own proc
+  of that name (``Invalid method``). b354bd2 renames it.
+* T11b (b354bd2) balanced as intended and then stopped with ``invalid command name "NULL"``: new trim buffers were
+  numbered from the count of those in use, which the untrim had lowered, so a name was taken twice. 273ab44
+  numbers them after the highest in use. The stage's lines on the trial global route::
+
+    untrim round 0: 6 late leaves above 526.3 ps, 6 trim buffers removed
+    untrim round 1: 1 late leaves above 525.9 ps, 1 trim buffers removed
+    route balance 0: SS registers 470.8 to 525.7, slices 485.8 to 552.8; FF registers 270.2 to 313.0, slices 290.5 to 354.2 ps
+    route balance 0: register shift 27.8 ps for skew 67.7 ps at SS and 67.8 ps at FF
+    route balance 1: register shift 12.4 ps for skew 68.3 ps at SS and 68.2 ps at FF
+    route balance 2: SS registers 502.9 to 557.9, slices 486.4 to 553.4; FF registers 287.5 to 330.4, slices 291.0 to 354.7 ps
+    route balance 2: register shift -2.8 ps for skew 68.7 ps at SS and 68.8 ps at FF
+
+* T11c (273ab44) finished the stage, but the leaf trim that follows the balance added 538 buffers (registers
+  534.4 to 572.2 ps) although the window already lay within 4.5 ps of the slices', and the stage ended at 86.7 ps
+  of skew at SS and 63.7 ps at FF. Its route stage repaired setup on global routes to -27.9 ps
+  (``g_slice[7].u_slice/ctx_req_addr[4]``) and met 8,142 hold endpoints short of the 55 ps margin; it was stopped.
+  4e5b371 trims a leaf on global routes only while it is earlier than the slices' earliest sink at SS.
+* T11d (4e5b371): no trim buffer was needed; on the trial global route the stage ended at insertion 480.1 to
+  552.4 ps, skew 72.3 ps at SS and 66.9 ps at FF (T9's stage: 73.4 ps at SS after routing, 115.8 ps at FF). Its
+  route stage repaired setup on global routes to -12.1 ps (``scan_out[0]``) and again met 8,109 hold endpoints.
+
+The hold endpoints
+==================
+
+A probe on T11d's clock tree database, routed globally and timed at FF, counted the endpoints within the 55 ps
+margin by kind: 5,954 scan inputs fed by registers, 1,448 data inputs from registers, 379 from ports, 134 slice
+inputs, 108 data inputs from slices, 43 scan enables. The scan inputs' hold was 0 to 30 ps for most (2,292
+between 0 and 10 ps, 1,826 between 10 and 20 ps, 921 below 0). The same probe on T9's database found 137 scan
+inputs within the margin, because T9's clock tree stage had repaired them: its database holds 27,758 hold buffers
+(1,013 of them from placement), and 5,957 of its 5,985 scan inputs are driven by one, although the stage's log
+reported ``Inserted 69 hold buffers`` and ``Inserted 8 hold buffers`` (the resizer's count is not the number of
+cells it adds). The earlier reading in ``runs/run12-t10.rst``, that T9 added only 69 buffers there, is wrong on
+that count. A scan link from a register's QN straight to the next SI carries about 30 ps of hold at FF with no
+skew, so a 55 ps margin puts four or five BUFx2 on nearly every link.
+
+On global routes the route stage's repair of those 8,109 endpoints had not finished after 45 minutes in T11c and
+T11d (the resizer logs nothing until it ends), and with the resizer's default cap of 20% of the instances T10a and
+T10b had stopped at about 8,400 (RSZ-0060). Commit c9e68a6 lifts the cap for the top's repair on global routes,
+and bfdbd3b repairs the top's hold on placement estimates in the clock tree stage, before the balance on global
+routes, as T9 did, with no cap.
