@@ -82,6 +82,9 @@ foreach inst [$block getInsts] {
 # (::eco_relieved_cells of flow/eco_route.tcl: sparse places, a free site either side, all their
 # nets routed again) was tried on run 10's ECO base and left 108 violations after a full detailed
 # route (82 shorts on M2, 24 end-of-line keep-outs) against 6 without it, so only new cells move.
+# A relief after the first routing round, for the existing cells under each remaining violation,
+# found none: the 6 shorts lie inside the outlines of new cells (eco_2, eco_35, diagonal_flag), where
+# the new nets meet wires of existing ones (runs/run13-t11.rst).
 set ::eco_spread_cells $::eco_new_cells
 eco_legalize
 set rerouted [eco_changed_nets]
@@ -98,90 +101,7 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-# RELIEF
-# On run 10's ECO base the last 6 shorts on M2 stayed through rounds and a full detailed route at
-# the same places: pins of existing cells that the patch reconnects, in rows too dense for the
-# router to reach them. After one routing round the cells under each remaining violation (not
-# the clock tree's) get a free site on either side by a legalization within 3 um, every net of
-# theirs is routed again, and only then does the router fall back to its rounds and full route.
-proc violation_cells {report} {
-  global start_cells
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set boxes {}
-  foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {int(round($value * $micron))}}]
-  }
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
-    if {![dict exists $start_cells [$inst getName]]} continue
-    if {[regexp {^(clkbuf_|clkload|ICG)} [$inst getName]] || [regexp {^ICG} [[$inst getMaster] getName]]} continue
-    set clocked 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set clocked 1
-      }
-    }
-    if {$clocked} continue
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        lappend cells [$inst getName]
-        break
-      }
-    }
-  }
-  return $cells
-}
-
-set ::eco_route_iterations 8
-set violations [eco_detailed_route_once $out/eco_route_first]
-set relieved {}
-for {set pass 1} {$violations > 0 && $pass <= 2} {incr pass} {
-  set cells [lsort -unique [concat $relieved [violation_cells $out/eco_route_first.drc.rpt]]]
-  if {$cells eq $relieved} break
-  set relieved $cells
-  puts "eco: relief $pass for $violations violations, [llength $cells] cells: $cells"
-  global_route -start_incremental
-  set ::eco_relieved_cells $cells
-  set ::eco_spread_cells {}
-  set eco_lift_reach 4.0
-  set eco_legalize_displacement 3
-  # The new cells are routed already and stay where they are.
-  set new_cells $::eco_new_cells
-  foreach name $new_cells {
-    [$block findInst $name] setPlacementStatus LOCKED
-  }
-  set ::eco_new_cells {}
-  eco_legalize
-  set ::eco_new_cells $new_cells
-  foreach name $new_cells {
-    [$block findInst $name] setPlacementStatus PLACED
-  }
-  set ::eco_relieved_cells {}
-  foreach name $cells {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend rerouted [$net getName]
-    }
-  }
-  global_route -end_incremental
-  set violations [eco_detailed_route_once $out/eco_route_first]
-}
-if {$violations > 0} {
-  set violations [eco_detailed_route $out/eco_route]
-} else {
-  file copy -force $out/eco_route_first.drc.rpt $out/eco_route.drc.rpt
-}
+set violations [eco_detailed_route $out/eco_route]
 if {[check_antennas -report_file $out/eco_antenna.rpt]} {
   error "antenna violations after the ECO route, see $out/eco_antenna.rpt"
 }

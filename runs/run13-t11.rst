@@ -85,3 +85,20 @@ T11d (the resizer logs nothing until it ends), and with the resizer's default ca
 T10b had stopped at about 8,400 (RSZ-0060). Commit c9e68a6 lifts the cap for the top's repair on global routes,
 and bfdbd3b repairs the top's hold on placement estimates in the clock tree stage, before the balance on global
 routes, as T9 did, with no cap.
+
+ECO slice: the last six shorts
+==============================
+
+Both trials ran the ECO stage on run 10's closed slice with the same patch as before, by hand (not in a make run).
+
+* Moving the 21 existing cells whose pins the patch reconnects (``_63169_``, ``exponent_s7[0-2]``,
+  ``fraction_s7[0-14]``, ``g_lambda_inv_pipe[2].held[13]``, ``reciprocal_s12[3]``) with the new cells to sparse
+  places, with a free site either side and all their nets routed again (273ab44), gave 108 violations after the
+  rounds and a full detailed route (82 shorts on M2, 24 end-of-line keep-outs, 2 others) against 6 without the
+  move. 98dbf3e leaves those cells in place again.
+* A relief after the first routing round (bfdbd3b), for the existing cells under each remaining violation, found
+  none: the first round ended at 6 shorts on M2 at the places of the earlier trials, and each lies inside the
+  outline of a new cell (``eco_2`` on ``eco_net_3``, ``eco_35`` on ``eco_net_23``, ``diagonal_flag`` on
+  ``eco_net_6``), where the new net meets wires of existing nets (``u_ctx_port.next_hit``, ``_30914_``,
+  ``issue_n2[0]``, ``_02163_``, ``net2676``, ``net6567``). The earlier reading, that the shorts belong to the
+  reconnected existing cells, was wrong. The relief step is taken out again; the ECO stage is as at 98dbf3e.
