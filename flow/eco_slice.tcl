@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 # nets routed again) was tried on run 10's ECO base and left 108 violations after a full detailed
 # route (82 shorts on M2, 24 end-of-line keep-outs) against 6 without it, so only new cells move.
 # A relief after the first routing round, for the existing cells under each remaining violation,
-# found none: the 6 shorts lie inside the outlines of new cells (eco_2, eco_35, diagonal_flag), where
+# found none: the places looked up lie inside the outlines of new cells (eco_2, eco_35, diagonal_flag), where
 # the new nets meet wires of existing ones (runs/run13-t11.rst).
 set ::eco_spread_cells $::eco_new_cells
 eco_legalize

@@ -97,8 +97,8 @@ Both trials ran the ECO stage on run 10's closed slice with the same patch as be
   rounds and a full detailed route (82 shorts on M2, 24 end-of-line keep-outs, 2 others) against 6 without the
   move. 98dbf3e leaves those cells in place again.
 * A relief after the first routing round (bfdbd3b), for the existing cells under each remaining violation, found
-  none: the first round ended at 6 shorts on M2 at the places of the earlier trials, and each lies inside the
-  outline of a new cell (``eco_2`` on ``eco_net_3``, ``eco_35`` on ``eco_net_23``, ``diagonal_flag`` on
-  ``eco_net_6``), where the new net meets wires of existing nets (``u_ctx_port.next_hit``, ``_30914_``,
-  ``issue_n2[0]``, ``_02163_``, ``net2676``, ``net6567``). The earlier reading, that the shorts belong to the
-  reconnected existing cells, was wrong. The relief step is taken out again; the ECO stage is as at 98dbf3e.
+  none outside the clock tree: the first round ended at 6 shorts on M2 at the places of the earlier trials, and
+  the three places looked up lie inside the outlines of new cells (``eco_2`` on ``eco_net_3``, ``eco_35`` on
+  ``eco_net_23``, ``diagonal_flag`` on ``eco_net_6``), where the new net meets wires of existing nets
+  (``u_ctx_port.next_hit``, ``_30914_``, ``issue_n2[0]``, ``_02163_``, ``net2676``, ``net6567``). The earlier
+  reading, that the shorts belong to the reconnected existing cells, does not hold. The relief step is taken out again; the ECO stage is as at 98dbf3e.
