@@ -188,8 +188,18 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 156.82 x 78.57
      - 51.5 after the tree
-
- with the same settings and gave the same figures to the last digit.
+   * - 13
+     - ``make signoff`` from an empty folder at 273ab44, worktree at 4e5b371 from the route stage on (only a top
+       script differs); top stopped in its route stage (``runs/run13-t11.rst``)
+     - SIGNOFF PASS (28 checks)
+     - 36,403
+     - +10.3
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 156.82 x 78.57
+     - 51.9 routed
 
 .. list-table:: Top runs
    :header-rows: 1
@@ -315,7 +325,50 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      -
      - 511.54 x 341.01
      -
-
+   * - T11a, T11b
+     - slice run 12, T9's views; T10d's placement (``runs/run13-t11.rst``)
+     - clock tree stage stopped on script faults (1b83a59, b354bd2)
+     - 30,218
+     -
+     -
+     -
+     -
+     -
+     - 511.54 x 341.01
+     -
+   * - T11c, T11d
+     - same
+     - route stage stopped by hand in the hold repair on global routes (8,142 and 8,109 endpoints)
+     - 30,218
+     - -27.9, -12.1 (global routes)
+     -
+     -
+     -
+     -
+     - 511.54 x 341.01
+     -
+   * - T11f
+     - same
+     - detailed routing, stopped by hand once T11g had passed it
+     - 30,218
+     -
+     -
+     -
+     -
+     -
+     - 511.54 x 341.01
+     -
+   * - T11g
+     - same; clock tree of T11f, route stage of a854faa
+     - GDS, closure by hand at a854faa, flat checks, sign-off
+     - 30,218
+     - +13.1
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - 63.0 routed
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
 
@@ -337,3 +390,5 @@ Records
   in sparse rows for the ECO.
 - ``run12-t10.rst``: slice run 12 from an empty folder (SIGNOFF PASS), the broadcast registers moved into the
   spine, the top's hold repair after the clock tree (T10a, T10b), T10, and a relocation trial for the ECO's shorts.
+- ``run13-t11.rst``: slice run 13 from an empty folder (SIGNOFF PASS), the top's clock balanced on global routes
+  for both corners, its hold repair (T11a to T11g), T11g's routed top and flat checks, and two ECO trials.

@@ -102,3 +102,43 @@ Both trials ran the ECO stage on run 10's closed slice with the same patch as be
   ``eco_net_23``, ``diagonal_flag`` on ``eco_net_6``), where the new net meets wires of existing nets
   (``u_ctx_port.next_hit``, ``_30914_``, ``issue_n2[0]``, ``_02163_``, ``net2676``, ``net6567``). The earlier
   reading, that the shorts belong to the reconnected existing cells, does not hold. The relief step is taken out again; the ECO stage is as at 98dbf3e.
+
+T11e to T11g: hold before the global route
+==========================================
+
+* T11e (c9e68a6, the route stage from T11d's clock tree database with the cap lifted) was still in its repair on
+  global routes after 60 minutes and was stopped once T11f had passed it.
+* T11f (bfdbd3b, from T10d's placement): the clock tree stage's hold repair on placement estimates found 8,069
+  endpoints short of the margin and took the top from 41,533 to 54,428 cells in about 18 minutes (its log says
+  ``Inserted 2678 hold buffers``), ending at +8.7 ps with some endpoints still inside the margin (RSZ-0064).
+  The balance on global routes then shifted the registers by one root delay (8.3 ps asked, then -6.8 ps, within
+  half a step) and needed no trim: insertion 473.1 to 552.6 ps, skew 79.5 ps at SS and 67.5 ps at FF. In the
+  route stage the repair on global routes found 4,412 endpoints short and added 6,652 buffers in 30 minutes.
+  T11f was stopped in detailed routing once T11g had passed it.
+* T11g: T11f's clock tree database with the route stage of a854faa (run by hand from the script that became it),
+  which repairs hold on placement estimates once more before the global route. That pass found 4,429 endpoints
+  and added 7,108 buffers in about 5 minutes; on global routes 196 endpoints were left (199 buffers) and then 1.
+  Setup on global routes ended at +0.7 ps. Detailed routing went from 12,775 violations to 0 in five
+  iterations (T9: 12,181 to 0).
+
+T11g's routed database (``route.timing``, ``route.log``)::
+
+    setup_wns_ss_ps 4.9   hold_wns_ff_ps 15.2   hold_wns_ss_ps 32.3   router_violations 0
+    cells 61816   utilization_pct 63.0   slvt_pct 6.9   wire_length_um 490497
+    clock: 5510 sinks, insertion 412.8 to 549.2 ps and skew 136.3 ps at SS, skew 110.4 ps at FF
+
+The registers came 50 to 85 ps earlier after detailed routing than on the trial global route (418.4 to 504.0 ps
+at SS against 503.1 to 558.0 ps), the earliest being ``g_slice[4].u_decoder`` registers, while the slice pins
+moved by less than 30 ps: the estimate from global routes still overstates the register tree's wires. The
+closure's clock balance slowed the register tree level by level (seven threshold swaps of a level) and the port
+pass swapped one leaf::
+
+    closure: registers 418.1 to 503.7 ps, slice middles 520.5 to 532.3 ps
+    ...
+    closure: registers 496.5 to 581.9 ps, slice middles 520.5 to 532.3 ps
+    timing: setup WNS 13.1 ps, TNS 0.0 ps at SS; hold WNS 12.5 ps at FF
+    clock: 5510 sinks, insertion 479.0 to 566.0 ps and skew 87.0 ps at SS, skew 93.0 ps at FF
+
+The closed top holds 28,089 hold buffers (T9: 27,758 after its clock tree stage); 5,956 of its 5,985 scan inputs
+are driven by one. The hold stage after the closure found nothing to mend. Stage times: closure 681 s,
+closure_hold 87 s, views 63 + 41 + 44 s.

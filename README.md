@@ -9,28 +9,28 @@ is ASAP7 at 1.0 GHz.
 
 ![Routed top](runs/npa_top_closed.png)
 
-The picture is the closed top of run T9: two columns of four slices facing the spine, which holds the top's own
+The picture is the closed top of run T11g: two columns of four slices facing the spine, which holds the top's own
 logic, with the sample and tap pins on the north edge. `runs/npa_top_place_cells.png` shows the spine's own cells
 at placement (registers red, logic blue, hold buffers yellow), and the routed slice is in
 `runs/npa_slice_closed.png`.
 
 ## Targets and results
 
-Slice figures come from slice run 12, built by `make signoff` from an empty build folder at commit 309f196 (and
-its views again at ade786f), with SIGNOFF PASS at both commits and run 11's figures to the last digit
-(`runs/run12-t10.rst`). Top figures come from run T9 on run 11's slices, made by make at a929225 through routing
-and its first closure; the closure was run again by hand with the closure script of 4b3ab87 (which keeps cell sizes)
-and the top's views written by hand, and sign-off and the own checks ran on that (`runs/run11-t9.rst`). The tops of
-run 12 (T10a to T10d) did not reach sign-off and are described in `runs/run12-t10.rst`. Figures marked T8
-come from `runs/run10-t8.rst`. Timing is from sign-off at SS for setup and FF for hold, with extracted parasitics
-and 5% OCV. Macro timing rests on a typical-only view and is an estimate.
+Slice figures come from slice runs 12 and 13, each built by `make signoff` from an empty build folder (at 309f196
+and 273ab44), both with SIGNOFF PASS and run 11's figures to the last digit (`runs/run12-t10.rst`,
+`runs/run13-t11.rst`). Top figures come from run T11g on run 12's slice views: T10d's placement (make at 309f196),
+the clock tree stage of bfdbd3b and the route stage of a854faa, then the closure, views, sign-off and own checks by
+hand at a854faa (`runs/run13-t11.rst`); figures marked T9 come from `runs/run11-t9.rst` and T8 from
+`runs/run10-t8.rst`. No top has yet come through one `make signoff`. Timing is from sign-off at SS for setup and FF
+for hold, with extracted parasitics and 5% OCV, where sign-off is named; flow and flat figures are the project's
+own STA on the same parasitics. Macro timing rests on a typical-only view and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | setup +10.3 ps, hold +10.8 ps (run 10: +10.4 ps, +9.2 ps) | run 12 sign-off (and run 11) |
-| clock, top | 1.0 GHz core, 400 MHz fabric | sign-off setup -30.3 ps at SS on `ctx_req_addr[4]` into slice 0, 5 endpoints (miss; -15.7 ps in the flow); hold +20.2 ps (T8: -4.8 ps, -6.6 ps) | T9 sign-off |
-| flat timing | setup and hold met across both levels | setup -12.5 ps at SS in mode func on `ctx_req_addr[4]` into slice 0 (miss; T8: -46.6 ps); hold met, +6.1 ps at FF (T8: -4.4 ps); mode shift met | flat check, T9 |
-| insertion, skew | at most 595 ps, 100 ps over all flop and register-file pins | over all 44,566 core clock pins 486.4 to 559.8 ps with 73.4 ps of skew at SS (met; T8: 596.7 ps, 82.6 ps); 115.8 ps of skew at FF (miss by 15.8 ps; T8: 136.3 ps) | flat clock check, T9 |
+| clock, top | 1.0 GHz core, 400 MHz fabric | T11g after closure: setup +13.1 ps at SS, hold +12.5 ps at FF in the flow (T9 sign-off: setup -30.3 ps on `ctx_req_addr[4]` into slice 0, the broadcast registers' path, now met); T11g sign-off: see the sign-off row | T11g flow; T9 sign-off |
+| flat timing | setup and hold met across both levels | met in both modes at both corners: setup +9.5 ps at SS in mode func, hold +6.4 ps at FF (T9: setup -12.5 ps) | flat check, T11g |
+| insertion, skew | at most 595 ps, 100 ps over all flop and register-file pins | over all 44,566 core clock pins 482.0 to 566.0 ps with 84.0 ps of skew at SS (met); 110.7 ps of skew at FF (miss by 10.7 ps; T9: 115.8 ps, T8: 136.3 ps) | flat clock check, T11g |
 | port skew | port registers within 50 ps of their mean | 36.1 ps at SS, 21.6 ps at FF over 579 port registers (T6: 62.8 ps) | T8 sign-off |
 | S7 reserve | at least 250 ps of setup slack at SS | 338.7 ps at `fraction_s7[2]` (run 9: 200.5 ps) | `make check-s7`, run 11 |
 | slice cells | 27,000 estimated, 54,000 locked | planned size corrected to the first synthesis at `UPDATE_INTERVAL` 4: about 36,400 (36,403 in runs 9 and 10) | first synthesis, run 10 |
@@ -39,7 +39,7 @@ and 5% OCV. Macro timing rests on a typical-only view and is an estimate.
 | turnaround | at most 20 cycles | 17 plus at most 2 of wait | specification, bench |
 | slice outline | 12,700 to 12,960 um2 die (goal) | 158.98 x 80.73 um die, 12,834 um2; core 156.82 x 78.57 um, 46.3% at floorplan | run 10, outline check |
 | top outline | 176,360 to 179,920 um2 die (goal), channels at most 12 um | 515.86 x 345.33 um die, 178,143 um2; channels 5.91 to 5.96 um | T8, outline check |
-| SLVT share | at most 32% of cells | 11.2% slice, 7.1% top | SLVT check, run 11 and T9 |
+| SLVT share | at most 32% of cells | 11.2% slice, 6.9% top | SLVT check, run 12 slice and T11g |
 | IR drop, power | 1.0% slice, 2.0% top | slice 23.9 mW, top 201.6 mW, both pass | sign-off, run 11 and T9 |
 | electrical | slew, capacitance, fanout | both levels pass; slice clock slew at TT at most 44.2 ps (limit 60 ps) | run 11 and T9 sign-off |
 | bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20 (top), 29/30 and 19/20 (slice, both survivors proved equal under the slice's input contract); lines and branches 100%; gate-level runs of the routed top pass | sign-off, run 10 and T8 |
@@ -55,43 +55,39 @@ margin of 2.16 um all round.
 
 Closed: specification, reference model, full RTL of both levels, the top-level bench with ten runs passing at both
 update intervals, mutants and coverage, synthesis, scan, floorplan, placement, clock trees, routing and GDS of both
-levels. Slice runs 11 and 12 keep the S7 reserve (338.7 ps) and give SIGNOFF PASS; run 12 was made by `make
-signoff` from an empty folder. Top run T9, on run 11's slice, passes
-sign-off's LVS, placement, routing, grid, power, gate-level, equivalence, crossings, bench, mutants and coverage
-checks, and the project's SLVT, outline, four-state, scan shift, S7 and mutant-proof checks, with flat hold met and
-flat insertion at SS within its limit. Both ECO patches (denominator clamp, diagonal saturation flag) pass bench,
-mutants and coverage on the patched RTL at both levels. `make handoff` writes GDS, LEF, Liberty at three corners,
-netlist, SPEF by corner and stand-alone SDC by mode for each revision and level, and `doc/integration.rst` and the
-generated pin table `doc/pin_order.rst` describe the block for integration (sign-off figures of T9 and run 12; the
-hand-off SDC's latencies and the pin table from T4, the last top through `make handoff`).
+levels. Slice runs 11 to 13 keep the S7 reserve (338.7 ps) and give SIGNOFF PASS; runs 12 and 13 were made by
+`make signoff` from an empty folder. Top run T11g, with the broadcast registers in the spine, the two-corner
+clock balance on global routes and the hold repair on placement estimates, routes clean, meets setup and hold in
+the flow and passes flat timing in both modes at both corners, flat insertion and SS skew, SLVT, outline,
+four-state, scan shift, S7 and mutant-proof checks (`runs/run13-t11.rst`). Both ECO patches (denominator clamp,
+diagonal saturation flag) pass bench, mutants and coverage on the patched RTL at both levels. `make handoff`
+writes GDS, LEF, Liberty at three corners, netlist, SPEF by corner and stand-alone SDC by mode for each revision
+and level, and `doc/integration.rst` and the generated pin table `doc/pin_order.rst` describe the block for
+integration (sign-off figures of T9 and run 12; the hand-off SDC's latencies and the pin table from T4, the last
+top through `make handoff`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top setup on the slice views in T9: sign-off -30.3 ps at SS on `ctx_req_addr[4]` into slice 0 (5 endpoints; -15.7
-  ps in the flow, flat -12.5 ps). The register sat at the south end of the spine, 355 um of wire from slice 0 (267
-  ps where the port budget allows 150). Since 309f196 the top's placement moves every register that reaches four or
-  more slices to the centre of their pins (`flow/broadcast.tcl`), which on T9's floorplan took that path's arrival
-  at placement from 359 to 277 ps; no top with it has been routed yet (`runs/run12-t10.rst`).
-- The top of run 12: T10a and T10b stopped in the clock tree stage, whose hold repair added over 8,400 buffers
-  before the balance on global routes and hit its buffer limit; since d99f91e the top's hold is repaired on global
-  routes only. T10c, from T10b's placement at d99f91e, then stopped on its insertion check on the trial global
-  route (615.3 ps, limit 595), after the balance on placement estimates had gone back and forth to its step limit;
-  7259af5 stops that balance at its target and gives the leaf trim six rounds. T10d, from the same placement at
-  7259af5, passed the clock tree stage (insertion 496.9 to 563.7 ps on the trial global route) and ended the setup
-  repair on global routes at -0.4 ps (T9: -13.9 ps), but its hold repair there met 8,100 endpoints short of the
-  55 ps margin (T9: 495), after a leaf trim of 668 buffers on a register window of 56 ps (T9: 37 and 33 ps).
-- Flat clock skew at FF: 115.8 ps over all 44,566 core clock pins in T9 (limit 100 ps; T8 136.3 ps). The slices'
-  clock feeds are close to half wire delay, which the fast corner does not shorten, so feeds balanced at SS come
-  apart at FF: the bottom row's slices come 36 ps later than the top row's at FF, 3 ps at SS. A 75 um repeater
-  spacing judged at global route gained 4 ps of FF spread for 8 ps more insertion at SS and was not taken.
-- Slice output load limits in the views (commit a0fd7db) are out again since ade786f; T10a ran with them and T10b
-  without, and both stopped at the same point, so they were not its cause, but no top has been routed with them.
-- The ECO revision's physical patch: on run 10's closed slice the patch leaves 4 to 6 M2 shorts through rounds of
-  routing and a full detailed route, at pins of existing cells that the patch reconnects in dense rows; moving the
-  new cells near them again did not clear them (`runs/run12-t10.rst`). No ECO views, ECO sign-off or ECO top have
-  been made, and release 1.0 is not cut.
-- A `make signoff` of one commit from an empty folder through the top and the ECO revision. Run 12 ran from an
-  empty folder at 309f196 and passed at the slice; its top stopped in the clock tree stage.
+- Top sign-off: T9 missed setup by 30.3 ps on `ctx_req_addr[4]` into slice 0, the broadcast registers' path.
+  T11g meets it in the flow (+13.1 ps) and in flat timing (+9.5 ps); its sign-off run is in
+  `runs/run13-t11.rst`.
+- Flat clock skew at FF: 110.7 ps over all 44,566 core clock pins in T11g (limit 100 ps; T9 115.8 ps, T8 136.3 ps),
+  with 84.0 ps at SS. Three attempts have been made: chains balanced at SS (T9), 75 um repeaters judged at global
+  route (4 ps gained for 8 ps more insertion, not taken) and the two-corner register shift on global routes
+  (T11, skew 72.3 ps at SS and 66.9 ps at FF on the trial global route). After detailed routing the registers
+  came 50 to 85 ps earlier than on global routes, and the closure's balance, which works at SS only, slowed the
+  register tree back; the earliest FF sink is a top register (291.3 ps) and the latest is in slice 3 (402.0 ps).
+- The top's hold costs about 28,000 hold buffers (T11g: 28,089 of 61,816 cells): every scan shift link leaves
+  the clock tree with 0 to 30 ps of hold at FF and the repair keeps a 55 ps margin.
+- Slice output load limits in the views (commit a0fd7db) are out again since ade786f; T10a stopped with them and
+  T10b without at the same point, so they were not its cause, but no top has been routed with them.
+- A `make signoff` of one commit from an empty folder through the top and the ECO revision. Run 13 (from an empty
+  folder at 273ab44) passed at the slice; its top was stopped in the route stage once T11 showed that the hold
+  repair on global routes would not finish there, and T11g was taken on by hand.
+- The ECO revision's physical patch: on run 10's closed slice the patch leaves 6 M2 shorts through rounds of
+  routing and a full detailed route, inside the outlines of new cells (`eco_2`, `eco_35`, `diagonal_flag`);
+  moving the reconnected existing cells made it 108 (`runs/run13-t11.rst`). No ECO views, ECO sign-off or ECO top
+  have been made, and release 1.0 is not cut.
 
 ## Use
 
