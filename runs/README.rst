@@ -369,6 +369,7 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 511.54 x 341.01
      - 63.0 routed
+
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
 
