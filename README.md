@@ -28,7 +28,7 @@ own STA on the same parasitics. Macro timing rests on a typical-only view and is
 | target | specification | measured | source |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | setup +10.3 ps, hold +10.8 ps (run 10: +10.4 ps, +9.2 ps) | run 12 sign-off (and run 11) |
-| clock, top | 1.0 GHz core, 400 MHz fabric | T11g after closure: setup +13.1 ps at SS, hold +12.5 ps at FF in the flow (T9 sign-off: setup -30.3 ps on `ctx_req_addr[4]` into slice 0, the broadcast registers' path, now met); T11g sign-off: see the sign-off row | T11g flow; T9 sign-off |
+| clock, top | 1.0 GHz core, 400 MHz fabric | T11g after closure: setup +13.1 ps at SS, hold +12.5 ps at FF in the flow (T9 sign-off: setup -30.3 ps on `ctx_req_addr[4]` into slice 0, the broadcast registers' path, now met); T11g's sign-off not finished at this commit | T11g flow; T9 sign-off |
 | flat timing | setup and hold met across both levels | met in both modes at both corners: setup +9.5 ps at SS in mode func, hold +6.4 ps at FF (T9: setup -12.5 ps) | flat check, T11g |
 | insertion, skew | at most 595 ps, 100 ps over all flop and register-file pins | over all 44,566 core clock pins 482.0 to 566.0 ps with 84.0 ps of skew at SS (met); 110.7 ps of skew at FF (miss by 10.7 ps; T9: 115.8 ps, T8: 136.3 ps) | flat clock check, T11g |
 | port skew | port registers within 50 ps of their mean | 36.1 ps at SS, 21.6 ps at FF over 579 port registers (T6: 62.8 ps) | T8 sign-off |
@@ -69,8 +69,8 @@ top through `make handoff`).
 Open, each in `signoff/pending` with its figure and cause:
 
 - Top sign-off: T9 missed setup by 30.3 ps on `ctx_req_addr[4]` into slice 0, the broadcast registers' path.
-  T11g meets it in the flow (+13.1 ps) and in flat timing (+9.5 ps); its sign-off run is in
-  `runs/run13-t11.rst`.
+  T11g meets it in the flow (+13.1 ps) and in flat timing (+9.5 ps); T11g's sign-off had not finished at this
+  commit, so the top's sign-off figures are still T9's.
 - Flat clock skew at FF: 110.7 ps over all 44,566 core clock pins in T11g (limit 100 ps; T9 115.8 ps, T8 136.3 ps),
   with 84.0 ps at SS. Three attempts have been made: chains balanced at SS (T9), 75 um repeaters judged at global
   route (4 ps gained for 8 ps more insertion, not taken) and the two-corner register shift on global routes
