@@ -142,3 +142,28 @@ pass swapped one leaf::
 The closed top holds 28,089 hold buffers (T9: 27,758 after its clock tree stage); 5,956 of its 5,985 scan inputs
 are driven by one. The hold stage after the closure found nothing to mend. Stage times: closure 681 s,
 closure_hold 87 s, views 63 + 41 + 44 s.
+
+T11g's sign-off
+===============
+
+``signoff run signoff/npa_top.toml -j 9`` in T11g's folder at a854faa, with its pending rows::
+
+    figures: setup_slack_ns=0.005346 hold_slack_ns=0.014511 timed_endpoints=27442 wire_length_um=4.905e+05
+    FAIL  electrical   fail slew/func/SS: 4 pins over; worst u_ctx_in_fifo.g_entry[0].stored[0]$_DFF_P_/D 0.3266 ns (at most 0.32)
+    FAIL  slack        fail pending/*: nothing fails under the pending row npa_top:slack: remove the row
+    FAIL  clocks       fail slew/func/TT: 62.709 ps (at most 60), u_ctx_engine.words[86]$_DFFE_PP_/CLK; 7 of 6001 pins over
+    FAIL  record       (the recorded row is T9's: setup_slack_ns 0.005346, recorded as -0.030349)
+    ERROR size, equiv, gatesim: there is no file build/top/synth.v
+    ERROR power, ir, levels: there is no file build/signoff/npa_slice/report.json
+    SIGNOFF FAIL npa_top (not signed off): 20 passed; failed: gatesim, size, equiv, power, ir, slack, clocks, electrical, levels, record
+
+Setup at the top now passes sign-off (+5.3 ps at SS; T9 -30.3 ps), and hold +14.5 ps at FF, so the pending row
+for the slack is removed. Three kinds of miss are left:
+
+* Data slew at SS on the D pins of ``u_ctx_in_fifo.g_entry[0..1].stored[0]``: 326.6 ps against 320 ps, 4 pins.
+* Clock slew at TT at 7 clock pins of the ``u_ctx_engine.words`` registers (62.7 ps against 60 ps), which the
+  broadcast placement moved to the middle of the spine. The likely cause, not yet taken apart, is a leaf that
+  reaches them across a long wire: a probe of T11c's clock tree database showed 16.5 ps of wire delay from a
+  leaf buffer to ``u_ctx_engine.words[94]``.
+* The five errors come from the by-hand folder, which lacked the top's synthesis netlist and the slice's sign-off
+  report; they are not design results. Those checks were run again with the files in place (below).

@@ -28,7 +28,7 @@ own STA on the same parasitics. Macro timing rests on a typical-only view and is
 | target | specification | measured | source |
 |---|---|---|---|
 | clock, slice | 1.0 GHz | setup +10.3 ps, hold +10.8 ps (run 10: +10.4 ps, +9.2 ps) | run 12 sign-off (and run 11) |
-| clock, top | 1.0 GHz core, 400 MHz fabric | T11g after closure: setup +13.1 ps at SS, hold +12.5 ps at FF in the flow (T9 sign-off: setup -30.3 ps on `ctx_req_addr[4]` into slice 0, the broadcast registers' path, now met); T11g's sign-off not finished at this commit | T11g flow; T9 sign-off |
+| clock, top | 1.0 GHz core, 400 MHz fabric | sign-off setup +5.3 ps at SS, hold +14.5 ps at FF (T9: setup -30.3 ps on `ctx_req_addr[4]` into slice 0, the broadcast registers' path); flow after closure +13.1 ps, +12.5 ps | T11g sign-off |
 | flat timing | setup and hold met across both levels | met in both modes at both corners: setup +9.5 ps at SS in mode func, hold +6.4 ps at FF (T9: setup -12.5 ps) | flat check, T11g |
 | insertion, skew | at most 595 ps, 100 ps over all flop and register-file pins | over all 44,566 core clock pins 482.0 to 566.0 ps with 84.0 ps of skew at SS (met); 110.7 ps of skew at FF (miss by 10.7 ps; T9: 115.8 ps, T8: 136.3 ps) | flat clock check, T11g |
 | port skew | port registers within 50 ps of their mean | 36.1 ps at SS, 21.6 ps at FF over 579 port registers (T6: 62.8 ps) | T8 sign-off |
@@ -43,7 +43,7 @@ own STA on the same parasitics. Macro timing rests on a typical-only view and is
 | IR drop, power | 1.0% slice, 2.0% top | slice 23.9 mW, top 201.6 mW, both pass | sign-off, run 11 and T9 |
 | electrical | slew, capacitance, fanout | both levels pass; slice clock slew at TT at most 44.2 ps (limit 60 ps) | run 11 and T9 sign-off |
 | bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20 (top), 29/30 and 19/20 (slice, both survivors proved equal under the slice's input contract); lines and branches 100%; gate-level runs of the routed top pass | sign-off, run 10 and T8 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks passed (run 12, from an empty folder at 309f196); top: SIGNOFF FAIL, 27 checks passed, open: slack (setup); levels failed only on its pending row, which nothing failed under and is now removed | run 12 and T9 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed (run 13, from an empty folder at 273ab44; run 12: 29); top: SIGNOFF FAIL, 20 checks passed; misses: data slew at 4 D pins of `u_ctx_in_fifo` (326.6 ps at SS, limit 320 ps), clock slew at TT at 7 `u_ctx_engine.words` clock pins (62.7 ps, limit 60 ps); slack failed only on its pending row, now removed; record compares with T9's row; size, equivalence, gate-level, power, IR and levels could not run in the by-hand folder (missing synthesis netlist and slice report) and were run again (`runs/run13-t11.rst`) | run 13 and T11g |
 
 The outlines are derived in `doc/plan.rst` (Floorplan and clocking). The slice's 5,091 um2 of cells, 562 um2 of
 macros and 47 um2 of taps give 5,700 um2, and at 46% that is a 12,391 um2 core, which at 2:1 on the row and track
@@ -68,9 +68,10 @@ top through `make handoff`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top sign-off: T9 missed setup by 30.3 ps on `ctx_req_addr[4]` into slice 0, the broadcast registers' path.
-  T11g meets it in the flow (+13.1 ps) and in flat timing (+9.5 ps); T11g's sign-off had not finished at this
-  commit, so the top's sign-off figures are still T9's.
+- Top sign-off (T11g, by hand, not one `make signoff`): setup +5.3 ps and hold +14.5 ps pass (T9 missed setup by
+  30.3 ps); data slew at 4 D pins of `u_ctx_in_fifo.g_entry[0..1].stored[0]` (326.6 ps at SS, limit 320 ps) and
+  clock slew at TT at 7 clock pins of the `u_ctx_engine.words` registers that the broadcast placement moved
+  (62.7 ps, limit 60 ps) miss.
 - Flat clock skew at FF: 110.7 ps over all 44,566 core clock pins in T11g (limit 100 ps; T9 115.8 ps, T8 136.3 ps),
   with 84.0 ps at SS. Three attempts have been made: chains balanced at SS (T9), 75 um repeaters judged at global
   route (4 ps gained for 8 ps more insertion, not taken) and the two-corner register shift on global routes
