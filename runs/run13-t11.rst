@@ -167,3 +167,15 @@ for the slack is removed. Three kinds of miss are left:
   leaf buffer to ``u_ctx_engine.words[94]``.
 * The five errors come from the by-hand folder, which lacked the top's synthesis netlist and the slice's sign-off
   report; they are not design results. Those checks were run again with the files in place (below).
+
+The six checks that could not run, with the top's synthesis netlist of the same placement (the same file as run
+12's ``build/top/synth.v``) and run 12's slice sign-off report in place, and slack with the pending rows of this
+commit (``signoff run signoff/npa_top.toml --only size,equiv,gatesim,power,ir,levels,slack --out
+build/signoff_rerun -j 9``)::
+
+    PASS  size  PASS  equiv  PASS  gatesim (20 of 20)  PASS  slack (30 of 30)  PASS  power  PASS  ir  PASS  levels
+    power_mw=201.631 ir_drop_pct=1.932 setup_slack_ns=0.005346 hold_slack_ns=0.014511
+
+So T11g's top misses sign-off only on the data slew at the four FIFO D pins and the clock slew at TT at seven
+clock pins, both in ``signoff/pending``, besides the record of its figures, which is written only by a run with
+``--record``. The IR drop, 1.93% against the limit of 2.0%, leaves little room.

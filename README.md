@@ -40,10 +40,10 @@ own STA on the same parasitics. Macro timing rests on a typical-only view and is
 | slice outline | 12,700 to 12,960 um2 die (goal) | 158.98 x 80.73 um die, 12,834 um2; core 156.82 x 78.57 um, 46.3% at floorplan | run 10, outline check |
 | top outline | 176,360 to 179,920 um2 die (goal), channels at most 12 um | 515.86 x 345.33 um die, 178,143 um2; channels 5.91 to 5.96 um | T8, outline check |
 | SLVT share | at most 32% of cells | 11.2% slice, 6.9% top | SLVT check, run 12 slice and T11g |
-| IR drop, power | 1.0% slice, 2.0% top | slice 23.9 mW, top 201.6 mW, both pass | sign-off, run 11 and T9 |
-| electrical | slew, capacitance, fanout | both levels pass; slice clock slew at TT at most 44.2 ps (limit 60 ps) | run 11 and T9 sign-off |
+| IR drop, power | 1.0% slice, 2.0% top | slice 0.83% and 23.9 mW; top 1.93% and 201.6 mW; both pass | sign-off, run 13 and T11g |
+| electrical | slew, capacitance, fanout | slice passes (clock slew at TT at most 44.2 ps, limit 60 ps); top misses data slew at 4 D pins (326.6 ps at SS, limit 320 ps) and clock slew at TT at 7 clock pins (62.7 ps) | run 11 and T11g sign-off |
 | bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20 (top), 29/30 and 19/20 (slice, both survivors proved equal under the slice's input contract); lines and branches 100%; gate-level runs of the routed top pass | sign-off, run 10 and T8 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed (run 13, from an empty folder at 273ab44; run 12: 29); top: SIGNOFF FAIL, 20 checks passed; misses: data slew at 4 D pins of `u_ctx_in_fifo` (326.6 ps at SS, limit 320 ps), clock slew at TT at 7 `u_ctx_engine.words` clock pins (62.7 ps, limit 60 ps); slack failed only on its pending row, now removed; record compares with T9's row; size, equivalence, gate-level, power, IR and levels could not run in the by-hand folder (missing synthesis netlist and slice report) and were run again (`runs/run13-t11.rst`) | run 13 and T11g |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed (run 13, from an empty folder at 273ab44; run 12: 29); top: SIGNOFF FAIL, 20 checks passed; misses: data slew at 4 D pins of `u_ctx_in_fifo` (326.6 ps at SS, limit 320 ps), clock slew at TT at 7 `u_ctx_engine.words` clock pins (62.7 ps, limit 60 ps); slack failed only on its pending row, now removed; record compares with T9's row; size, equivalence, gate-level, power, IR and levels, which could not run in the by-hand folder (missing synthesis netlist and slice report), pass when run again with the files (`runs/run13-t11.rst`) | run 13 and T11g |
 
 The outlines are derived in `doc/plan.rst` (Floorplan and clocking). The slice's 5,091 um2 of cells, 562 um2 of
 macros and 47 um2 of taps give 5,700 um2, and at 46% that is a 12,391 um2 core, which at 2:1 on the row and track
