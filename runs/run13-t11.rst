@@ -177,5 +177,5 @@ build/signoff_rerun -j 9``)::
     power_mw=201.631 ir_drop_pct=1.932 setup_slack_ns=0.005346 hold_slack_ns=0.014511
 
 So T11g's top misses sign-off only on the data slew at the four FIFO D pins and the clock slew at TT at seven
-clock pins, both in ``signoff/pending``, besides the record of its figures, which is written only by a run with
-``--record``. The IR drop, 1.93% against the limit of 2.0%, leaves little room.
+clock pins, both in ``signoff/pending``, besides the record check, which compares its figures with T9's row of
+``runs/signoff.csv``; that row is renewed only by a ``make signoff`` run with ``RECORD=--record``. The IR drop, 1.93% against the limit of 2.0%, leaves little room.
