@@ -149,8 +149,25 @@ proc trim_register_leaves {clock tolerance rounds {floor ""}} {
       set master [[$driver getMaster] getName]
       if {$others || ![regexp {^(BUF|INV|CKINV|ICG)} $master]} {
         if {![llength $registers]} continue
-        lassign [iterm_centre [lindex $registers 0]] x y
-        add_clock_buffer $block_split_buffer clkbuf_trim_[expr {$first + $added}] $net $registers [list $x $y]
+        # The split buffer sits at the centre of its registers and, for more than
+        # block_split_large_count of them, is as strong as the tree's own leaf buffers. T11g
+        # put a BUFx4 at the first of 16 registers spread over 25 um in the spine, and sign-off
+        # read 62.7 ps of clock slew at TT at its far sinks (limit 60 ps); the flow's extraction
+        # gave 70.0 ps at SS there, and the three other splits of 19 or 20 registers 56 to 58 ps.
+        set x 0
+        set y 0
+        foreach iterm $registers {
+          lassign [iterm_centre $iterm] rx ry
+          set x [expr {$x + $rx}]
+          set y [expr {$y + $ry}]
+        }
+        set x [expr {$x / [llength $registers]}]
+        set y [expr {$y / [llength $registers]}]
+        set split_master $block_split_buffer
+        if {[info exists ::block_split_large_buffer] && [llength $registers] > $::block_split_large_count} {
+          set split_master $::block_split_large_buffer
+        }
+        add_clock_buffer $split_master clkbuf_trim_[expr {$first + $added}] $net $registers [list $x $y]
       } else {
         set input [$driver findITerm [expr {[regexp {^ICG} $master] ? "CLK" : "A"}]]
         lassign [$driver getLocation] x y

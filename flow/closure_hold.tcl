@@ -26,9 +26,32 @@ set block [ord::get_db_block]
 set worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
 }]]
-if {$worst >= 0} {
+
+# SLEW ON EXTRACTED PARASITICS
+# A design may set closure_slew_target_ps under the library's data slew limit of 320 ps. A pin
+# over the target at the slow corner on the flow's extraction gets its net repaired here, with a
+# buffer placed on the route of a long wire, since a threshold swap does not shorten a wire.
+# T11g's port net of ctx_in_data[0] ran 125 um from its input buffer at the south edge to four
+# registers of u_ctx_in_fifo: placement estimates gave 214 ps at their D pins, the extraction
+# after routing 344 ps, the closure's swap of the buffer to SLVT 317 ps, and sign-off's own
+# extraction 326.6 ps (limit 320 ps). The repairs ahead of routing, with 20% of margin on
+# estimates, never saw it.
+set slew_pins 0
+if {[info exists closure_slew_target_ps]} {
+  set_max_transition $closure_slew_target_ps [current_design]
+  tee -variable slew_report -quiet {report_check_types -max_slew -violators -scenes ss}
+  tee -quiet -file $out/closure_hold_slew_start.rpt {report_check_types -max_slew -violators -scenes ss}
+  foreach line [split $slew_report \n] {
+    if {[regexp {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line]} {
+      incr slew_pins
+    }
+  }
+  puts [format "closure hold: %d pins over %.0f ps of slew at SS on the closed database" $slew_pins $closure_slew_target_ps]
+}
+
+if {$worst >= 0 && $slew_pins == 0} {
   puts [format "closure hold: no hold miss on the closed database (worst %.1f ps), no buffer added" $worst]
-  write_figures $out/closure_hold_summary.rpt [dict create hold_buffers 0 hold_wns_ps $worst]
+  write_figures $out/closure_hold_summary.rpt [dict create hold_buffers 0 slew_buffers 0 hold_wns_ps $worst]
   exit
 }
 puts [format "closure hold: worst hold slack %.1f ps on the closed database" $worst]
@@ -44,16 +67,37 @@ global_route -congestion_report_file $out/closure_hold_congestion.rpt
 global_route -start_incremental
 
 # BUFFERS
-# Only hold buffers come in. The margin is small, since the parasitics are extracted.
-set before [lmap inst [$block getInsts] {$inst getName}]
-repair_timing -hold -hold_margin $closure_hold_buffer_margin_ps -setup_margin $closure_hold_buffer_setup_margin_ps
-set ::eco_new_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getName] ni $before} {
-    lappend ::eco_new_cells [$inst getName]
+# Slew buffers first, on the nets over the target; then hold buffers, where hold is missed. The
+# hold margin is small, since the parasitics are extracted.
+proc new_cells {before} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend cells [$inst getName]
+    }
   }
+  return $cells
 }
-puts "closure hold: [llength $::eco_new_cells] hold buffers"
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set slew_cells {}
+if {$slew_pins > 0} {
+  repair_design
+  set slew_cells [new_cells $before]
+  foreach name $slew_cells {
+    dict set before $name 1
+  }
+  puts "closure hold: [llength $slew_cells] slew buffers"
+}
+set hold_cells {}
+if {$worst < 0} {
+  repair_timing -hold -hold_margin $closure_hold_buffer_margin_ps -setup_margin $closure_hold_buffer_setup_margin_ps
+  set hold_cells [new_cells $before]
+}
+set ::eco_new_cells [concat $slew_cells $hold_cells]
+puts "closure hold: [llength $hold_cells] hold buffers"
 # T8's hold buffers among the port buffers kept 5 M2 shorts through the routing rounds; they
 # move to sparser rows nearby first (eco_spread).
 set ::eco_spread_cells $::eco_new_cells
@@ -90,7 +134,8 @@ foreach corner {ss ff} {
 report_timing_summary $out/closure_hold
 report_clock_sinks $out/closure_hold
 tee -quiet -file $out/closure_hold_slew.rpt {report_check_types -max_slew -max_capacitance -violators}
-eco_figures $out/closure_hold_summary.rpt [dict create hold_buffers [llength $::eco_new_cells] router_violations $violations]
+eco_figures $out/closure_hold_summary.rpt [dict create hold_buffers [llength $hold_cells] \
+  slew_buffers [llength $slew_cells] router_violations $violations]
 save_layout_image $out/closed.png
 
 # GDS

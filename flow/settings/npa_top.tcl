@@ -66,6 +66,9 @@ set block_clock_buffer BUFx16f_ASAP7_75t_SL
 set block_clock_spacing 110.0
 set block_trim_buffer BUFx2_ASAP7_75t_SL
 set block_split_buffer BUFx4_ASAP7_75t_SL
+# A split of more registers than this takes the leaf buffer of the tree (flow/block_clock.tcl).
+set block_split_large_count 8
+set block_split_large_buffer BUFx8_ASAP7_75t_SL
 set block_trim_tolerance_ps 25
 # T10's broadcast registers in the middle of the spine widened the registers' first window from
 # 60 to 87 ps, and four rounds of trim left 46 ps of it (T9: 31 ps), so the trim takes six.
@@ -104,6 +107,9 @@ set closure_hold_setup_margin_ps 30
 # chosen on extracted parasitics: 5 ps of hold margin, and 10 ps of setup slack kept.
 set closure_hold_buffer_margin_ps 5
 set closure_hold_buffer_setup_margin_ps 10
+# Data slew on the routed database is repaired to 10% under the library's 320 ps at SS
+# (flow/closure_hold.tcl): sign-off's extraction read T11g's worst data pin 2.9% above the flow's.
+set closure_slew_target_ps 288
 
 # ROUTING
 # Buffer removal during the repair on global routes leaves a negative edge usage in the
