@@ -66,7 +66,7 @@ $(ECO_SLICE)/patch.tcl: $(ECO_SLICE)/synth.v $(ECO_SLICE_START)/closed.odb scrip
 	@mv $@.new $@
 
 # ECO STAGE
-$(ECO_SLICE)/eco.stamp: $(ECO_SLICE)/patch.tcl $(ECO_SLICE_START)/closed.odb flow/eco_slice.tcl flow/eco_route.tcl flow/scan_chains.tcl \
+$(ECO_SLICE)/eco.stamp: $(ECO_SLICE)/patch.tcl $(ECO_SLICE_START)/closed.odb flow/eco_slice.tcl flow/eco_crossing.tcl flow/eco_route.tcl flow/scan_chains.tcl \
 		flow/scan_enable.tcl flow/stream.tcl flow/settings/npa_slice.tcl constraints/npa_slice.sdc $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(ECO_SLICE)/closed.odb: $(ECO_SLICE)/eco.stamp

@@ -4,6 +4,7 @@ source flow/reports.tcl
 source flow/stream.tcl
 source flow/scan_chains.tcl
 source flow/eco_route.tcl
+source flow/eco_crossing.tcl
 set_thread_count $::env(ECO_THREADS)
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
@@ -77,6 +78,67 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SETUP ON THE NEW PATHS
+# A new cell starts at the mean of the cells that share its nets, so a new register can sit far
+# from the driver of its D pin. On run 10's ECO base the flop u_datapath.diagonal_fits_s16 stood
+# 53 um from eco_5, an INVx1 that then drove 12.5 fF and missed setup by 13.2 ps at SS after
+# routing. A new cell on a path through new cells whose setup slack on placement estimates is
+# under eco_setup_margin_ps takes the next drive strength of its own family and threshold, a few
+# rounds at most; existing cells keep their size.
+set eco_setup_margin_ps 60
+proc eco_stronger_master {master} {
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] ||
+      ![regexp {^([A-Za-z0-9]+?)x([0-9]*)(p[0-9]+)?([a-z]*)_(ASAP7_75t_[A-Z]+)$} $master -> family size fraction suffix vt]} {
+    return ""
+  }
+  set size [expr {($size eq "" ? 0 : $size) + ($fraction eq "" ? 0 : 0.5)}]
+  set best ""
+  set best_size inf
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp {^([A-Za-z0-9]+?)x([0-9]*)(p[0-9]+)?([a-z]*)_(ASAP7_75t_[A-Z]+)$} $name -> f s p x v]} continue
+      if {$f ne $family || $v ne $vt} continue
+      set s [expr {($s eq "" ? 0 : $s) + ($p eq "" ? 0 : 0.5)}]
+      if {$s <= $size || $s >= $best_size} continue
+      set lib_cell [get_lib_cells -quiet */$name]
+      if {![llength $lib_cell] || [get_property [lindex $lib_cell 0] dont_use]} continue
+      set best $name
+      set best_size $s
+    }
+  }
+  return $best
+}
+estimate_parasitics -placement
+set sized {}
+for {set round 0} {$round < 3} {incr round} {
+  set new_outputs {}
+  foreach name $::eco_new_cells {
+    lappend new_outputs {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  }
+  set changed 0
+  foreach path [find_timing_paths -through $new_outputs -path_delay max -scenes ss -group_path_count 50 \
+      -endpoint_path_count 1 -slack_max $eco_setup_margin_ps] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {$name ni $::eco_new_cells || $name in $sized} continue
+      set master [eco_stronger_master [get_property $cell ref_name]]
+      if {$master eq ""} continue
+      puts [format "eco: %s (%s) takes %s, slack %.1f ps at %s" $name [get_property $cell ref_name] $master \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+      replace_cell $cell $master
+      lappend sized $name
+      incr changed
+    }
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+  set sized {}
+}
+
 # PLACEMENT AND GLOBAL ROUTE
 # Moving the 21 existing cells whose pins the patch reconnects along with the new ones
 # (::eco_relieved_cells of flow/eco_route.tcl: sparse places, a free site either side, all their
@@ -88,6 +150,7 @@ foreach inst [$block getInsts] {
 set ::eco_spread_cells $::eco_new_cells
 eco_legalize
 set rerouted [eco_changed_nets]
+lappend rerouted {*}[eco_crossing_nets]
 puts "eco: [llength $rerouted] nets to route"
 global_route -end_incremental -congestion_report_file $out/eco_congestion_incremental.rpt
 
