@@ -28,25 +28,53 @@ set worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
 }]]
 
 # SLEW ON EXTRACTED PARASITICS
-# A design may set closure_slew_target_ps under the library's data slew limit of 320 ps. A pin
-# over the target at the slow corner on the flow's extraction gets its net repaired here, with a
-# buffer placed on the route of a long wire, since a threshold swap does not shorten a wire.
-# T11g's port net of ctx_in_data[0] ran 125 um from its input buffer at the south edge to four
-# registers of u_ctx_in_fifo: placement estimates gave 214 ps at their D pins, the extraction
-# after routing 344 ps, the closure's swap of the buffer to SLVT 317 ps, and sign-off's own
-# extraction 326.6 ps (limit 320 ps). The repairs ahead of routing, with 20% of margin on
-# estimates, never saw it.
+# A design may set closure_slew_target_ps under the library's data slew limit of 320 ps. A
+# standard cell's input pin over the target at the slow corner on the flow's extraction gets its
+# net repaired here, with a buffer placed on the route of a long wire, since a threshold swap does
+# not shorten a wire. T11g's port net of ctx_in_data[0] ran 125 um from its input buffer at the
+# south edge to four registers of u_ctx_in_fifo: placement estimates gave 214 ps at their D pins,
+# the extraction after routing 344 ps, the closure's swap of the buffer to SLVT 317 ps, and
+# sign-off's own extraction 326.6 ps (limit 320 ps). The repairs ahead of routing, with 20% of
+# margin on estimates, never saw it.
+# Only those nets are repaired: the SDC limit that selects them holds for every pin, and the
+# slices' pins, which have no limit in their views, are left out. A first trial on T11g repaired
+# all 28 nets over the target, most of them into slice pins, and the resizer's BUFx2 repeaters on
+# ctx_req_wdata[61] of slice 0 cost 120 ps of setup (-107.5 ps at SS). A net whose setup slack is
+# under closure_slew_setup_keep_ps is left as it is and listed.
 set slew_pins 0
+set slew_nets {}
+set keep_nets {}
 if {[info exists closure_slew_target_ps]} {
   set_max_transition $closure_slew_target_ps [current_design]
   tee -variable slew_report -quiet {report_check_types -max_slew -violators -scenes ss}
   tee -quiet -file $out/closure_hold_slew_start.rpt {report_check_types -max_slew -violators -scenes ss}
   foreach line [split $slew_report \n] {
-    if {[regexp {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line]} {
-      incr slew_pins
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend keep_nets $net_name
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $closure_slew_setup_keep_ps} {
+      puts [format "closure hold: %s over the slew target, setup slack %.1f ps, left as it is" $name $setup]
+      lappend keep_nets $net_name
+      continue
+    }
+    incr slew_pins
+    if {$net_name ni $slew_nets} {
+      lappend slew_nets $net_name
     }
   }
-  puts [format "closure hold: %d pins over %.0f ps of slew at SS on the closed database" $slew_pins $closure_slew_target_ps]
+  foreach net_name [lsort -unique $keep_nets] {
+    if {$net_name ni $slew_nets} {
+      set_dont_touch [get_nets $net_name]
+    }
+  }
+  puts [format "closure hold: %d standard cell pins on %d nets over %.0f ps of slew at SS on the closed database" \
+    $slew_pins [llength $slew_nets] $closure_slew_target_ps]
 }
 
 if {$worst >= 0 && $slew_pins == 0} {
@@ -85,6 +113,11 @@ foreach inst [$block getInsts] {
 set slew_cells {}
 if {$slew_pins > 0} {
   repair_design
+  foreach net_name [lsort -unique $keep_nets] {
+    if {$net_name ni $slew_nets} {
+      unset_dont_touch [get_nets $net_name]
+    }
+  }
   set slew_cells [new_cells $before]
   foreach name $slew_cells {
     dict set before $name 1

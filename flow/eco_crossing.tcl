@@ -59,8 +59,17 @@ proc eco_crossing_nets {} {
       lappend crossing $net
     }
   }
+  # The incremental global route takes up only nets whose connections changed, and a net that
+  # merely lost its wires kept neither wires nor guides: in the first trial on run 14's base the
+  # 36 nets stayed unrouted (36 opens at sign-off's LVS) while the router reported no violation.
+  # Each pin of a crossing net is therefore taken off the net and put back, which marks the net
+  # for the incremental global route.
   foreach net $crossing {
     odb::dbWire_destroy [$net getWire]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
   set names [lmap net $crossing {$net getName}]
   puts "eco: wires of [llength $names] nets over new cells destroyed"

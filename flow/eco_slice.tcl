@@ -67,7 +67,7 @@ foreach pin $short_endpoints {
       break
     }
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
-      -buffer_name eco_hold -net_name eco_hold
+      -buffer_name eco_hold -net_name eco_hold_net
     estimate_parasitics -placement
   }
   puts [format "eco: %s hold %.1f ps after %d buffers" [get_full_name $pin] [get_property $pin slack_min] $count]

@@ -110,7 +110,7 @@ if {$hold < $route_hold_margin_ps} {
       set box [[$block findITerm $endpoint] getBBox]
       set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $endpoint] -location $location \
-        -buffer_name eco_hold -net_name eco_hold
+        -buffer_name eco_hold -net_name eco_hold_net
       estimate_parasitics -global_routing
     }
   }

@@ -110,6 +110,7 @@ set closure_hold_buffer_setup_margin_ps 10
 # Data slew on the routed database is repaired to 10% under the library's 320 ps at SS
 # (flow/closure_hold.tcl): sign-off's extraction read T11g's worst data pin 2.9% above the flow's.
 set closure_slew_target_ps 288
+set closure_slew_setup_keep_ps 100
 
 # ROUTING
 # Buffer removal during the repair on global routes leaves a negative edge usage in the
