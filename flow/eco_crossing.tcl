@@ -3,8 +3,12 @@
 # legalized under existing wires leaves those wires on its M2 shapes, and the detailed router,
 # which keeps each net inside its old guide, left such shorts through every round and a full
 # detailed route (the ECO slice on run 10: 6 to 8 shorts on M2 inside new cells). Every net with
-# a wire segment on M1 or M2 over a new cell's outline therefore loses its wires before the
-# incremental global route ends, so that it gets a new guide around the new cells as well.
+# a wire segment on M1 or M2 over a new cell's outline therefore loses its wires, and the caller
+# routes the block globally once more after the incremental global route, so that these nets get
+# new guides around the new cells. The incremental global route alone left them with neither
+# wires nor guides: on run 14's base the 36 nets stayed unrouted (36 opens at sign-off's LVS) while
+# the detailed router reported no violation, also when each of their pins was taken off the net
+# and put back.
 proc eco_crossing_nets {} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -59,17 +63,8 @@ proc eco_crossing_nets {} {
       lappend crossing $net
     }
   }
-  # The incremental global route takes up only nets whose connections changed, and a net that
-  # merely lost its wires kept neither wires nor guides: in the first trial on run 14's base the
-  # 36 nets stayed unrouted (36 opens at sign-off's LVS) while the router reported no violation.
-  # Each pin of a crossing net is therefore taken off the net and put back, which marks the net
-  # for the incremental global route.
   foreach net $crossing {
     odb::dbWire_destroy [$net getWire]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $net
-    }
   }
   set names [lmap net $crossing {$net getName}]
   puts "eco: wires of [llength $names] nets over new cells destroyed"

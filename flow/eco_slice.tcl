@@ -150,9 +150,13 @@ for {set round 0} {$round < 3} {incr round} {
 set ::eco_spread_cells $::eco_new_cells
 eco_legalize
 set rerouted [eco_changed_nets]
-lappend rerouted {*}[eco_crossing_nets]
+set crossing [eco_crossing_nets]
+lappend rerouted {*}$crossing
 puts "eco: [llength $rerouted] nets to route"
 global_route -end_incremental -congestion_report_file $out/eco_congestion_incremental.rpt
+if {[llength $crossing]} {
+  global_route -congestion_report_file $out/eco_congestion_crossing.rpt
+}
 
 # DETAILED ROUTE
 # The clock tree's root nets keep their double-spacing rule from the tree stage. The router then
@@ -174,6 +178,24 @@ filler_placement -prefix ECO_FILLER_ $filler_cells
 check_placement
 global_connect
 check_supplies
+
+# REGISTER NAMES
+# A kept register whose function changed may carry a new type in the new synthesis's name
+# ($_SDFF_PP0_ to $_SDFF_PP1_ for a new reset value). It takes that name after routing, so that no
+# net counts as changed for it and equivalence pairs it with the new synthesis.
+if {[info exists ::eco_register_names]} {
+  foreach pair $::eco_register_names {
+    lassign $pair old_name new_name
+    set inst [$block findInst $old_name]
+    if {$inst eq "NULL" || [$block findInst $new_name] ne "NULL"} {
+      error "eco: register $old_name cannot take the name $new_name"
+    }
+    $inst rename $new_name
+    dict set start_cells $new_name [dict get $start_cells $old_name]
+    dict unset start_cells $old_name
+    puts "eco: $old_name renamed $new_name"
+  }
+}
 
 # DATABASE, NETLIST AND DEF
 # All three are written before extraction, which drops the router's patches.

@@ -1016,6 +1016,7 @@ proc eco_inst {name} {
   return $inst
 }
 
+
 proc eco_cell {name master pins} {
   set library_cell [$::db findMaster $master]
   if {$library_cell eq "NULL"} {
@@ -1193,6 +1194,14 @@ def write_tcl(path, plan):
             pin_words = " ".join(f"{pin} {tcl_word(net)}" for pin, net in pins.items())
             lines.append(f"eco_cell {tcl_word(name)} {master} {{{pin_words}}}")
         lines.append("")
+    lines.append("# REGISTER NAMES")
+    lines.append("# Kept registers whose name in the new synthesis differs by the type of cell inferred; the")
+    lines.append("# ECO stage renames them once the layout is routed (flow/eco_slice.tcl).")
+    lines.append("set ::eco_register_names {")
+    for old_name, new_name in plan.get("register_names", []):
+        lines.append(f"  {{{tcl_word(old_name)} {tcl_word(new_name)}}}")
+    lines.append("}")
+    lines.append("")
     lines.append("# CONNECTIONS")
     for holder, old, new in plan["reconnect"]:
         if holder[0] == "port":
@@ -1244,6 +1253,9 @@ def write_report(path, plan, arguments):
     lines.append(f"Registers that synthesis named differently: {len(plan['renamed'])}")
     for new_name, routed_name in plan["renamed"]:
         lines.append(f"  {new_name} is {routed_name}")
+    lines.append(f"Registers renamed for a new type of cell: {len(plan.get('register_names', []))}")
+    for old_name, new_name in plan.get("register_names", []):
+        lines.append(f"  {old_name} becomes {new_name}")
     lines.append(f"Registers removed: {len(plan['removed_registers'])}")
     for name in plan["removed_registers"]:
         lines.append(f"  {name}")
@@ -1384,6 +1396,19 @@ def main():
     for key in sorted(routed.endpoints):
         if key[0] == "register" and key not in new.endpoints:
             plan["removed_registers"].append(routed.instance_of[key[1]])
+    # A kept register whose inferred type changed with its function (a new reset value) takes the
+    # new synthesis's name, so that equivalence pairs it: u_datapath.exponent_s7[2] of the clamp
+    # is $_SDFF_PP0_ in the base and $_SDFF_PP1_ in the ECO synthesis, and sign-off's equivalence
+    # on run 14's ECO slice left it without a partner and 144 registers behind it unproved.
+    plan["register_names"] = []
+    for key in sorted(routed.endpoints):
+        if key[0] != "register" or key not in new.endpoints or key[1] in renames.values():
+            continue
+        old_name = routed.instance_of[key[1]]
+        new_name = new.instance_of[key[1]]
+        if REGISTER_TYPE.search(old_name) and REGISTER_TYPE.search(new_name) and \
+                REGISTER_TYPE.search(old_name).group(0) != REGISTER_TYPE.search(new_name).group(0):
+            plan["register_names"].append((routed.netlist.db_name(old_name), new.netlist.db_name(new_name)))
     for key in new.endpoints:
         if key[0] != "register" and key not in routed.endpoints:
             raise EcoError(f"new endpoint {endpoint_name(key)} is not a register and has no place in the layout")
