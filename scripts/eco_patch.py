@@ -1425,10 +1425,20 @@ def main():
         base_value = base.endpoints[key][2]
         if value != base_value and space.value(value) != space.value(base_value):
             changed.append(key)
+    # An endpoint's value is what the register shows at its output, and every flop of this library
+    # has only QN, so the D pin must carry the complement. The patch builds the literal of the D pin
+    # itself: built as the output's value, every changed register of run 14's ECO slice stored its
+    # complement (the new flag read 1 after reset, and sign-off's equivalence failed on all 20).
+    def data_literal(design, key, value):
+        if key[0] != "register" or value is None:
+            return value
+        cell = library[design.netlist.instances[design.instance_of[key[1]]][0]]
+        return value ^ cell.data_inverted[cell.outputs[0]]
+
     for key in sorted(changed, key=endpoint_name):
-        target = new.endpoints[key][2]
+        target = data_literal(new, key, new.endpoints[key][2])
         net = new.endpoints[key][1]
-        old = routed.endpoints[key][2] if key in routed.endpoints else None
+        old = data_literal(routed, key, routed.endpoints[key][2]) if key in routed.endpoints else None
         copy_cost, copy_items = planner.cost(target)
         method, cells = "cone", copy_cost
         choice = None

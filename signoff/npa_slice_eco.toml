@@ -13,8 +13,8 @@ gds = "build/eco/slice/closed.gds"
 [frozen]
 start = "build/eco/base_slice/closed.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["diagonal_flag$_SDFF_PP0_", "u_datapath.diagonal_fits_s16$_DFF_P_", "u_datapath.exponent_s7[2]$_SDFF_PP0_", "u_datapath.exponent_s7[2]$_SDFF_PP1_"]
-reason = "diagonal_flag$_SDFF_PP0_ is the sticky diagonal saturation flag of the second ECO and u_datapath.diagonal_fits_s16$_DFF_P_ the S16 register of its compare; both are new flops, each joined to an existing leaf net of its clock (the free clk_core leaf and the S16 stage gate's leaf), so they are the only new sinks of the frozen tree. u_datapath.exponent_s7[2] is the same flop in the same place on the same leaf: the clamp gives it a reset value of 1, so the ECO synthesis names it $_SDFF_PP1_ where the base has $_SDFF_PP0_, and the ECO stage renames it to match"
+except = ["diagonal_flag$_SDFF_PP0_", "u_datapath.diagonal_fits_s16$_DFF_P_", "u_datapath.exponent_s7[1]$_SDFF_PP0_", "u_datapath.exponent_s7[1]$_SDFF_PP1_", "u_datapath.exponent_s7[2]$_SDFF_PP0_", "u_datapath.exponent_s7[2]$_SDFF_PP1_"]
+reason = "diagonal_flag$_SDFF_PP0_ is the sticky diagonal saturation flag of the second ECO and u_datapath.diagonal_fits_s16$_DFF_P_ the S16 register of its compare; both are new flops, each joined to an existing leaf net of its clock (the free clk_core leaf and the S16 stage gate's leaf), so they are the only new sinks of the frozen tree. u_datapath.exponent_s7[1] and [2] are the same flops in the same places on the same leaves: the clamp gives them a reset value of 1, so the ECO synthesis names them $_SDFF_PP1_ where the base has $_SDFF_PP0_, and the ECO stage renames them to match"
 
 [[goal]]
 figure = "cells_added"
