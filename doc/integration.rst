@@ -8,9 +8,9 @@ runs on two asynchronous clocks, routes its signals on M1 to M7 and takes its su
 the status map and the context words are given in *Errai-NPA interface*, and the arithmetic, resets and floorplan in
 *Errai-NPA design specification*. These notes cover what integration needs beyond them.
 
-Figures come from the last top that ran through sign-off, run T9 on the slice of run 11, whose slice run 12
-rebuilt from an empty folder with the same figures (see *Runs*). The top has not signed off, and the misses are
-listed under Open items. Figures of the hand-off SDC come from the last hand-off run, on T4.
+Figures come from run 14, one ``make signoff`` from an empty folder that built and signed off both levels (see
+*Runs*), and its hand-off views. The slice signs off; the top's sign-off verdict and what is still open are listed
+under Open items.
 
 Hand-off views
 ==============
@@ -92,7 +92,7 @@ holds for the fabric logic on ``clk_fab``. Any difference between the two is tak
 specification allows at most 595 ps of insertion delay to every flop and register-file clock pin, with at most
 100 ps of skew across both levels.
 
-.. list-table:: Clock latency of run T9 (slices of run 11), in ps
+.. list-table:: Clock latency of run 14, in ps
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -100,38 +100,38 @@ specification allows at most 595 ps of insertion delay to every flop and registe
      - SS
      - TT
      - FF
-   * - ``clk_core`` mean arrival at the top's registers, sign-off
-     - 506.1
-     - 374.7
-     - 301.9
-   * - ``clk_core`` mean arrival, hand-off SDC on the handed-over parasitics (run T4)
-     - 463.6
+   * - ``clk_core`` mean arrival at the top's port registers, sign-off
+     - 494.9
+     - 369.1
+     - 300.4
+   * - ``clk_core`` mean register arrival, hand-off SDC on the handed-over parasitics
+     - 494.9
      -
-     - 273.1
+     - 300.4
    * - ``clk_core`` port register farthest from the mean, sign-off
-     - 36.8
+     - 45.7
      -
      -
    * - ``clk_core`` all 44,566 flop and register-file pins, flat check
-     - 486.4 to 559.8 (skew 73.4)
+     - 483.8 to 566.0 (skew 82.2)
      -
-     - 289.4 to 405.2 (skew 115.8)
-   * - ``clk_fab`` mean arrival at the top's registers, sign-off
-     - 181.6
-     - 137.0
-     - 113.8
-   * - ``clk_fab`` mean arrival, hand-off SDC on the handed-over parasitics (run T4)
-     - 173.0
+     - 290.9 to 411.2 (skew 120.3)
+   * - ``clk_fab`` mean arrival at the top's port registers, sign-off
+     - 185.9
+     - 143.7
+     - 121.2
+   * - ``clk_fab`` mean register arrival, hand-off SDC on the handed-over parasitics
+     - 185.9
      -
-     - 106.7
+     - 121.2
    * - ``clk_fab`` all 499 flop pins, flat check
-     - 179.2 to 199.1
+     - 162.6 to 178.4
      -
-     - 108.5 to 131.3
+     - 107.4 to 124.7
 
-Sign-off extracts its own parasitics, and on T4 its means differed from those of the hand-off SDC by up to 10.4 ps.
-The detector is timed against the reference register that the hand-off SDC names, so the hand-off figures are the
-ones to match; they must be taken again from the hand-off of the top that signs off.
+Sign-off extracts its own parasitics and takes its means over the port registers, the hand-off SDC over every
+register of the top on the flow's extraction. The detector is timed against the reference register that the
+hand-off SDC names, so the hand-off figures are the ones to match; they are taken again from each hand-off.
 
 Resets
 ======
@@ -261,7 +261,7 @@ four cycles (``UPDATE_INTERVAL`` 4).
 Pins
 ====
 
-The 772 signal pins of run T4 stand as follows:
+The 772 signal pins of run 14 (unchanged since T4) stand as follows:
 
 - North edge, M5. The sample and taps pins of each slice form one group of 70 pins, and the groups stand in slice
   order from west to east. ``clk_core`` stands between the groups of slices 3 and 4.
@@ -328,20 +328,20 @@ on top of the block's 3%.
      - run
    * - power of ``npa_top``, slices included
      -
-     - 201.6 mW
-     - T9
+     - 201.7 mW
+     - 14
    * - power of one slice
      -
      - 23.9 mW
-     - 12
+     - 14
    * - IR drop in a slice, VDD and VSS
      - 1.0%
      - 0.83% and 0.81%
-     - 12
+     - 14
    * - IR drop at the top, VDD and VSS
      - 2.0%
      - 1.93% and 1.89%
-     - T9
+     - 14
 
 The top's figure counts each slice at the power of its own run, 191.5 mW for the eight. Each register file is taken
 at the power that its typical Liberty view gives on the workload plus the 1.2 mW that the specification assumes,
@@ -393,12 +393,12 @@ code, so it must be told which one the SoC carries.
 Open items
 ==========
 
-- The top has not signed off. On T9, sign-off misses setup by 30.3 ps at SS on five endpoints, all on the
-  ``ctx_req_addr`` broadcast into slice 0; hold passes with 20.2 ps at FF. The flow now places the registers of such
-  broadcasts in the middle of the spine, and the top built so (T10) has not finished sign-off yet. The misses stand
-  in ``signoff/pending`` with their causes.
-- Flat timing across both levels (T9 with run 11) misses setup by 12.5 ps at SS on the same path; hold passes.
-- At FF the ``clk_core`` sinks spread 115.8 ps across both levels (limit 100 ps); at SS 73.4 ps. The slices' clock
-  feeds are about half wire delay, which the fast corner does not shorten.
-- The ECO revision's layout has not been closed: its slice patch leaves M2 shorts, so ``make handoff`` writes no
-  ``eco`` folders yet.
+- Both levels of run 14 give SIGNOFF PASS (top: setup +5.5 ps at SS, hold +27.6 ps at FF). The misses below are the project's own checks across both levels, and stand in ``signoff/pending`` with their causes.
+- Flat timing across both levels (run 14) misses hold at FF in mode func by 5.0 ps at 9 ``tap_data`` outputs,
+  counted from the mean arrival over both levels; every other mode and corner passes.
+- At FF the ``clk_core`` sinks spread 120.3 ps across both levels (limit 100 ps); at SS 82.2 ps. The slices' clock
+  feeds are about half wire delay, which the fast corner does not shorten, and the top's register tree is the
+  early end.
+- The slices' inputs reach up to 510 ps of slew at SS while the slice views are tabulated to 200 ps; flat timing
+  covers those pins.
+- The ECO revision's layout has not been signed off: its slice patch routes clean, but the layout that was signed off stored the complement of the new value in every changed register, and the corrected patch has not yet been run to sign-off. ``make handoff`` writes no ``eco`` folders yet.

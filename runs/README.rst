@@ -200,6 +200,18 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 156.82 x 78.57
      - 51.9 routed
+   * - 14
+     - ``make signoff RECORD=--record`` from an empty folder, started at f0b7be3, worktree at 6c0b031 and 76b9dfd
+       from the stages named in ``runs/run14-t12.rst``; both levels in one run
+     - SIGNOFF PASS (28 checks)
+     - 36,403
+     - +10.3
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 156.82 x 78.57
+     - 51.9 routed
 
 .. list-table:: Top runs
    :header-rows: 1
@@ -369,6 +381,30 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 511.54 x 341.01
      - 63.0 routed
+   * - T12
+     - run 12's; T10d's placement
+     - clock tree stage at 6c0b031 (split trim buffers at their registers' centre, BUFx8 above 8 registers), by
+       hand; the same database as run 14's
+     - 30,218
+     -
+     -
+     -
+     -
+     -
+     - 511.54 x 341.01
+     -
+   * - run 14
+     - run 14's, in the same make run
+     - GDS, closure with the slew repair on extracted parasitics (4 buffers), sign-off, own checks
+       (``runs/run14-t12.rst``)
+     - 30,218
+     - +5.5
+     - 0
+     - +24.8
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - 63.0 routed
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
@@ -393,3 +429,5 @@ Records
   spine, the top's hold repair after the clock tree (T10a, T10b), T10, and a relocation trial for the ECO's shorts.
 - ``run13-t11.rst``: slice run 13 from an empty folder (SIGNOFF PASS), the top's clock balanced on global routes
   for both corners, its hold repair (T11a to T11g), T11g's routed top and flat checks, and two ECO trials.
+- ``run14-t12.rst``: run 14, both levels through one ``make signoff``, the fixes of T11g's two slew misses (T12),
+  and the ECO slice on run 14's base.
