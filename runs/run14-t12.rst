@@ -198,4 +198,19 @@ with the ECO scripts of the commit named (by hand, not in a make signoff run).
   ``scripts/eco_patch.py``: it built each changed register's cone as the value at the register's output and wired
   it to D, but every flop of the library has only QN, so every changed register stored its complement. 6bb2e3f
   builds the D pin's own literal (37 cells added instead of 39) and lists ``exponent_s7[1]`` under ``[frozen]``.
-* 6bb2e3f: the layout run on run 14's base was stopped by the machine's memory limit once, started again, and not finished in this session; the correction stands unproved on the layout.
+* 6bb2e3f: the first layout run on run 14's base was stopped by the machine's memory limit (the OOM killer took
+  it, beside run 14's own checks); the second routed clean in 1209 s (35 crossing nets, 126 nets routed again)::
+
+    eco: 38 cells_added, 6 cells_removed, 0 cells_moved, 126 nets_rerouted
+    setup_wns_ss_ps 10.3   setup_tns_ss_ps 0.0   hold_wns_ff_ps 9.6
+
+  A partial sign-off run (``signoff run signoff/npa_slice_eco.toml --only equiv,lvs,frozen,goals``)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       5 of 5 items passed (clock_tree: frozen.except allows 6 changes)
+    PASS  lvs          7 of 7 items passed
+    ERROR goals        error die_area_um2: this run measured no figure die_area_um2
+
+  The goals error belongs to the partial run, which does not run the design check that measures the die. The
+  full ECO sign-off, with its gate-level runs, power and IR, has not run on this layout, and no ECO top has been
+  built.
