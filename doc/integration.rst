@@ -401,4 +401,4 @@ Open items
   early end.
 - The slices' inputs reach up to 510 ps of slew at SS while the slice views are tabulated to 200 ps; flat timing
   covers those pins.
-- The ECO revision's layout has not been signed off: its slice patch routes clean, and the corrected patch passes equivalence and LVS on run 14's base, but the full ECO sign-off and the ECO top have not been run. ``make handoff`` writes no ``eco`` folders yet.
+- The ECO revision's layout has not been signed off: its slice patch routes clean, and the corrected patch passes equivalence, LVS and the gate-level runs on run 14's base, but the full ECO sign-off and the ECO top have not been run. ``make handoff`` writes no ``eco`` folders yet.

@@ -211,6 +211,10 @@ with the ECO scripts of the commit named (by hand, not in a make signoff run).
     PASS  lvs          7 of 7 items passed
     ERROR goals        error die_area_um2: this run measured no figure die_area_um2
 
-  The goals error belongs to the partial run, which does not run the design check that measures the die. The
-  full ECO sign-off, with its gate-level runs, power and IR, has not run on this layout, and no ECO top has been
-  built.
+  The goals error belongs to the partial run, which does not run the design check that measures the die. A
+  second partial run (``--only gatesim``)::
+
+    PASS  gatesim      24 of 24 items passed
+
+  The full ECO sign-off (every check in one run, with power, IR, timing and DRC) has not run on this layout, and
+  no ECO top has been built.

@@ -44,7 +44,7 @@ estimate.
 | electrical | slew, capacitance, fanout | slice passes (clock slew at TT at most 44.2 ps, limit 60 ps); top passes: worst data slew 285 ps at SS (`u_ctx_in_fifo` D pin, limit 320 ps; T11g 326.6 ps), clock slew at TT at most 34.5 ps (limit 60 ps; T11g 62.7 ps) | run 14 sign-off |
 | bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20 (top), 29/30 and 19/20 (slice, both survivors proved equal under the slice's input contract); lines and branches 100%; gate-level runs of the routed top pass | run 14 sign-off |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed; top: SIGNOFF PASS, 29 checks passed, from the second sign-off run in run 14's folder (the make run's own one failed only the two pending rows that no longer had a miss under them) | run 14 |
-| ECO revision | SIGNOFF PASS at both levels | not signed off: the ECO slice on run 14's base routes clean and passes LVS, DRC, slack and electrical at 08693ea, but its patch stored the complement in every changed register (equivalence and gate-level runs fail); 6bb2e3f corrects the patch: on run 14's base its layout routes clean (38 cells added, 0 moved, flow setup +10.3 ps, hold +9.6 ps) and passes equivalence, LVS and frozen in a partial sign-off run; no full ECO sign-off, no ECO top | `runs/run14-t12.rst` |
+| ECO revision | SIGNOFF PASS at both levels | not signed off: the ECO slice on run 14's base routes clean and passes LVS, DRC, slack and electrical at 08693ea, but its patch stored the complement in every changed register (equivalence and gate-level runs fail); 6bb2e3f corrects the patch: on run 14's base its layout routes clean (38 cells added, 0 moved, flow setup +10.3 ps, hold +9.6 ps) and passes equivalence, LVS, frozen and all 24 gate-level runs in partial sign-off runs; no full ECO sign-off, no ECO top | `runs/run14-t12.rst` |
 
 The outlines are derived in `doc/plan.rst` (Floorplan and clocking). The slice's 5,091 um2 of cells, 562 um2 of
 macros and 47 um2 of taps give 5,700 um2, and at 46% that is a 12,391 um2 core, which at 2:1 on the row and track
@@ -85,7 +85,7 @@ Open, each in `signoff/pending` with its figure and cause where it is a check's 
   the clock tree with 0 to 30 ps of hold at FF and the repair keeps a 55 ps margin.
 - Slice output load limits in the views (commit a0fd7db) are out again since ade786f; no top has been routed with
   them.
-- The ECO revision: the slice's physical patch now routes clean on run 14's base (the wires over new cells are routed again with new guides, and two registers renamed for their new type of cell), but at 08693ea every changed register stored the complement of its new value, so equivalence and every gate-level run of the layout failed; 6bb2e3f builds the D pins' own literals, and its layout on run 14's base routes clean and passes equivalence, LVS and frozen (`signoff run signoff/npa_slice_eco.toml --only equiv,lvs,frozen,goals`; goals errs in a partial run, which measures no die area); the full ECO sign-off, with the gate-level runs, has not run on it. No ECO top, ECO views at the top, ECO hand-off or release 1.0 have been made.
+- The ECO revision: the slice's physical patch now routes clean on run 14's base (the wires over new cells are routed again with new guides, and two registers renamed for their new type of cell), but at 08693ea every changed register stored the complement of its new value, so equivalence and every gate-level run of the layout failed; 6bb2e3f builds the D pins' own literals, and its layout on run 14's base routes clean and passes equivalence, LVS, frozen (`signoff run signoff/npa_slice_eco.toml --only equiv,lvs,frozen,goals`; goals errs in a partial run, which measures no die area) and all 24 gate-level runs (`--only gatesim`); the full ECO sign-off (power, IR, timing, DRC and the rest in one run) has not run on it. No ECO top, ECO views at the top, ECO hand-off or release 1.0 have been made.
 
 ## Use
 
