@@ -204,27 +204,30 @@ top-abstract: $(TOP)/views/npa_top.lef
 include scripts/handoff.mk
 
 # SIGN-OFF
-# Both levels from a clean build, the sign-off command on each and the project's own checks, then
-# the ECO revision on the closed base (eco/eco.mk), and the hand-off views of both revisions.
-# RECORD=--record renews runs/signoff.csv from the run, for the run whose figures are meant to stand.
-# The slice's sign-off runs while the top is built; the top's waits for it, since its check
-# 'levels' reads the slice's report. Each writes its exit status, so that one failing level does
-# not stop the other, and the run fails if either failed.
+# Both levels of the base revision from a clean build, then the ECO revision on the closed base
+# (eco/eco.mk), the sign-off command on each of the four, the project's own checks on both
+# revisions, and the hand-off views of both. RECORD=--record renews runs/signoff.csv from the
+# run, for the run whose figures are meant to stand.
+# Each level starts as soon as what it reads exists: the ECO slice once the base slice is closed,
+# while the base top is built; the base top's sign-off once the base slice's has written the report
+# that its check 'levels' reads; the ECO top once the base top is closed and the ECO slice signed
+# off, beside the base top's sign-off. Each writes its exit status, so that one failing level does
+# not stop the others, and the run fails if any failed.
 RECORD :=
 SIGNOFF_STATUS := build/signoff_status
+SIGNOFF_LEVELS := npa_slice npa_top npa_slice_eco npa_top_eco own own_eco
 signoff: clean-slice clean-top clean-eco
 	@rm -rf $(SIGNOFF_STATUS)
-	$(MAKE) -j 2 signoff-slice signoff-top
-	status=0; \
-	for level in npa_slice npa_top; do \
-		test "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 || { echo "sign-off of $$level did not pass"; status=1; }; \
+	$(MAKE) -j 6 signoff-slice signoff-top signoff-eco-slice signoff-eco-top signoff-own signoff-own-eco
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+		result=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null); \
+		if [ "$$result" = 0 ]; then echo "$$level: passed"; else echo "$$level: did not pass ($${result:-no status})"; status=1; fi; \
 	done; \
-	$(MAKE) check-own || status=1; \
-	$(MAKE) eco ECO_THREADS=6 || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-.PHONY: signoff-slice signoff-top
+.PHONY: signoff-slice signoff-top signoff-eco-slice signoff-eco-top signoff-own signoff-own-eco
 signoff-slice: $(SLICE)/closed.gds $(SLICE)/views/npa_slice.lef
 	@mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/npa_slice.toml -j 6 $(RECORD); echo $$? > $(SIGNOFF_STATUS)/npa_slice
@@ -232,6 +235,24 @@ signoff-slice: $(SLICE)/closed.gds $(SLICE)/views/npa_slice.lef
 signoff-top: $(TOP)/closed.gds $(TOP)/views/npa_top.lef | signoff-slice
 	@mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/npa_top.toml -j 9 $(RECORD); echo $$? > $(SIGNOFF_STATUS)/npa_top
+
+# The ECO stages read the base databases where the base flow leaves them and never build them,
+# so these targets wait for them here.
+signoff-eco-slice: $(SLICE)/closed.gds $(SLICE)/views/npa_slice.lef
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) eco-slice-signoff ECO_THREADS=6 RECORD=$(RECORD); echo $$? > $(SIGNOFF_STATUS)/npa_slice_eco
+
+signoff-eco-top: $(TOP)/closed.gds $(TOP)/views/npa_top.lef | signoff-eco-slice
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) eco-top-signoff ECO_THREADS=6 RECORD=$(RECORD); echo $$? > $(SIGNOFF_STATUS)/npa_top_eco
+
+signoff-own: | signoff-top
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) check-own; echo $$? > $(SIGNOFF_STATUS)/own
+
+signoff-own-eco: | signoff-eco-top
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) eco-check; echo $$? > $(SIGNOFF_STATUS)/own_eco
 
 # CI
 # The README's test command: every check of a landing, with a closing count.

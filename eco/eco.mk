@@ -91,24 +91,38 @@ eco-slice-patch: $(ECO_SLICE)/patch.tcl
 eco-slice-route: $(ECO_SLICE)/closed.odb $(ECO_SLICE)/closed.gds
 eco-slice-views: $(ECO_SLICE)/views/npa_slice.lef
 
-eco-slice-signoff: eco-slice
-	signoff run signoff/npa_slice_eco.toml -j $(ECO_THREADS) --out build/eco/signoff_slice
+# The sign-off configuration reads the patched sources in build/eco/tree.
+eco-slice-signoff: eco-slice eco-tree
+	signoff run signoff/npa_slice_eco.toml -j $(ECO_THREADS) $(RECORD) --out build/eco/signoff_slice
 
 # PROJECT CHECKS
-# The checks of scripts/checks.mk on the ECO revision. As there, the inputs are read where the
-# ECO stages leave them and are never rebuilt from here. ECO_CHECK_TOP_DB may name another top
-# for the SLVT and outline checks while the ECO top is not built.
+# The checks of scripts/checks.mk on the ECO revision, with the ECO databases in place of the base
+# ones. As there, the inputs are read where the ECO stages leave them and are never rebuilt from
+# here. ECO_CHECK_TOP_DB may name another top for the SLVT and outline checks while the ECO top
+# is not built. The S7 reserve is a budget of the base revision for the clamp, and in the ECO
+# revision the clamp's paths are timed by sign-off's slack check like any other.
 ECO_CHECKS_DIR := build/eco/checks
 ECO_CHECK_TOP_DB ?= $(ECO_TOP)/closed.odb
-ECO_CHECKS := eco-slice-scan eco-slvt eco-outline eco-fourstate
+ECO_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_SLICE_DB=$(ECO_SLICE)/closed.odb \
+	CHECK_SLICE_SPEF=$(ECO_SLICE)/closed.spef CHECK_SLICE_SYNTH=$(ECO_SLICE)/synth.v \
+	CHECK_SLICE_CHAINS=$(ECO_SLICE)/scan_chains.rpt CHECK_SLICE_NETLIST_ROUTED=$(ECO_SLICE)/closed.v \
+	CHECK_TOP_DB=$(ECO_CHECK_TOP_DB) CHECK_TOP_SPEF=$(ECO_TOP)/closed.spef CHECK_TOP_CHAINS=$(ECO_TOP)/scan_chains.rpt
+ECO_CHECKS := eco-flat-timing eco-clock-flat eco-scan-shift eco-slvt eco-outline eco-fourstate
 
 .PHONY: eco-check $(ECO_CHECKS)
 
-# The shift runs through the ECO's chains, whose lengths come from its own chain report.
-eco-slice-scan:
-	@$(call check_netlist,$(ECO_SLICE)/closed.odb,$(ECO_CHECKS_DIR)/netlist/npa_slice.v)
-	SCAN_SLICE_NETLIST=$(ECO_CHECKS_DIR)/netlist/npa_slice.v SCAN_SLICE_CHAINS=$(ECO_SLICE)/scan_chains.rpt \
-		$(ECO_LAUNCH) scripts/scan_shift.sh $(ECO_CHECKS_DIR)/scan/slice slice
+# Flat timing of the ECO top with the ECO slice's netlist and parasitics, and the clock tree over
+# all sinks of that run.
+eco-flat-timing:
+	@$(MAKE) --no-print-directory check-flat-timing $(ECO_CHECK_VARS)
+
+eco-clock-flat:
+	@$(MAKE) --no-print-directory check-clock-flat $(ECO_CHECK_VARS)
+
+# The shift runs through the ECO's chains at both levels, whose lengths come from their own
+# chain reports, so the longer chain that takes the new flops is shifted in full.
+eco-scan-shift:
+	@$(MAKE) --no-print-directory check-scan-shift $(ECO_CHECK_VARS)
 
 eco-slvt:
 	SLVT_SLICE_DB=$(ECO_SLICE)/closed.odb SLVT_TOP_DB=$(ECO_CHECK_TOP_DB) $(CHECK_OPENROAD) scripts/check_slvt.tcl
@@ -171,5 +185,5 @@ $(ECO_TOP)/closed.gds $(ECO_TOP)/closed.def $(ECO_TOP)/closed.spef $(ECO_TOP)/cl
 eco-top-synth: $(ECO_TOP)/synth.v
 eco-top-route: $(ECO_TOP)/closed.odb $(ECO_TOP)/closed.gds
 
-eco-top-signoff: eco-top
-	signoff run signoff/npa_top_eco.toml -j $(ECO_THREADS) --out build/eco/signoff_top
+eco-top-signoff: eco-top eco-tree
+	signoff run signoff/npa_top_eco.toml -j $(ECO_THREADS) $(RECORD) --out build/eco/signoff_top
