@@ -165,7 +165,8 @@ $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.stamp
 	@scripts/eco_tree.sh $(ECO_SLICE_TREE) > /dev/null
 	$(call run_stage,npa_top,synth,$(ECO_TOP),RTL_FILES="$$(ls $(ECO_SLICE_TREE)/rtl/*.sv)" $(ECO_LAUNCH) $(YOSYS) flow/synth.tcl)
 
-ECO_TOP_START_FILES := $(addprefix $(ECO_BASE_TOP)/,closed.odb closed.spef) $(ECO_BASE_SLICE)/views/npa_slice.lef
+# The base top's DEF is the start of the ECO top's [frozen] comparison (signoff/npa_top_eco.toml).
+ECO_TOP_START_FILES := $(addprefix $(ECO_BASE_TOP)/,closed.odb closed.def closed.spef) $(ECO_BASE_SLICE)/views/npa_slice.lef
 $(ECO_TOP_START)/start.stamp: FORCE
 	$(call stamp_files,$(ECO_TOP_START_FILES))
 $(ECO_TOP_START)/closed.odb: $(ECO_TOP_START)/start.stamp

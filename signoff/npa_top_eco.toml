@@ -10,9 +10,12 @@ gds = "build/eco/top/closed.gds"
 # FROZEN DESIGN
 # The ECO starts from the base top's closed database, whose clock tree, pins and outline it
 # keeps. It puts the ECO slice's views in place of the base ones and adds only hold buffers on
-# the flag's paths into the status word, where they need them.
+# the flag's paths into the status word, where they need them. Where they need none, the ECO
+# top's database is the base's, byte for byte, and the command refuses to compare a database with
+# a copy of itself ("frozen.start is the final layout itself"). The start is therefore the base
+# top's DEF, which flow/closure_hold.tcl writes from the same database as closed.odb.
 [frozen]
-start = "build/eco/base_top/closed.odb"
+start = "build/eco/base_top/closed.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
 
 [[goal]]
