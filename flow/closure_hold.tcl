@@ -23,6 +23,78 @@ foreach corner {ss ff} {
 }
 set block [ord::get_db_block]
 
+# FLAT REFERENCE OF THE CORE OUTPUTS
+# The SDC times the core outputs from the clock pin nearest the mean arrival of clk_core over its
+# sinks (at_mean_arrival, 0 ps of hold outside). Here each slice is one clock pin, so that pin is
+# one of the top's registers; in the whole design, with every register and macro pin inside the
+# slices counted, the mean lies later. Run 14's flat timing at FF took its reference at 318.5 ps
+# (mean 318.0 ps over 44,566 sinks, 280.1 ps over the top's 5,502 registers) and missed hold by
+# 5.0 ps at 9 tap_data outputs, launched by tap_word registers at 257.7 ps; the top's own sign-off
+# passed them against a register of its own. The whole design's mean is estimated here from the
+# top's registers and, for each slice, its pin's arrival plus the middle of its view's clock tree
+# window, weighted by the slice's sink count from its clock report (run 14 at FF: 323.2 ps for the
+# slices' sinks against 323.4 ps flat). The core outputs' hold is repaired against that estimate
+# when it lies later than the SDC's reference at either corner (a negative minimum output delay
+# moves the hold requirement later); sign-off's SDC is put back before anything is reported.
+proc flat_clock_mean {corner} {
+  global block_view_slow block_view_fast block_clock_pin slice_sinks
+  set property [dict get {ss arrival_max_rise ff arrival_min_rise} $corner]
+  set window [view_clock_window [dict get [list ss $block_view_slow ff $block_view_fast] $corner] $block_clock_pin]
+  set middle [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock clk_core] {
+    set arrival [get_property $pin $property]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      set sum [expr {$sum + $slice_sinks * ($arrival + $middle)}]
+      incr count $slice_sinks
+    } else {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+set slice_report [file join [file dirname [file dirname $block_view_fast]] closure_clock.clock]
+if {[catch {open $slice_report} channel]} {
+  error "no slice clock report $slice_report for the flat reference of the core outputs"
+}
+if {![regexp -line {^sinks (\d+)$} [read $channel] -> slice_sinks]} {
+  error "no sink count in $slice_report"
+}
+close $channel
+set core_scan_out {}
+for {set bit 0} {$bit < 18} {incr bit} {
+  lappend core_scan_out "scan_out\[$bit\]"
+}
+set core_outputs [get_ports [concat tap_* $core_scan_out]]
+# The pin that the SDC's at_mean_arrival chose when the constraints were read.
+set chosen [array names ::clock_arrival::chosen clk_core,*]
+if {[llength $chosen] != 1} {
+  error "the SDC's reference pin of clk_core is not known ([llength $chosen] chosen)"
+}
+set reference_pin $::clock_arrival::chosen([lindex $chosen 0])
+set core_reference [list -clock clk_core -reference_pin $reference_pin]
+set flat_gap 0.0
+foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
+  set mean [flat_clock_mean $corner]
+  set reference [get_property $reference_pin $property]
+  puts [format "closure hold: clk_core at %s: whole design's mean %.1f ps (estimate), reference %s at %.1f ps" \
+    [string toupper $corner] $mean [get_full_name $reference_pin] $reference]
+  set flat_gap [expr {max($flat_gap, $mean - $reference)}]
+}
+if {$flat_gap > 0} {
+  puts [format "closure hold: core outputs' hold repaired %.1f ps after the SDC's reference" $flat_gap]
+  set_output_delay [expr {-$flat_gap}] {*}$core_reference -min $core_outputs
+}
+proc restore_core_outputs {} {
+  global core_reference core_outputs
+  set_output_delay 0 {*}$core_reference -min $core_outputs
+}
+
 set worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
 }]]
@@ -78,6 +150,10 @@ if {[info exists closure_slew_target_ps]} {
 }
 
 if {$worst >= 0 && $slew_pins == 0} {
+  restore_core_outputs
+  set worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
+    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
+  }]]
   puts [format "closure hold: no hold miss on the closed database (worst %.1f ps), no buffer added" $worst]
   write_figures $out/closure_hold_summary.rpt [dict create hold_buffers 0 slew_buffers 0 hold_wns_ps $worst]
   exit
@@ -129,6 +205,7 @@ if {$worst < 0} {
   repair_timing -hold -hold_margin $closure_hold_buffer_margin_ps -setup_margin $closure_hold_buffer_setup_margin_ps
   set hold_cells [new_cells $before]
 }
+restore_core_outputs
 set ::eco_new_cells [concat $slew_cells $hold_cells]
 puts "closure hold: [llength $hold_cells] hold buffers"
 # T8's hold buffers among the port buffers kept 5 M2 shorts through the routing rounds; they
