@@ -155,9 +155,9 @@ ECO_BASE_TOP ?= $(TOP)
 ECO_TOP := build/eco/top
 ECO_TOP_START := build/eco/base_top
 
-.PHONY: eco-top eco-top-synth eco-top-route eco-top-signoff
+.PHONY: eco-top eco-top-synth eco-top-route eco-top-views eco-top-signoff
 
-eco-top: eco-top-synth eco-top-route
+eco-top: eco-top-synth eco-top-route eco-top-views
 
 $(ECO_TOP)/synth.stamp: $(RTL) $(ECO_PATCHES) scripts/eco_tree.sh flow/synth.tcl flow/platform.tcl flow/settings/npa_top.tcl FORCE
 	$(stamp)
@@ -183,8 +183,22 @@ $(ECO_TOP)/closed.odb: $(ECO_TOP)/eco.stamp
 $(ECO_TOP)/closed.gds $(ECO_TOP)/closed.def $(ECO_TOP)/closed.spef $(ECO_TOP)/closed.v: $(ECO_TOP)/closed.odb
 	@test -f $@
 
+# VIEWS OF THE ECO TOP
+# One session for each corner, with the ECO slice's views (flow/eco_abstract.tcl).
+$(ECO_TOP)/abstract.stamp: $(ECO_TOP)/closed.odb $(ECO_TOP)/closed.spef $(ECO_SLICE)/views/npa_slice.lef \
+		flow/eco_abstract.tcl constraints/npa_top.sdc FORCE
+	$(stamp)
+$(ECO_TOP)/views/npa_top.lef: $(ECO_TOP)/abstract.stamp
+	$(call run_stage,npa_top,abstract_ss,$(ECO_TOP),VIEW_CORNER=ss ECO_SLICE=$(ECO_SLICE) $(ECO_LAUNCH) $(OPENROAD) flow/eco_abstract.tcl)
+	$(call run_stage,npa_top,abstract_tt,$(ECO_TOP),VIEW_CORNER=tt ECO_SLICE=$(ECO_SLICE) $(ECO_LAUNCH) $(OPENROAD) flow/eco_abstract.tcl)
+	$(call run_stage,npa_top,abstract_ff,$(ECO_TOP),VIEW_CORNER=ff ECO_SLICE=$(ECO_SLICE) $(ECO_LAUNCH) $(OPENROAD) flow/eco_abstract.tcl)
+$(ECO_TOP)/views/npa_top_slow.lib $(ECO_TOP)/views/npa_top_typical.lib $(ECO_TOP)/views/npa_top_fast.lib: \
+		$(ECO_TOP)/views/npa_top.lef
+	@test -f $@
+
 eco-top-synth: $(ECO_TOP)/synth.v
 eco-top-route: $(ECO_TOP)/closed.odb $(ECO_TOP)/closed.gds
+eco-top-views: $(ECO_TOP)/views/npa_top.lef
 
 eco-top-signoff: eco-top eco-tree
 	signoff run signoff/npa_top_eco.toml -j $(ECO_THREADS) $(RECORD) --out build/eco/signoff_top
