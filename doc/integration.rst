@@ -8,16 +8,17 @@ runs on two asynchronous clocks, routes its signals on M1 to M7 and takes its su
 the status map and the context words are given in *Errai-NPA interface*, and the arithmetic, resets and floorplan in
 *Errai-NPA design specification*. These notes cover what integration needs beyond them.
 
-Figures come from run 14, one ``make signoff`` from an empty folder that built and signed off both levels (see
-*Runs*), and its hand-off views. The slice signs off; the top's sign-off verdict and what is still open are listed
-under Open items.
+Figures come from run 15 (release 1.0), one ``make signoff`` from an empty folder that built both revisions of both
+levels, signed off all four with SIGNOFF PASS, ran the project's own checks on both revisions and wrote the hand-off
+views of both (see *Runs*). What is still open is listed under Open items.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes one folder for each revision and level, ``build/handoff/REVISION/LEVEL``. REVISION is
 ``base`` or ``eco`` and LEVEL is ``top`` or ``slice``. The base revision is taken from ``build/top`` and
-``build/slice``, and the ECO revision from ``build/eco/top`` and ``build/eco/slice`` once either has been closed.
+``build/slice``, and the ECO revision from ``build/eco/top`` and ``build/eco/slice`` once either has been closed;
+``make signoff`` writes all four folders.
 ``HANDOFF_BASE_BUILD`` points the rule at another build folder, in which case it only copies and reads and never
 starts a flow stage. The top folder is the block that integration places. The slice folder serves a flat netlist,
 timing across both levels and a check of the slices on their own.
@@ -92,7 +93,7 @@ holds for the fabric logic on ``clk_fab``. Any difference between the two is tak
 specification allows at most 595 ps of insertion delay to every flop and register-file clock pin, with at most
 100 ps of skew across both levels.
 
-.. list-table:: Clock latency of run 14, in ps
+.. list-table:: Clock latency of run 15 (base revision), in ps
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -130,8 +131,16 @@ specification allows at most 595 ps of insertion delay to every flop and registe
      - 107.4 to 124.7
 
 Sign-off extracts its own parasitics and takes its means over the port registers, the hand-off SDC over every
-register of the top on the flow's extraction. The detector is timed against the reference register that the
-hand-off SDC names, so the hand-off figures are the ones to match; they are taken again from each hand-off.
+register of the top on the flow's extraction. The ECO revision has the same top database and clock tree; its flat
+check gives 483.8 to 566.4 ps at SS and 290.9 to 413.2 ps at FF over 44,582 pins. The detector is timed against
+the reference register that the hand-off SDC names, so the hand-off figures are the ones to match; they are taken
+again from each hand-off.
+
+Both means count the slices as one clock pin each. Over every sink of both levels the mean arrival of ``clk_core``
+lies later, 318.0 ps at FF in run 14 against 280.1 ps over the top's registers, since the slices' own trees add
+about 140 ps. The closure therefore holds the core outputs (``tap_*`` and the core scan outputs) against an
+estimate of that whole-design mean as well, so that a detector clocked at the mean over every sink also sees hold
+met (flat check of run 15: +3.7 ps at FF, against -5.0 ps in run 14).
 
 Resets
 ======
@@ -261,7 +270,7 @@ four cycles (``UPDATE_INTERVAL`` 4).
 Pins
 ====
 
-The 772 signal pins of run 14 (unchanged since T4) stand as follows:
+The 772 signal pins of run 15 (unchanged since T4, and the same in both revisions) stand as follows:
 
 - North edge, M5. The sample and taps pins of each slice form one group of 70 pins, and the groups stand in slice
   order from west to east. ``clk_core`` stands between the groups of slices 3 and 4.
@@ -328,20 +337,20 @@ on top of the block's 3%.
      - run
    * - power of ``npa_top``, slices included
      -
-     - 201.7 mW
-     - 14
+     - 201.7 mW (ECO revision 201.8 mW)
+     - 15
    * - power of one slice
      -
-     - 23.9 mW
-     - 14
+     - 23.9 mW (ECO revision 23.9 mW)
+     - 15
    * - IR drop in a slice, VDD and VSS
      - 1.0%
      - 0.83% and 0.81%
-     - 14
+     - 15
    * - IR drop at the top, VDD and VSS
      - 2.0%
-     - 1.93% and 1.89%
-     - 14
+     - 1.93% and 1.89% (both revisions)
+     - 15
 
 The top's figure counts each slice at the power of its own run, 191.5 mW for the eight. Each register file is taken
 at the power that its typical Liberty view gives on the workload plus the 1.2 mW that the specification assumes,
@@ -386,19 +395,20 @@ the base revision.
      - bit k is the flag of slice k
 
 The clamp changes the taps that the detector receives after a dropout, and it waits for the drive maker's
-qualification. The flag is for firmware's next stepping. We suggest the ``base`` folder until the clamp is qualified
-and the ``eco`` folder after. Firmware cannot tell the two apart at the ports, since the status map holds no revision
+qualification. The flag is for firmware's next stepping. The ``base`` folder is the one to take until the clamp is
+qualified, and the ``eco`` folder after. Firmware cannot tell the two apart at the ports, since the status map holds no revision
 code, so it must be told which one the SoC carries.
 
 Open items
 ==========
 
-- Both levels of run 14 give SIGNOFF PASS (top: setup +5.5 ps at SS, hold +27.6 ps at FF). The misses below are the project's own checks across both levels, and stand in ``signoff/pending`` with their causes.
-- Flat timing across both levels (run 14) misses hold at FF in mode func by 5.0 ps at 9 ``tap_data`` outputs,
-  counted from the mean arrival over both levels; every other mode and corner passes.
-- At FF the ``clk_core`` sinks spread 120.3 ps across both levels (limit 100 ps); at SS 82.2 ps. The slices' clock
-  feeds are about half wire delay, which the fast corner does not shorten, and the top's register tree is the
-  early end.
+- All four sign-offs of run 15 give SIGNOFF PASS: base slice and top (top setup +5.5 ps at SS, hold +26.3 ps at
+  FF), ECO slice and ECO top (setup +5.4 ps, hold +26.3 ps). The ECO top's database is the base top's, since the
+  flag paths from ``spare_out[0]`` meet hold with 86.8 ps at FF and setup with 396.2 ps at SS without a buffer.
+- At FF the ``clk_core`` sinks spread 120.3 ps across both levels (ECO revision 122.3 ps; limit 100 ps); at SS
+  82.2 ps. The slices' clock feeds are about half wire delay, which the fast corner does not shorten, and the top's
+  register tree is the early end. It stands in ``signoff/pending`` after three attempts. Flat setup and hold pass
+  in both modes at SS and FF in both revisions.
 - The slices' inputs reach up to 510 ps of slew at SS while the slice views are tabulated to 200 ps; flat timing
   covers those pins.
-- The ECO revision's layout has not been signed off: its slice patch routes clean, and the corrected patch passes equivalence, LVS and the gate-level runs on run 14's base, but the full ECO sign-off and the ECO top have not been run. ``make handoff`` writes no ``eco`` folders yet.
+- The register files' figures rest on a typical-only view (Register file model above).
