@@ -18,7 +18,10 @@ set dont_use_cells {
 
 # SLICE VIEWS
 set extra_lefs {build/slice/views/npa_slice.lef}
-set extra_libs {ss build/slice/views/npa_slice_slow.lib ff build/slice/views/npa_slice_fast.lib}
+# A session loads the views of its own corners only (flow/load.tcl). Release 1.0 named no typical
+# view, so the top's typical Liberty timed no arc into a slice (962 arcs against 990: the setup and
+# hold arcs of scan_in[0] to scan_in[15]); with it, 990 on T13's top.
+set extra_libs {ss build/slice/views/npa_slice_slow.lib tt build/slice/views/npa_slice_typical.lib ff build/slice/views/npa_slice_fast.lib}
 set extra_gds {build/slice/closed.gds}
 
 # FLOORPLAN

@@ -23,8 +23,9 @@ command on all four, the project's own checks on both revisions and the hand-off
 (`runs/run15.rst`). The run started at 9597d09; its worktree moved to 796c46b before the first stage that reads a
 file that the commits between change (the top's closure, and the ECO top), and to 43385e1 when the hand-off stopped
 at the ECO top, which had no views of its own: 43385e1 adds them, and `make handoff` then wrote all four folders in
-the same build folder. Every stage therefore ran on the files of 43385e1, and the commits after it change only
-records, documents and `signoff/pending` (the row of the flat timing miss, which run 15 no longer has, is out).
+the same build folder. Every stage therefore ran on the files of 43385e1. The commit of its records, 8d98d0e,
+changes only records, documents and `signoff/pending` (the row of the flat timing miss, which run 15 no longer has,
+is out); the commit after it changes the top's settings for its typical view (Open, below), which no run has taken.
 
 | level | revision | verdict of `signoff run` |
 |---|---|---|
@@ -96,7 +97,10 @@ Open, each in `signoff/pending` with its figure and cause where it is a check's 
   43385e1 itself, and the make run itself ended at the ECO top's missing views before `make handoff` was run again.
 - The base top's typical Liberty view has 962 arcs against 990 at SS and FF: the settings name the slice views at SS
   and FF only, so the TT session times no arc into a slice and the setup and hold arcs of `scan_in[0]` to
-  `scan_in[15]` are missing there. The ECO top's typical view has them (`flow/eco_abstract.tcl`).
+  `scan_in[15]` are missing there. The ECO top's typical view has them (`flow/eco_abstract.tcl`). The commit after
+  the release's records names the slice's typical view in the top's settings (990 arcs in a trial session on T13's
+  top); no full run has taken it yet, and since the settings are an input of every top stage, the next run rebuilds
+  the top.
 - The slices' inputs reach up to 510 ps of slew at SS (`scan_in`, `test_mode`, `ctx_req_wdata` of slices 0 and 4)
   while the slice views tabulate their check arcs only up to 200 ps of input slew, so the top extrapolates there;
   flat timing times those pins at their real slews.
