@@ -8,9 +8,10 @@ runs on two asynchronous clocks, routes its signals on M1 to M7 and takes its su
 the status map and the context words are given in *Errai-NPA interface*, and the arithmetic, resets and floorplan in
 *Errai-NPA design specification*. These notes cover what integration needs beyond them.
 
-Figures come from run 15 (release 1.0), one ``make signoff`` from an empty folder that built both revisions of both
-levels, signed off all four with SIGNOFF PASS, ran the project's own checks on both revisions and wrote the hand-off
-views of both (see *Runs*). What is still open is listed under Open items.
+Figures come from run 16 (release 1.0, commit 8be0e9d), one ``make signoff`` from a clean checkout and an empty
+folder that built both revisions of both levels, signed off all four with SIGNOFF PASS, ran the project's own
+checks on both revisions and wrote the hand-off views of both (see *Runs*). What is still open is listed under Open
+items.
 
 Hand-off views
 ==============
@@ -93,7 +94,7 @@ holds for the fabric logic on ``clk_fab``. Any difference between the two is tak
 specification allows at most 595 ps of insertion delay to every flop and register-file clock pin, with at most
 100 ps of skew across both levels.
 
-.. list-table:: Clock latency of run 15 (base revision), in ps
+.. list-table:: Clock latency of run 16 (base revision), in ps
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -140,7 +141,7 @@ Both means count the slices as one clock pin each. Over every sink of both level
 lies later, 318.0 ps at FF in run 14 against 280.1 ps over the top's registers, since the slices' own trees add
 about 140 ps. The closure therefore holds the core outputs (``tap_*`` and the core scan outputs) against an
 estimate of that whole-design mean as well, so that a detector clocked at the mean over every sink also sees hold
-met (flat check of run 15: +3.7 ps at FF, against -5.0 ps in run 14).
+met (flat check of runs 15 and 16: +3.7 ps at FF, against -5.0 ps in run 14).
 
 Resets
 ======
@@ -270,7 +271,7 @@ four cycles (``UPDATE_INTERVAL`` 4).
 Pins
 ====
 
-The 772 signal pins of run 15 (unchanged since T4, and the same in both revisions) stand as follows:
+The 772 signal pins of run 16 (unchanged since T4, and the same in both revisions) stand as follows:
 
 - North edge, M5. The sample and taps pins of each slice form one group of 70 pins, and the groups stand in slice
   order from west to east. ``clk_core`` stands between the groups of slices 3 and 4.
@@ -402,7 +403,7 @@ code, so it must be told which one the SoC carries.
 Open items
 ==========
 
-- All four sign-offs of run 15 give SIGNOFF PASS: base slice and top (top setup +5.5 ps at SS, hold +26.3 ps at
+- All four sign-offs of run 16 give SIGNOFF PASS: base slice and top (top setup +5.5 ps at SS, hold +26.3 ps at
   FF), ECO slice and ECO top (setup +5.4 ps, hold +26.3 ps). The ECO top's database is the base top's, since the
   flag paths from ``spare_out[0]`` meet hold with 86.8 ps at FF and setup with 396.2 ps at SS without a buffer.
 - At FF the ``clk_core`` sinks spread 120.3 ps across both levels (ECO revision 122.3 ps; limit 100 ps); at SS

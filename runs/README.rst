@@ -236,6 +236,29 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 156.82 x 78.57
      -
+   * - 16
+     - ``make signoff RECORD=--record`` from a clean checkout of 8be0e9d and an empty folder, left alone to its end
+       (``runs/run16.rst``); both revisions in one run, release 1.0
+     - SIGNOFF PASS (28 checks)
+     - 36,403
+     - +10.3
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 156.82 x 78.57
+     - 51.9 routed
+   * - 16 ECO
+     - run 16's base slice with both ECO patches, in the same make run
+     - SIGNOFF PASS (29 checks; sign-off hold +10.7 ps); 40 cells added, 8 removed, 0 moved
+     - 36,572
+     - +10.3
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 156.82 x 78.57
+     -
 
 .. list-table:: Top runs
    :header-rows: 1
@@ -463,6 +486,29 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 511.54 x 341.01
      - 63.0 routed
+   * - run 16
+     - run 16's, in the same make run
+     - GDS, closure with T13 (30 hold and 4 slew buffers), sign-off (SIGNOFF PASS, 29 checks), own checks, hand-off;
+       every database the same file as run 15's, the typical view with the arcs into the slices
+     - 30,218
+     - +5.5
+     - 0
+     - +24.8
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - 63.0 routed
+   * - run 16 ECO
+     - run 16's base top with the ECO slice, in the same make run
+     - ECO stage (nothing added), sign-off (SIGNOFF PASS, 30 checks), own checks, hand-off
+     - 30,218
+     - +5.4
+     - 0
+     - +24.8
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - 63.0 routed
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
@@ -489,5 +535,8 @@ Records
   for both corners, its hold repair (T11a to T11g), T11g's routed top and flat checks, and two ECO trials.
 - ``run14-t12.rst``: run 14, both levels through one ``make signoff``, the fixes of T11g's two slew misses (T12),
   and the ECO slice on run 14's base.
-- ``run15.rst``: run 15, both revisions of both levels through one ``make signoff`` (release 1.0), the core outputs
+- ``run15.rst``: run 15, both revisions of both levels through one ``make signoff`` (its worktree moved twice; run 16
+  repeated it at one commit for release 1.0), the core outputs
   held against the whole design's clock (T13), and the ECO revision on run 14's base.
+- ``run16.rst``: run 16, release 1.0: both revisions of both levels through one ``make signoff`` from a clean
+  checkout of 8be0e9d, left alone to its end; every database equal to run 15's.

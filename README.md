@@ -9,48 +9,47 @@ is ASAP7 at 1.0 GHz.
 
 ![Routed top](runs/npa_top_closed.png)
 
-The picture is the closed top of run 15: two columns of four slices facing the spine, which holds the top's own
+The picture is the closed top of run 16: two columns of four slices facing the spine, which holds the top's own
 logic, with the sample and tap pins on the north edge. `runs/npa_top_place_cells.png` shows the spine's own cells
-at placement (registers red, logic blue, hold buffers yellow; T10d's placement, which runs 12 to 15 repeat byte for
-byte), and the routed slice of run 15 is in
-`runs/npa_slice_closed.png`.
+at placement (registers red, logic blue, hold buffers yellow; T10d's placement, which runs 12 to 16 repeat byte for
+byte), and the routed slice of run 16 is in `runs/npa_slice_closed.png`.
 
 ## Release 1.0
 
-Release 1.0 is commit 43385e1. Its figures come from run 15: one `make signoff RECORD=--record` from an empty
-build folder, which built the base revision of both levels, the ECO revision on the closed base, the sign-off
-command on all four, the project's own checks on both revisions and the hand-off views of both
-(`runs/run15.rst`). The run started at 9597d09; its worktree moved to 796c46b before the first stage that reads a
-file that the commits between change (the top's closure, and the ECO top), and to 43385e1 when the hand-off stopped
-at the ECO top, which had no views of its own: 43385e1 adds them, and `make handoff` then wrote all four folders in
-the same build folder. Every stage therefore ran on the files of 43385e1. The commit of its records, 8d98d0e,
-changes only records, documents and `signoff/pending` (the row of the flat timing miss, which run 15 no longer has,
-is out); the commit after it changes the top's settings for its typical view (Open, below), which no run has taken.
+Release 1.0 is commit 8be0e9d. Its figures come from run 16: one `make signoff RECORD=--record` from a clean
+checkout of 8be0e9d and an empty build folder, left alone from start to end (`runs/run16.rst`). It built the base
+revision of both levels, the ECO revision on the closed base, ran the sign-off command on all four, the project's
+own checks on both revisions and wrote the hand-off views of both. Every database that run 15 also wrote came out
+the same file; the one new file is the top's typical view, which now holds the arcs into the slices. The commit of
+run 16's records changes only records, documents and the figures of `signoff/pending`.
 
-| level | revision | verdict of `signoff run` |
+| level | revision | verdict of `signoff run` (run 16) |
 |---|---|---|
 | `npa_slice` | base | SIGNOFF PASS, 28 checks passed |
 | `npa_top` | base | SIGNOFF PASS, 29 checks passed |
 | `npa_slice` | ECO | SIGNOFF PASS, 29 checks passed |
 | `npa_top` | ECO | SIGNOFF PASS, 30 checks passed |
 
+The make run ends in a failure all the same: its summary lists `own` and `own_eco` as not passed, for the one own
+check that misses, the flat clock skew at FF (Open, below).
+
 ## Targets and results
 
-Figures are run 15's. Timing is from sign-off at SS for setup and FF for hold, with extracted parasitics and 5%
-OCV, where sign-off is named; flow and flat figures are the project's own STA on the same parasitics. Macro timing
-rests on a typical-only view and is an estimate.
+Figures are run 16's, at commit 8be0e9d; run 15 gave the same ones. Timing is from sign-off at SS for setup and FF
+for hold, with extracted parasitics and 5% OCV, where sign-off is named; flow and flat figures are the project's own
+STA on the same parasitics. Macro timing rests on a typical-only view and is an estimate.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| clock, slice | 1.0 GHz | setup +10.3 ps at SS, hold +10.8 ps at FF (runs 11 to 15 the same to the last digit) | setup +10.3 ps, hold +10.7 ps | sign-off |
+| clock, slice | 1.0 GHz | setup +10.3 ps at SS, hold +10.8 ps at FF (runs 11 to 16 the same to the last digit) | setup +10.3 ps, hold +10.7 ps | sign-off |
 | clock, top | 1.0 GHz core, 400 MHz fabric | setup +5.5 ps at SS, hold +26.3 ps at FF | setup +5.4 ps, hold +26.3 ps | sign-off |
 | flat timing | setup and hold met across both levels, SS and FF, both modes | met everywhere: func SS setup +9.2 ps, hold +36.1 ps; func FF setup +234.2 ps, hold +3.7 ps (run 14: -5.0 ps); shift SS +319.4 ps, +36.1 ps; shift FF +567.1 ps, +10.8 ps | met everywhere: func SS +9.2 ps, +35.9 ps; func FF +235.4 ps, +4.2 ps; shift SS +319.1 ps, +35.9 ps; shift FF +567.1 ps, +10.7 ps | flat check |
 | insertion, skew | at most 595 ps, 100 ps over all flop and register-file pins | over all 44,566 core clock pins 483.8 to 566.0 ps with 82.2 ps of skew at SS (met); 120.3 ps of skew at FF, 290.9 to 411.2 ps (miss; best 110.7 ps in T11g) | over 44,582 pins 483.8 to 566.4 ps, 82.6 ps of skew at SS (met); 122.3 ps at FF (miss) | flat clock check |
 | port skew | port registers within 50 ps of their mean | 45.7 ps at SS, 30.1 ps at TT, 25.6 ps at FF over 579 port registers (limit 50 ps) | the same | sign-off |
-| S7 reserve | at least 250 ps of setup slack at SS in the base | 338.7 ps at `fraction_s7[2]` (runs 11 to 15 the same) | (the clamp now lands there; sign-off's setup holds) | `make check-s7` |
+| S7 reserve | at least 250 ps of setup slack at SS in the base | 338.7 ps at `fraction_s7[2]` (runs 11 to 16 the same) | (the clamp now lands there; sign-off's setup holds) | `make check-s7` |
 | ECO budgets | slice at most 300 cells added and 1,000 moved, top at most 100 added, clock tree frozen | | slice 40 added, 8 removed, 0 moved; top 0 added; clock tree, pins, pin order and outline unchanged (frozen) | sign-off goals and frozen |
-| slice cells | 27,000 estimated, 54,000 locked | planned size corrected to the first synthesis at `UPDATE_INTERVAL` 4: about 36,400 (36,403 in runs 9 to 15) | 36,572 synthesized | first synthesis, run 15 |
-| top own cells | 12,000 estimated, 24,000 locked | planned size corrected to the first synthesis: about 30,200 (30,218, within the 1.5 times that the size check allows) | the same netlist | run 15 |
+| slice cells | 27,000 estimated, 54,000 locked | planned size corrected to the first synthesis at `UPDATE_INTERVAL` 4: about 36,400 (36,403 in runs 9 to 16) | 36,572 synthesized | first synthesis, run 16 |
+| top own cells | 12,000 estimated, 24,000 locked | planned size corrected to the first synthesis: about 30,200 (30,218, within the 1.5 times that the size check allows) | the same netlist | run 16 |
 | throughput | updates_per_kcycle >= 250 | 250 at interval 4 (500 at interval 2) | 250 | bench workload |
 | turnaround | at most 20 cycles | 17 plus at most 2 of wait | the same | specification, bench |
 | slice outline | 12,700 to 12,960 um2 die (goal) | 158.98 x 80.73 um die, 12,834 um2; core 156.82 x 78.57 um, 46.3% at floorplan | frozen | outline check |
@@ -70,11 +69,11 @@ margin of 2.16 um all round.
 
 Closed: specification, reference model, full RTL of both levels, the top-level bench with ten runs passing at both
 update intervals, mutants and coverage, synthesis, scan, floorplan, placement, clock trees, routing and GDS of both
-levels, both ECOs (denominator clamp, diagonal saturation flag) as patches under `eco/` with their scripted stages on
-the routed base, and the hand-off views of both revisions. Run 15 gave SIGNOFF PASS at both levels of both revisions in one `make signoff` from an empty folder, with flat
-timing met in both modes at SS and FF in both revisions, and every other own check passing except the flat clock
-skew at FF. The make run therefore ends in a failure: its summary lists `own` and `own_eco` as not passed, for that
-one check.
+levels, both ECOs (denominator clamp, diagonal saturation flag) as patches under `eco/` with their scripted stages
+on the routed base, and the hand-off views of both revisions. Run 16 gave SIGNOFF PASS at both levels of both
+revisions in one `make signoff` from a clean checkout and an empty folder, with flat timing met in both modes at SS
+and FF in both revisions, and every other own check passing except the flat clock skew at FF. The make run therefore
+ends in a failure: its summary lists `own` and `own_eco` as not passed, for that one check.
 
 Since run 14, the closure holds the top's core outputs against the whole design's mean clock arrival, estimated from
 the slices' views (T13, `runs/run15.rst`): the flat check's hold at FF on `tap_data` went from -5.0 ps to
@@ -85,30 +84,21 @@ compare a database with a copy of itself.
 
 Open, each in `signoff/pending` with its figure and cause where it is a check's miss:
 
-- Flat clock skew at FF: 120.3 ps over all 44,566 core clock pins in run 15 (ECO revision 122.3 ps over 44,582;
-  limit 100 ps; best 110.7 ps in T11g, T9 115.8 ps), with 82.2 ps at SS. Three attempts have been made: chains
+- Flat clock skew at FF: 120.3 ps over all 44,566 core clock pins in runs 15 and 16 (ECO revision 122.3 ps over
+  44,582; limit 100 ps; best 110.7 ps in T11g, T9 115.8 ps), with 82.2 ps at SS. Three attempts have been made: chains
   balanced at SS (T9), 75 um repeaters judged at global route (4 ps gained for 8 ps more insertion, not taken) and
   the two-corner register shift on global routes (T11). After detailed routing the registers come 50 to 85 ps
   earlier than on global routes, and the closure's balance, which works at SS only, slows the register tree back;
   the earliest FF sink is a top register (`g_slice[1].tap_word[13]`, 290.9 ps) and the latest is in slice 7
   (411.2 ps). This is the one own check that fails, and the reason `make signoff` exits with a failure.
-- Run 15's worktree moved from 9597d09 to 796c46b and then 43385e1 during the run, before the stages that read what
-  changed (`runs/run15.rst`); the stamps of every stage equal those of a run at 43385e1, but no run has started at
-  43385e1 itself, and the make run itself ended at the ECO top's missing views before `make handoff` was run again.
-- The base top's typical Liberty view has 962 arcs against 990 at SS and FF: the settings name the slice views at SS
-  and FF only, so the TT session times no arc into a slice and the setup and hold arcs of `scan_in[0]` to
-  `scan_in[15]` are missing there. The ECO top's typical view has them (`flow/eco_abstract.tcl`). The commit after
-  the release's records names the slice's typical view in the top's settings (990 arcs in a trial session on T13's
-  top); no full run has taken it yet, and since the settings are an input of every top stage, the next run rebuilds
-  the top.
 - The slices' inputs reach up to 510 ps of slew at SS (`scan_in`, `test_mode`, `ctx_req_wdata` of slices 0 and 4)
   while the slice views tabulate their check arcs only up to 200 ps of input slew, so the top extrapolates there;
   flat timing times those pins at their real slews.
 - T13's estimate of the whole design's mean clock arrival is the flow's own: it weights each slice's view window by
   the slice's sink count, and sat 0.1 ps from the flat mean on run 14's top. The flat check, not the estimate, is
-  what judges the outputs (+3.7 ps in run 15).
-- The top's hold costs about 28,000 hold buffers (27,911 of 61,532 cells in run 15): every scan shift link leaves
-  the clock tree with 0 to 30 ps of hold at FF and the repair keeps a 55 ps margin.
+  what judges the outputs (+3.7 ps in runs 15 and 16).
+- The top's hold costs about 28,000 hold buffers (27,911 of 61,532 cells in runs 15 and 16): every scan shift link
+  leaves the clock tree with 0 to 30 ps of hold at FF and the repair keeps a 55 ps margin.
 - Slice output load limits in the views (commit a0fd7db) are out again since ade786f; no top has been routed with
   them.
 - The register files have a typical-only view, so every figure through them (slack, power, IR) is an estimate
