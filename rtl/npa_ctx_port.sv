@@ -22,9 +22,10 @@ module npa_ctx_port
   input  logic              ctx_req_last,
   input  logic [6:0]        ctx_req_addr,
 
-  // OPEN OPERATION
-  output logic              open_valid,
-  output logic [6:0]        open_ctx,
+  // CLAIMED CONTEXT
+  // An update of claim_ctx does not issue while claim_valid is set.
+  output logic              claim_valid,
+  output logic [6:0]        claim_ctx,
 
   // MACRO ACCESS
   output logic              mat_read,
@@ -54,6 +55,7 @@ module npa_ctx_port
   logic waiting_hit;      // its context is in flight in this cycle
   logic refused;
   logic accept;
+  logic open_valid;       // an operation has its first word accepted and not yet its last
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
@@ -100,7 +102,13 @@ module npa_ctx_port
   assign tap_write = accept & ctx_req_write & ctx_req_sel;
   assign valid_set = accept & ctx_req_write & ctx_req_last;
 
-  // OPEN OPERATION
+  // OPEN OPERATION AND CLAIM
+  // The context of an open operation is claimed until its last word is accepted, and that of
+  // a first word from the cycle after it arrives on the port until it is accepted. A first word
+  // is refused only while its context is in flight, and no update of it can start meanwhile, so
+  // it waits at most for the update already in flight. Outside an open operation claim_ctx
+  // follows the port, so that it holds the waiting word's context, which the top keeps on the
+  // port until the word is accepted.
   always_ff @(posedge clk_core) begin
     if (rst) begin
       open_valid <= 1'b0;
@@ -110,10 +118,12 @@ module npa_ctx_port
   end
 
   always_ff @(posedge clk_core) begin
-    if (accept & ~open_valid) begin
-      open_ctx <= ctx_req_addr;
+    if (~open_valid) begin
+      claim_ctx <= ctx_req_addr;
     end
   end
+
+  assign claim_valid = open_valid | waiting;
 
   // READ RESPONSE
   logic        read_valid;

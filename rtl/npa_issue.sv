@@ -25,8 +25,8 @@ module npa_issue
   // OCCUPIED CONTEXTS
   input  logic [15:0]             flight_valid,
   input  logic [15:0][6:0]        flight_ctx,
-  input  logic                    open_valid,
-  input  logic [6:0]              open_ctx,
+  input  logic                    claim_valid,      // the context port holds claim_ctx
+  input  logic [6:0]              claim_ctx,
 
   // ISSUE TO THE DATAPATH AND THE MACRO READ PORTS
   output logic                    issue_read,       // an update may issue, macros read issue_ctx
@@ -108,8 +108,8 @@ module npa_issue
     .ENTRIES (17)
   ) u_hold_match (
     .ctx         (hold_ctx),
-    .entry_valid ({open_valid, flight_valid}),
-    .entry_ctx   ({open_ctx, flight_ctx}),
+    .entry_valid ({claim_valid, flight_valid}),
+    .entry_ctx   ({claim_ctx, flight_ctx}),
     .hit         (hold_hit)
   );
 
@@ -117,8 +117,8 @@ module npa_issue
     .ENTRIES (17)
   ) u_arrival_match (
     .ctx         (arrival_ctx),
-    .entry_valid ({open_valid, flight_valid}),
-    .entry_ctx   ({open_ctx, flight_ctx}),
+    .entry_valid ({claim_valid, flight_valid}),
+    .entry_ctx   ({claim_ctx, flight_ctx}),
     .hit         (arrival_hit)
   );
 

@@ -126,8 +126,8 @@ module npa_slice
   logic                    port_cycle;
   logic [15:0]             flight_valid;
   logic [15:0][6:0]        flight_ctx;
-  logic                    open_valid;
-  logic [6:0]              open_ctx;
+  logic                    claim_valid;
+  logic [6:0]              claim_ctx;
 
   npa_issue #(
     .UPDATE_INTERVAL (UPDATE_INTERVAL)
@@ -147,8 +147,8 @@ module npa_slice
     .cfg_lambda_inv   (lambda_inv),
     .flight_valid     (flight_valid),
     .flight_ctx       (flight_ctx),
-    .open_valid       (open_valid),
-    .open_ctx         (open_ctx),
+    .claim_valid      (claim_valid),
+    .claim_ctx        (claim_ctx),
     .issue_read       (issue_read),
     .issue_valid      (issue_valid),
     .issue_ctx        (issue_ctx),
@@ -220,8 +220,8 @@ module npa_slice
     .ctx_req_sel        (ctx_req_sel),
     .ctx_req_last       (ctx_req_last),
     .ctx_req_addr       (ctx_req_addr),
-    .open_valid         (open_valid),
-    .open_ctx           (open_ctx),
+    .claim_valid        (claim_valid),
+    .claim_ctx          (claim_ctx),
     .mat_read           (port_mat_read),
     .tap_read           (port_tap_read),
     .mat_write          (port_mat_write),
