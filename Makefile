@@ -98,7 +98,7 @@ $(SLICE)/closed.odb: $(SLICE)/closure.stamp
 $(SLICE)/closed.gds $(SLICE)/closed.def $(SLICE)/closed.spef $(SLICE)/closed.v: $(SLICE)/closed.odb
 	@test -f $@
 
-$(SLICE)/abstract.stamp: $(SLICE)/closed.odb $(SLICE)/closed.spef flow/abstract.tcl constraints/npa_slice.sdc FORCE
+$(SLICE)/abstract.stamp: $(SLICE)/closed.odb $(SLICE)/closed.spef flow/abstract.tcl flow/view_arcs.tcl constraints/npa_slice.sdc FORCE
 	$(stamp)
 # One session for each corner, since with several loaded every view gets the slow clock to output.
 $(SLICE)/views/npa_slice.lef: $(SLICE)/abstract.stamp
@@ -177,7 +177,7 @@ $(TOP)/closed.odb: $(TOP)/closure.stamp
 $(TOP)/closed.gds $(TOP)/closed.def $(TOP)/closed.spef $(TOP)/closed.v: $(TOP)/closed.odb
 	@test -f $@
 
-$(TOP)/abstract.stamp: $(TOP)/closed.odb $(TOP)/closed.spef flow/abstract.tcl constraints/npa_top.sdc FORCE
+$(TOP)/abstract.stamp: $(TOP)/closed.odb $(TOP)/closed.spef flow/abstract.tcl flow/view_arcs.tcl constraints/npa_top.sdc FORCE
 	$(stamp)
 $(TOP)/views/npa_top.lef: $(TOP)/abstract.stamp
 	$(call run_stage,npa_top,abstract_ss,$(TOP),VIEW_CORNER=ss $(OPENROAD) flow/abstract.tcl)

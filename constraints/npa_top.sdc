@@ -50,7 +50,11 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The session that writes the top's timing views sets view_model. No port then has a driving
+# cell, because write_timing_model would count the driver's delay into every arc of the model.
+if {![info exists ::view_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ON-CHIP VARIATION

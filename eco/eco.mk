@@ -76,7 +76,7 @@ $(ECO_SLICE)/closed.gds $(ECO_SLICE)/closed.def $(ECO_SLICE)/closed.spef $(ECO_S
 	@test -f $@
 
 # One session for each corner, as for the base slice.
-$(ECO_SLICE)/abstract.stamp: $(ECO_SLICE)/closed.odb $(ECO_SLICE)/closed.spef flow/abstract.tcl constraints/npa_slice.sdc FORCE
+$(ECO_SLICE)/abstract.stamp: $(ECO_SLICE)/closed.odb $(ECO_SLICE)/closed.spef flow/abstract.tcl flow/view_arcs.tcl constraints/npa_slice.sdc FORCE
 	$(stamp)
 $(ECO_SLICE)/views/npa_slice.lef: $(ECO_SLICE)/abstract.stamp
 	$(call run_stage,npa_slice,abstract_ss,$(ECO_SLICE),VIEW_CORNER=ss $(ECO_LAUNCH) $(OPENROAD) flow/abstract.tcl)
@@ -186,7 +186,7 @@ $(ECO_TOP)/closed.gds $(ECO_TOP)/closed.def $(ECO_TOP)/closed.spef $(ECO_TOP)/cl
 # VIEWS OF THE ECO TOP
 # One session for each corner, with the ECO slice's views (flow/eco_abstract.tcl).
 $(ECO_TOP)/abstract.stamp: $(ECO_TOP)/closed.odb $(ECO_TOP)/closed.spef $(ECO_SLICE)/views/npa_slice.lef \
-		flow/eco_abstract.tcl constraints/npa_top.sdc FORCE
+		flow/eco_abstract.tcl flow/view_arcs.tcl constraints/npa_top.sdc FORCE
 	$(stamp)
 $(ECO_TOP)/views/npa_top.lef: $(ECO_TOP)/abstract.stamp
 	$(call run_stage,npa_top,abstract_ss,$(ECO_TOP),VIEW_CORNER=ss ECO_SLICE=$(ECO_SLICE) $(ECO_LAUNCH) $(OPENROAD) flow/eco_abstract.tcl)

@@ -37,9 +37,11 @@ read_constraints $sdc_file
 read_spef -corner $corner $out/closed.spef
 
 # VIEWS
-# The top's views keep the model as written (flow/abstract.tcl).
 file mkdir $out/views
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
 }
-write_timing_model -scene $corner -library_name ${design}_$role -cell_name $design $out/views/${design}_$role.lib
+set view $out/views/${design}_$role.lib
+write_timing_model -scene $corner -library_name ${design}_$role -cell_name $design $view.model
+
+source flow/view_arcs.tcl
