@@ -74,6 +74,7 @@ class SliceModel:
         self.tap_pending = None
         self.rsp_pending = []
         self.open_address = None
+        self.waiting_address = None
         self.sticky_diagonal = 0
         self.sample_cycle = None
         self.update_log = []
@@ -98,8 +99,13 @@ class SliceModel:
                 return True
         return False
 
+    def claimed_address(self):
+        if self.open_address is not None:
+            return self.open_address
+        return self.waiting_address
+
     def conflicts(self, address):
-        return self.busy_in_flight(address, False) or self.open_address == address
+        return self.busy_in_flight(address, False) or self.claimed_address() == address
 
     def can_issue(self):
         if self.interval == 2:
@@ -263,6 +269,12 @@ class SliceModel:
             else:
                 self.rsp_pending.append((self.cycle + 2, self.read_word(address, inputs.ctx_req_sel)))
             self.open_address = None if inputs.ctx_req_last else address
+
+        # A word left on the port claims its context for the next cycle, so that no new update of that context
+        # can issue ahead of it and hold it off again. The RTL takes a word in its second cycle on the port at
+        # the earliest, and the model may take it in its first, but the context is claimed from the second
+        # cycle either way, as waiting or as open.
+        self.waiting_address = inputs.ctx_req_addr if inputs.ctx_req_valid and not ready else None
 
         # write-back in S17
         for entry in [entry for entry in self.in_flight if entry["issue"] + WRITE_STAGE == self.cycle]:

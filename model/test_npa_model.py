@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "tests", "cases"))
 
 import npa_model as arith  # noqa: E402
 import gen_vectors  # noqa: E402
-from npa_slice_model import SliceModel, EVT_UPDATE, EVT_SKIP, EVT_FROZEN  # noqa: E402
+from npa_slice_model import SliceModel, EVT_UPDATE, EVT_SKIP, EVT_FROZEN, WRITE_STAGE  # noqa: E402
 from npa_top_model import (TopModel, ContextCommand, RESTORE, SAVE, OP_LAMBDA, OP_FREEZE, OP_DIRECTION,  # noqa: E402
                            OP_STATUS, STATUS_WORD_ADDRESS, status_beats, command_word)
 
@@ -468,6 +468,84 @@ def test_context_request_waits_for_update_in_flight():
     issue = model.update_log[0][0]
     assert model.cycle - 1 == issue + 17
     assert model.open_address == 9
+
+
+# CONTEXT PORT AGAINST ONE CONTEXT'S SAMPLES
+CLAIM_ADDRESS = arith.context_address(0, 0, 6)
+CLAIM_BOUND = WRITE_STAGE + 3           # update in flight, next sample's slot, second word
+
+
+def operations_against_samples(interval, spacing, offset):
+    """Save, then restore CLAIM_ADDRESS while its samples arrive every spacing cycles.
+
+    Returns the model, the [first on the port, first accepted, last accepted] cycles of both operations, the
+    save answers, the taps words with their cycles and the restored context.
+    """
+    model = slice_after_reset(interval)
+    rng = random.Random(offset)
+    restored = arith.INITIAL_CONTEXT._replace(w0=ONE // 2, w1=-ONE // 4, s=54321)
+    matrix_word, taps_word = arith.words_from_context(restored)
+    words = [
+        (0, {"ctx_req_sel": 0}),
+        (0, {"ctx_req_sel": 1, "ctx_req_last": 1}),
+        (1, {"ctx_req_write": 1, "ctx_req_sel": 0, "ctx_req_wdata": matrix_word}),
+        (1, {"ctx_req_write": 1, "ctx_req_sel": 1, "ctx_req_last": 1, "ctx_req_wdata": taps_word}),
+    ]
+    timing = [[None, None, None], [None, None, None]]
+    answers, taps = [], []
+    start = model.cycle
+    request_start = start + 200 + offset
+
+    for _ in range(200 + spacing + 400):
+        cycle = model.cycle
+        fields = {}
+        if (cycle - start) % spacing == 0:
+            fields = {"smp_valid": 1, "smp_data": arith.sample_word(0, 6, rng.randint(-511, 511))}
+        request = words[0] if words and cycle >= request_start else None
+        if request is not None:
+            operation, word = request
+            fields.update(word, ctx_req_valid=1, ctx_req_addr=CLAIM_ADDRESS)
+            if timing[operation][0] is None:
+                timing[operation][0] = cycle
+
+        out = model.step(**fields)
+
+        if request is not None and out.ctx_req_ready:
+            words.pop(0)
+            if timing[operation][1] is None:
+                timing[operation][1] = cycle
+            if word.get("ctx_req_last"):
+                timing[operation][2] = cycle
+        if out.ctx_rsp_valid:
+            answers.append(out.ctx_rsp_rdata)
+        if out.tap_valid:
+            taps.append((cycle, out.tap_data))
+    return model, timing, answers, taps, restored
+
+
+def test_context_operations_against_one_context_samples():
+    for interval, spacing in ((4, 17), (2, 18)):
+        for offset in range(spacing):
+            case = f"interval {interval}, samples every {spacing}, request offset {offset}"
+            model, timing, answers, taps, restored = operations_against_samples(interval, spacing, offset)
+            for name, (presented, first, last) in zip(("save", "restore"), timing):
+                assert last is not None and last - presented <= CLAIM_BOUND, (
+                    f"{case}: {name} on the port from cycle {presented}, last word accepted at {last}, "
+                    f"bound {CLAIM_BOUND} cycles")
+                inside = [entry[0] for entry in model.update_log if first <= entry[0] <= last]
+                assert not inside, f"{case}: update issued inside the {name} at {inside}"
+
+            # save returns one version of the context
+            save_first = timing[0][1]
+            written = [entry for entry in model.update_log if entry[0] + WRITE_STAGE < save_first]
+            assert written, case
+            assert tuple(answers) == arith.words_from_context(written[-1][4].context), case
+
+            # restore emits its taps word and feeds the next update
+            restore_last = timing[1][2]
+            assert (restore_last + 1, arith.taps_word(CLAIM_ADDRESS, restored)) in taps, case
+            later = [entry for entry in model.update_log if entry[0] > restore_last]
+            assert later and later[0][2] == restored, case
 
 
 def test_interval_4_serves_tracks_evenly():
