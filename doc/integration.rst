@@ -56,6 +56,13 @@ Note the following about these files:
   refused (``make handoff-sdc-bad`` shows both refusals).
 - A port delay in the hand-off SDC carries ``-reference_pin`` on a register clock pin of that netlist, so each SDC
   belongs to the netlist in its own folder. Its header gives the mean register arrival that it was resolved against.
+- Every arc of the Liberty views carries the SDC's 5% OCV. ``write_timing_model`` leaves the derates out, so the
+  view session measures each arc of its model again from the port with the derates and at zero clock uncertainty,
+  since the reader applies its own. Check arcs take the derated value, and delay arcs the derated change at the
+  SDC's 4 fF load, late in the slow and typical views and early in the fast one. The clock tree paths give the
+  register arrivals at that one corner, so their spread is the block's skew there.
+- The views are written with no driving cell on any port, clock ports included, so an arc starts at the pin. Each
+  check arc is a table over the input pin's slew from 0 to 200 ps.
 - ``fakeregfile_128x64`` has no layout in the kit. Its cell is empty in the GDS of both levels (checked on T4 and
   run 9), and the layout of the real macro must be merged in at its 16 placements before DRC and LVS of the chip.
 - The files of one revision belong together. The ECO top holds the ECO slice, so a top and a slice from different
@@ -177,9 +184,9 @@ alone.
 Ports and budgets
 =================
 
-Every input is constrained with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load. A budget is the
-time that the block leaves outside itself, counted from the mean clock arrival. Minimum delays are 0 ps everywhere,
-so hold is checked against a zero delay outside.
+Every input is constrained with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load, while the timing
+views leave the driver out (Hand-off views). A budget is the time that the block leaves outside itself, counted from
+the mean clock arrival. Minimum delays are 0 ps everywhere, so hold is checked against a zero delay outside.
 
 .. list-table:: Port budgets
    :header-rows: 1

@@ -12,7 +12,7 @@ set cell_lefs [list \
 set macro_lef $lef_dir/fakeregfile_128x64.lef
 
 # CELL LIBRARIES
-# Corner SS is 0.63 V and 100 C, TT 0.70 V and 0 C, FF 0.77 V and 25 C.
+# Corner SS is 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C.
 proc cell_libs {corner vts} {
   global lib_dir
   set files {}
