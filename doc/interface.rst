@@ -603,6 +603,10 @@ The top moves a context as two requests, the matrix word (``ctx_req_sel`` = 0) a
 - While no operation is open, ``ctx_req_ready`` stays low for a request whose context has an update in flight (stages
   S1 to S17). Accepting the first word opens the operation, and accepting the last word closes it. Samples of the
   context count a skip while it is open.
+- From the cycle after a first word is first presented until it is accepted, its context is claimed exactly as by an
+  open operation, and samples of the context count a skip. No update of the context issues while the word waits, so
+  the word waits at most for the update in flight. A first word first presented in cycle a is accepted no later than
+  cycle a+19 at interval 4 and a+17 at interval 2.
 
 .. list-table:: Context port latencies (request accepted in cycle c)
    :header-rows: 1
@@ -682,10 +686,10 @@ is free.
 Samples and contexts
 --------------------
 
-- A sample whose context has an update in stages S2 to S17, or an open context operation, in its issue cycle counts
-  a skip. Its history update still happens. An in-flight entry lasts from issue until the end of the write cycle, so
-  at interval 2 a sample of the same context issues again no earlier than 18 cycles after the previous issue, and it
-  reads the written words.
+- A sample whose context has, in its issue cycle, an update in stages S2 to S17, an open context operation or a first
+  word waiting on the context port counts a skip. Its history update still happens. An in-flight entry lasts from
+  issue until the end of the write cycle, so at interval 2 a sample of the same context issues again no earlier than
+  18 cycles after the previous issue, and it reads the written words.
 - A frozen track counts frozen, not skip, whether or not its context is in flight.
 - Samples one cycle apart on a top stream cannot reach the slice, because the top drops the second one and sets the
   stream's error bit. This holds for headers and payloads too. A payload that is dropped is not consumed, and the
@@ -698,15 +702,16 @@ Context operations against updates
 
 - An update already in flight when the first word of a save or restore arrives holds the first word off
   (``ctx_req_ready`` low) until the update has written. The save then reads the updated context, and a restore
-  overwrites it.
-- A sample of the context that reaches its issue check while the operation is open counts a skip. No update falls
-  between the two words, so a save returns a matching pair and a restore is not mixed with an update.
+  overwrites it. No later update of the context issues while the word waits, so the word is accepted within the
+  bound given under Context port, however often samples of the context arrive.
+- A sample of the context that reaches its issue check while the first word waits or the operation is open counts a
+  skip. No update falls between the two words, so a save returns a matching pair and a restore is not mixed with an
+  update.
 - Update and context requests do not use a macro port in the same cycle. At interval 2 they use even and odd cycles,
   and at interval 4 a request is accepted only in a cycle with no possible issue and no write.
-- A sample of the context that waits in the holding register when the first word arrives ends one of two ways. If the
-  word is held off, the sample issues first and the word waits for its write. If the word is accepted, the sample
-  meets an open operation and counts a skip. The specification does not say which, and either leaves the context
-  whole.
+- A sample of the context that waits in the holding register when the first word is presented issues only if its
+  issue attempt falls in the cycle in which the word is first presented, and the word then waits for its write. At a
+  later attempt the sample meets the claim and counts a skip.
 - A restore of a frozen track still writes the context and sends its taps word.
 
 Configuration changes

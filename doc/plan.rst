@@ -296,9 +296,9 @@ cases it counts a skip.
   before the in-flight check, so the loser counts a skip even when the winner then skips because its context is in
   flight. A skip does not restart the four-cycle spacing.
 
-The issue check compares the context of the issuing sample with every update in stages S2 to S17 and with an open
-context operation, in the cycle of issue. An entry exists from issue until the end of its write cycle, so a read never
-meets a pending write of the same context.
+The issue check compares the context of the issuing sample with every update in stages S2 to S17 and with the
+context that the context port claims (see Context port), in the cycle of issue. An entry exists from issue until the
+end of its write cycle, so a read never meets a pending write of the same context.
 
 The update's event (update, skip or frozen) leaves on ``evt_valid``, ``evt_track`` and ``evt_kind`` in the cycle after
 its decision. At interval 4 two decisions can fall in one cycle; the second event then leaves one cycle later, from a
@@ -333,6 +333,9 @@ next cycle.
   holding register.
 - First word. While no context operation is open, ``ctx_req_ready`` stays low for a request whose context has an update
   in flight (stages S1 to S17). Accepting the first word opens the operation for that context.
+- Claim. From the cycle after a first word is first presented until it is accepted, the word claims its context
+  exactly as an open operation does, so a sample of that context counts a skip at its issue attempt. No update of the
+  context can issue while the word waits, and the word therefore waits at most for the update already in flight.
 - Second word. The second word of an operation is not checked again, and the top always sends it for the same
   context as the first.
 - Open operation. Samples of that context count a skip until the operation closes. The operation closes when its
@@ -341,6 +344,17 @@ next cycle.
   taps word for the context on ``tap_valid`` and ``tap_data`` in the next cycle, so the detector receives restored taps
   even while the track is frozen. Update and restore taps never meet, since they come from write cycles of the one
   write port.
+
+A first word that is first presented in cycle a is accepted no later than cycle a + 19 at interval 4 and a + 17 at
+interval 2. The claim holds off every update of its context from a + 1, so the last one that can be in flight issues
+in cycle a at the latest and writes by a + 16. The word is refused up to that write and can be accepted from the
+next cycle.
+
+- Interval 2. Updates issue and write in even cycles, and the odd cycle after the write is a port cycle.
+- Interval 4. The next update issues at least four cycles after the one in flight, so no update writes in the three
+  cycles after its write. A cycle with an open slot and a sample in S1 or in the holding register is not a port
+  cycle. If the sample issues, the next cycle has no open slot. If it skips, the holding register is empty in the
+  next cycle, and samples arrive at least two cycles apart, so at most two of the three cycles are lost.
 
 Configuration
 -------------
