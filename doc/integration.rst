@@ -167,12 +167,15 @@ to 21 ns after ``rst_core_n`` falls, and samples in that time are handled normal
      - each its own minimum
      - both of the above
 
-Let E0 be the first rising edge of ``clk_core`` at which ``rst_core_n`` is high. After a core reset of at least the
-minimum length, the first sample accepted is the one on the port at edge E0 + 3. After a core reset alone,
-``ctx_in_ready`` rises at most 6 ``clk_fab`` cycles after E0. After a fabric reset, alone or with a core reset, it
-rises at most 12 ``clk_fab`` cycles after ``rst_fab_n`` rises. No port accepts a transfer while the logic behind it is in reset, so a word offered on
-``ctx_in`` waits. The design specification (Clocks, resets and test) gives the handshake and what each reset does
-alone.
+Let E0 be the first rising edge of ``clk_core`` at which ``rst_core_n`` is high, and F0 the first at which
+``rst_fab_n`` is high. After a core reset of at least the minimum length, the first sample accepted is the one on the
+port at edge E0 + 3, provided ``rst_fab_n`` has been high for at least 16 ns at E0. Otherwise, as when both resets
+are released together at power-up, the first sample accepted is no later than the one at F0 + 19, and earlier
+samples may be lost. After a core reset alone,
+``ctx_in_ready`` rises at most 6 ``clk_fab`` cycles after E0, and after a fabric reset alone at most 12 ``clk_fab``
+cycles after ``rst_fab_n`` rises. With both resets it rises by the later of the two bounds. No port accepts a
+transfer while the logic behind it is in reset, so a word offered on ``ctx_in`` waits. The design specification
+(Clocks, resets and test) gives the handshake and what each reset does alone.
 
 Ports and budgets
 =================
@@ -265,8 +268,8 @@ enter two-flop synchronizers and have no budget of their own. Each is bounded to
 latency.
 
 A sample on the top port in cycle t gives its taps word on the top port in cycle t+20 when it does not wait for an
-issue slot. Each stream takes at most one word every other cycle, and each slice issues at most one update every
-four cycles (``UPDATE_INTERVAL`` 4).
+issue slot. Each sample stream takes at most one word every other cycle, and each slice issues at most one update
+every four cycles (``UPDATE_INTERVAL`` 4).
 
 Pins
 ====

@@ -264,7 +264,8 @@ Taps streams
 ============
 
 A taps word leaves slice k for each update write and for each restore of a taps word. Update taps and restore taps
-come from write cycles of the one macro write port, so they cannot fall in the same cycle.
+come from write cycles of the one macro write port, so they cannot fall in the same cycle. A taps stream can carry
+words in consecutive cycles (an update's next to a restore's).
 
 .. list-table:: Taps word
    :header-rows: 1
@@ -346,7 +347,8 @@ one 48-bit FIFO entry and leaves on ``sts_*`` as two beats.
        saturation flag after the second ECO.
    * - 15:8
      - stream error
-     - bit 8+k is set by a word dropped on stream k, sticky
+     - bit 8+k is set by a word dropped on stream k, sticky. A read served two or more cycles after the dropped word
+       was on the port sees it set.
    * - 16
      - queue overflow
      - set by a status request dropped for a full queue, sticky
@@ -397,7 +399,8 @@ of each save. Bit 63 tells the two kinds of word apart.
      - 62:42 p11, 41:21 p01, 20:0 p00 (s21.16 each), 63 zero
      - 0x2000_0000_0008_0000 (P = 8 I)
    * - taps
-     - 59:42 w1, 41:24 w0 (s18.16 each), 23:0 s (u24.22), 63:60 zero
+     - 59:42 w1, 41:24 w0 (s18.16 each), 23:0 s (u24.22), 63 zero, 62:60 stored as restored and returned by a save
+       (an update writes 0)
      - 0x0000_0000_0004_0000 (w = 0, s = 0.0625)
 
 Operations
@@ -413,7 +416,10 @@ Operations
 - Framing. The engine starts only on a marked word and drops unmarked words that arrive outside a command. A command
   cut short by a marked word, or by either reset before its first slice request, is abandoned. It writes nothing and
   sets status bit 17. Once the first slice request of a command has been made, both slice words always complete, and
-  a fabric reset then only discards the answer of a save.
+  a fabric reset then only discards the answer of a save. A save is complete with its command word, so the next
+  marked word is the next command and never cuts a save short.
+- Order. Commands are carried out one at a time in the order received, so save answers leave in command order and a
+  save reads its context after every earlier restore of it has been written.
 
 Slice ports
 ===========
@@ -550,15 +556,19 @@ history, takes its context index {``cfg_dir``, track, pattern} and the configura
 freeze check. A frozen sample ends there. Any other sample issues an update, or counts a skip when its context is in
 flight or the issue rule gives it no turn.
 
-- ``UPDATE_INTERVAL`` = 2. Updates issue in even cycles of a free-running phase bit that reset clears. A sample whose
-  first S1 cycle is odd waits one cycle in the holding register.
+- ``UPDATE_INTERVAL`` = 2. Updates issue in every other cycle, and a sample whose first S1 cycle falls between two
+  issue cycles waits one cycle in the holding register. At the top ports, the sample at the first edge at which the
+  top accepts samples after a core reset (edge E0 + 3, see the design specification, Restart) and every sample an
+  even number of cycles after it issue without a wait (taps at t + 20 for a sample on the top port in cycle t). The
+  others wait one cycle (taps at t + 21).
 - ``UPDATE_INTERVAL`` = 4. An update issues no sooner than four cycles after the previous one, and a sample waits at
   most two cycles. Of a waiting and an arriving sample that compete, the one whose track was updated less recently
   wins (the waiting one on a tie of the same track) and the other counts a skip. A sample that has waited two cycles
   and still cannot issue counts a skip.
 
 Each decision gives one event on ``evt_*`` in the following cycle. At interval 4 two decisions can fall in one cycle.
-The second event then leaves one cycle later from a two-entry queue.
+The waiting sample's event then leaves first, and the arriving sample's event leaves one cycle later from a two-entry
+queue.
 
 .. list-table:: Event kinds
    :header-rows: 1
@@ -664,6 +674,9 @@ The minimum length of each reset is given once, in the design specification (Res
    * - context command in progress
      - lost, bit 17 reads 0 afterwards
      - abandoned before its first slice request (bit 17 set), else completed with the answer dropped
+   * - context command still in the context-in FIFO
+     - discarded
+     - discarded, bit 17 not set
    * - taps registers
      - reset
      - kept
@@ -672,7 +685,10 @@ A stopped FIFO side has its FIFO valid and ready low, and ``ctx_in_ready`` is lo
 With resets of at least the minimum length the ports restart at the times given in the design specification
 (Resets, Restart).
 
-- Status requests queued during a fabric reset are answered after the restart, in order.
+- Status requests queued during a fabric reset are answered after the restart, in order, unless their answers enter
+  the status FIFO before its core side stops. The core side stops at most 3 ``clk_fab`` and 4 ``clk_core`` cycles
+  after ``rst_fab_n`` falls. Answers that enter the FIFO before then are discarded with it, so a request whose
+  payload reaches the top port in that time may go unanswered.
 
 A reset shorter than its minimum but still caught by its synchronizer runs the same handshake. Only the restart
 times above assume the minimum length.
@@ -735,8 +751,8 @@ Status queue
   dropped and sets bit 16, so the requests of the highest slices are the ones lost. A dropped request gets no
   answer. The address beat tells which request each answer belongs to.
 - When a request is served in the cycle in which its counter increments, the answer carries the value as it stands
-  in that cycle, without the increment. Against a slice event the order is not specified, because the
-  specification gives no latency from ``evt_valid`` to the counter.
+  in that cycle, without the increment. An event that leaves ``evt_*`` in cycle e is counted from cycle e + 2, so a
+  read served in cycle e + 2 or later includes it and one served earlier does not.
 - While ``sts_ready`` is low, answers wait on the fabric side. The specification gives neither the FIFO depth nor
   what the queue does when the FIFO is full, so a testbench can only check that no answer is lost or reordered.
 - The slice flags are read live at serving, and the sticky bits as they stand then.
@@ -745,7 +761,8 @@ Save and restore framing
 ------------------------
 
 - A marked word inside a command cuts it short. The command is abandoned, writes nothing and sets bit 17, and the
-  marked word is taken as the next command. For a restore this covers a marked word in place of either data word.
+  marked word is taken as the next command. For a restore this covers a marked word in place of either data word. A
+  save is complete with its command word, so the marked word after it is the next command and never cuts it short.
 - Unmarked words outside a command are dropped.
 - A command with a reserved operation is dropped, and the data words after it are then dropped as words outside a
   command.
@@ -758,20 +775,24 @@ Resets in mid-transfer
 ----------------------
 
 - Sample streams. A core reset resets the stream decoders, so a header whose payload has not arrived is lost and the
-  first word accepted after the reset (at E0 + 3) is decoded afresh. A fabric reset does not touch the sample
-  streams, the configuration or the counters.
-- Status answers. An answer held on the fabric side leaves in both beats through a core reset, and answers still in
-  the FIFO or the queue are discarded. A fabric reset drops the held answer, even after its address beat has left,
-  and empties the FIFO. Requests still queued, and an answer already read on the core side, are answered after the
-  restart.
+  first word accepted after the reset (at E0 + 3 or later, see the design specification, Restart) is decoded
+  afresh. A fabric reset does not touch the sample streams, the configuration or the counters.
+- Status answers. The fabric side stops at most 3 ``clk_core`` and 4 ``clk_fab`` cycles after ``rst_core_n`` falls.
+  An answer it has taken by then leaves whole, in both beats, and answers still in the FIFO or the queue are
+  discarded. A fabric reset drops the held answer, even after its address beat has left, and empties the FIFO.
+  Requests still queued, and an answer that has not entered the FIFO when the core side stops, are answered after
+  the restart (see Reset for answers that enter the FIFO first).
 - Save answers. Both words cross as one 128-bit entry and are held whole on the fabric side, so a reset can cut an
-  answer short but never shifts a later one. A core reset lets a held answer leave and discards the rest. A fabric
-  reset drops the held answer and the answer of a save that has made its first slice request.
-- Restore commands. A fabric reset before the first slice request abandons the command (nothing written, bit 17
-  set), and data words still in the FIFO are discarded. After the first slice request both words are written. A core
-  reset loses the command together with every context, and bit 17 then reads 0.
+  answer short but never shifts a later one. A core reset lets an answer that the fabric side has taken before it
+  stops leave whole and discards the rest. A fabric reset drops the held answer and the answer of a save that has
+  made its first slice request.
+- Restore commands. A fabric reset after the engine has taken the command word and before the first slice request
+  abandons the command (nothing written, bit 17 set), and data words still in the FIFO are discarded. After the first
+  slice request both words are written. A core reset loses the command together with every context, and bit 17 then
+  reads 0.
 - ``ctx_in``. The fabric side stops ``ctx_in`` before the core logic enters reset, so no word is accepted while the
-  engine is in reset. A word offered during a reset waits until ``ctx_in_ready`` rises.
+  engine is in reset. A word offered during a reset waits until ``ctx_in_ready`` rises. A command whose words are
+  still in the context-in FIFO when a reset empties it is discarded without setting bit 17.
 - Slice context port. Once started, an operation completes both words unless the slice itself is reset. A core reset
   clears the slice's open operation together with its valid bits, so no context stays locked and a half-written
   restore reads as the initial words.

@@ -283,9 +283,12 @@ counts as frozen.
 Otherwise the sample issues an update unless its context is in flight or the issue rule gives it no turn; in both
 cases it counts a skip.
 
-- Interval 2. A free-running phase bit, cleared by reset and toggling every cycle, marks even cycles (the first
-  cycle after reset is even). Updates issue only in even cycles. A sample whose first S1 cycle is odd waits one cycle in a holding register. Samples arrive at
-  least two cycles apart (the top drops any that do not), so no two samples compete, and every sample gets its turn.
+- Interval 2. A free-running phase bit, cleared by the slice's internal reset and toggling every cycle, marks even
+  cycles. Updates issue only in even cycles. A sample whose first S1 cycle is odd waits one cycle in a holding
+  register. At the top ports, the sample at the first edge at which the top accepts samples after a core reset
+  (edge E0 + 3, see Restart) and every sample an even number of cycles after it issue without a wait, with taps at
+  t + 20 for a sample on the top port in cycle t. The others wait one cycle (taps at t + 21). Samples arrive at least
+  two cycles apart (the top drops any that do not), so no two samples compete, and every sample gets its turn.
 - Interval 4. An update issues no sooner than four cycles after the previous one. A sample that cannot issue waits in
   the holding register, for at most two cycles. When a waiting and an arriving sample compete for an issue or for the
   holding register, the one whose track was updated less recently wins and the other counts a skip (an older waiting
@@ -530,11 +533,18 @@ A fabric reset alone does the following:
 
 - It resets the holding registers behind ``sts_*`` and ``ctx_out_*``, which drops any answer they hold, including one
   whose first beat has left, and it holds ``ctx_in_ready`` low.
-- It empties all three FIFOs. The core sides are cleared after the fabric reset has ended.
+- It empties all three FIFOs. The core sides stop at most 3 ``clk_fab`` and 4 ``clk_core`` cycles after
+  ``rst_fab_n`` falls and are cleared after the fabric reset has ended. Answers that enter the status FIFO before the
+  core side stops are discarded with it, so a request whose payload reaches the top port in that time may go
+  unanswered.
 - The core logic keeps running. Counters, configuration and the slices are untouched. Queued status requests stay in
-  the queue, and an answer already read is held and pushed after the restart. A context command that has not made its
-  first slice request is abandoned and sets the abandoned-command bit. A command that has made its first slice request
-  completes both slice words, and the answer of such a save is dropped.
+  the queue, and an answer that has not entered the FIFO when the core side stops is held and pushed after the
+  restart. A context command that the engine has started and that has not made its first slice request is abandoned
+  and sets the abandoned-command bit. A command that has made its first slice request completes both slice words, and
+  the answer of such a save is dropped.
+
+With either reset, a command whose words are still in the context-in FIFO when the reset empties it is discarded
+without setting the abandoned-command bit.
 
 Minimum lengths
 ^^^^^^^^^^^^^^^
@@ -586,15 +596,23 @@ Restart
 
 With a reset of at least the minimum length, the ports restart at fixed times:
 
-- After a core reset, let E0 be the first rising edge of ``clk_core`` at which ``rst_core_n`` is high. The top's core
-  logic leaves reset after edge E0 + 2, and the first sample accepted is the one on the port at edge E0 + 3. The
-  slices leave reset after edge E0 + 3 and take that sample at E0 + 4.
+- After a core reset, let E0 be the first rising edge of ``clk_core`` at which ``rst_core_n`` is high. If
+  ``rst_fab_n`` has been high for at least 16 ns at E0, the top's core logic leaves reset after edge E0 + 2, and the
+  first sample accepted is the one on the port at edge E0 + 3. The slices leave reset after edge E0 + 3 and take that
+  sample at E0 + 4.
+- Otherwise the core logic also waits for the handshake, which clears only after the fabric reset has ended. Let F0
+  be the first rising edge of ``clk_core`` at which ``rst_fab_n`` is high. The first sample accepted is then no later
+  than the one at edge F0 + 19 (4 ``clk_fab`` + 9 ``clk_core`` after ``rst_fab_n`` rises, through the synchronizers,
+  the acknowledge, four clear cycles and the port register). Earlier samples may be lost, and the interval 2 phase is
+  not tied to E0.
 - After a core reset alone, ``ctx_in_ready`` rises at most 6 ``clk_fab`` cycles after E0 (4 ``clk_fab`` + 3
   ``clk_core``).
-- After a fabric reset, alone or with a core reset, ``ctx_in_ready`` rises at most 12 ``clk_fab`` cycles after
-  ``rst_fab_n`` rises (8 ``clk_fab`` + 8 ``clk_core`` through the synchronizers, the acknowledge, four clear cycles
-  and the restart). Until then a word offered on ``ctx_in`` waits.
-- Status requests queued during a fabric reset are answered after the restart, in order.
+- After a fabric reset alone, ``ctx_in_ready`` rises at most 12 ``clk_fab`` cycles after ``rst_fab_n`` rises
+  (8 ``clk_fab`` + 8 ``clk_core`` through the synchronizers, the acknowledge, four clear cycles and the restart).
+  With both resets, ``ctx_in_ready`` rises by the later of the two bounds. Until then a word offered on ``ctx_in``
+  waits.
+- After a fabric reset, status requests whose answers had not entered the status FIFO when its core side stopped are
+  answered after the restart, in order.
 
 Scan and clock gating
 ---------------------

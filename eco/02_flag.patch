@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 3594a0d..e826899 100644
+index 2ae6fb6..1836498 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -309,8 +309,10 @@ Requests and answers
+@@ -310,8 +310,10 @@ Requests and answers
  A status request is a header with opcode 3, and its payload is the 16-bit status address. Requests accepted in one
  cycle join an eight-entry queue in slice order. A request that finds the queue full is dropped, sets the sticky
  overflow bit (status bit 16) and gets no answer. The queue is served in order, one answer at a time. The answer
@@ -15,7 +15,7 @@ index 3594a0d..e826899 100644
  
  .. list-table:: Status answer
     :header-rows: 1
-@@ -342,8 +344,7 @@ one 48-bit FIFO entry and leaves on ``sts_*`` as two beats.
+@@ -343,8 +345,7 @@ one 48-bit FIFO entry and leaves on ``sts_*`` as two beats.
       - behaviour
     * - 7:0
       - slice flags
@@ -24,8 +24,8 @@ index 3594a0d..e826899 100644
 +     - bit k is the diagonal saturation flag of slice k (``spare_out[0]``), read live, sticky
     * - 15:8
       - stream error
-      - bit 8+k is set by a word dropped on stream k, sticky
-@@ -357,7 +358,27 @@ one 48-bit FIFO entry and leaves on ``sts_*`` as two beats.
+      - bit 8+k is set by a word dropped on stream k, sticky. A read served two or more cycles after the dropped word
+@@ -359,7 +360,27 @@ one 48-bit FIFO entry and leaves on ``sts_*`` as two beats.
       -
       - read 0
  
@@ -54,7 +54,7 @@ index 3594a0d..e826899 100644
  
  Context save and restore
  ========================
-@@ -524,7 +545,7 @@ budgets for them. The partition budgets are derived from the top's in the constr
+@@ -530,7 +551,7 @@ budgets for them. The partition budgets are derived from the top's in the constr
     * - ``spare_out``
       - 4
       - out
@@ -63,7 +63,7 @@ index 3594a0d..e826899 100644
     * - ``scan_en``
       - 1
       - in
-@@ -645,6 +666,9 @@ The minimum length of each reset is given once, in the design specification (Res
+@@ -659,6 +680,9 @@ The minimum length of each reset is given once, in the design specification (Res
     * - sticky status bits
       - cleared
       - kept
@@ -73,8 +73,8 @@ index 3594a0d..e826899 100644
     * - status request queue
       - cleared
       - kept, answered in order after the restart
-@@ -734,7 +758,8 @@ Status queue
-   specification gives no latency from ``evt_valid`` to the counter.
+@@ -755,7 +779,8 @@ Status queue
+   read served in cycle e + 2 or later includes it and one served earlier does not.
  - While ``sts_ready`` is low, answers wait on the fabric side. The specification gives neither the FIFO depth nor
    what the queue does when the FIFO is full, so a testbench can only check that no answer is lost or reordered.
 -- The slice flags are read live at serving, and the sticky bits as they stand then.
@@ -84,10 +84,10 @@ index 3594a0d..e826899 100644
  Save and restore framing
  ------------------------
 diff --git a/doc/plan.rst b/doc/plan.rst
-index c3b805a..2828979 100644
+index 0775ffb..20deb48 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -353,9 +353,9 @@ the top's configuration registers. A new value is in force from the cycle after
+@@ -370,9 +370,9 @@ the top's configuration registers. A new value is in force from the cycle after
  Outputs
  -------
  
@@ -100,7 +100,7 @@ index c3b805a..2828979 100644
  
  Top
  ===
-@@ -418,9 +418,9 @@ samples. A status request names a 16-bit status address:
+@@ -435,9 +435,9 @@ samples. A status request names a 16-bit status address:
     * - others
       - read 0
  
@@ -113,7 +113,7 @@ index c3b805a..2828979 100644
  
  Requests join an eight-entry queue. Requests of one cycle join in slice order; a request that finds the queue full
  is dropped and sets the overflow bit. The queue is served in order, one answer at a time, and the answer holds the
-@@ -682,5 +682,8 @@ Two functional ECOs follow netlist freeze, both delivered beside the base revisi
+@@ -714,5 +714,8 @@ Two functional ECOs follow netlist freeze, both delivered beside the base revisi
     already forms, and it selects a zero fraction and the exponent of the floor (ed = -2). Compare and select lie in
     series after the prefix OR and must fit in the setup slack that the base revision keeps in S7 (at least 250 ps
     at SS), so the ECO's run record gives the slack of the S7 endpoints.
@@ -281,7 +281,7 @@ index baa5382..0917675 100644
  def test_stream_drop_and_status_word():
      driver = TopDriver()
 diff --git a/rtl/npa_slice.sv b/rtl/npa_slice.sv
-index 17258d3..54765f0 100644
+index f04bf1f..9957a22 100644
 --- a/rtl/npa_slice.sv
 +++ b/rtl/npa_slice.sv
 @@ -167,6 +167,7 @@ module npa_slice
