@@ -21,6 +21,16 @@ module npa_top_tb;
   localparam int READY_AFTER_FAB = 12;       // after a fabric reset, clk_fab cycles after rst_fab_n rises
   localparam int DIRECTION_RESET = 0;        // cfg_dir after a core reset, before any set-direction packet
 
+  // CONTEXT PORT TIMING
+  localparam int CTX_IN_CYCLES = 5;          // ctx_in word to the slice port: pointer synchronizer, empty flag, request
+  localparam int FIRST_WORD_WAIT_4 = 19;     // first word presented in cycle a is accepted by a+19 at interval 4
+  localparam int FIRST_WORD_WAIT_2 = 17;     // and by a+17 at interval 2
+  localparam int LAST_WORD_CYCLES = 3;       // second request, never in the cycle after the first
+  localparam int ANSWER_CYCLES = 5;          // last read accepted to the answer FIFO push
+  localparam int RESTORE_WORDS_CYCLES = 3;   // answer pushed to the next command's first word, one word a cycle
+  localparam int CTX_OUT_CYCLES = 18;        // seven clk_fab edges to the answer's taps word on ctx_out, ready high
+  localparam int RESTORE_TAPS_CYCLES = 2;    // taps write accepted to the restore's taps word on tap_*
+
   string test_name;
   int interval = 0;
   int seed = 0;
@@ -794,6 +804,7 @@ module npa_top_tb;
   bit fab_in_reset = 0;
   bit fab_entry_pending = 0;
   int ctx_taken_cycle = 0;
+  int ctx_taken_core_cycle = 0;
   bit ready_check_armed = 0;
   int ready_deadline = 2000000000;
   int held_status_beats = 0;
@@ -1050,6 +1061,7 @@ module npa_top_tb;
     if (run_started) begin
       if (ctx_in_valid && ctx_in_ready === 1'b1) begin
         ctx_taken_cycle = fab_cycle;
+        ctx_taken_core_cycle = core_cycle;
         framer_word(ctx_in_data);
       end
       if (ctx_out_valid === 1'b1 && ctx_out_ready && answer_allow > 0) answer_allow--;

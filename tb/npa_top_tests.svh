@@ -546,6 +546,108 @@
     $display("CASE S2 first request of a save after a save of an idle context, its own context in flight");
   endtask
 
+  // Samples of one context on one stream, one every 17 cycles at interval 4 (18 at interval 2), keep an update of it
+  // in flight or about to issue in almost every cycle. A save and a restore of that context must each finish within
+  // the wait for one update. The save starts at a different phase of the sample period in each round, and the fabric
+  // takes every answer word at once, so that the bounds hold without slack for back-pressure.
+  task automatic paced_context_case();
+    int k = 2;
+    int pattern = 5;
+    int index = pattern;                             // direction 0, track 0
+    int period = interval == 2 ? 18 : 17;
+    int first_word_wait = interval == 2 ? FIRST_WORD_WAIT_2 : FIRST_WORD_WAIT_4;
+    int save_engine = CTX_IN_CYCLES + first_word_wait + LAST_WORD_CYCLES + ANSWER_CYCLES;
+    int save_bound = save_engine + CTX_OUT_CYCLES;
+    int restore_wait = first_word_wait + LAST_WORD_CYCLES + RESTORE_TAPS_CYCLES;
+    int update_bound = period + TAPS_DELAY + 2;      // a sample skipped as the restore closes, the next one, its wait
+    int worst_save = 0;
+    int worst_restore = 0;
+    int worst_update = 0;
+    int restore_bound = 0;
+    int first_sample = core_cycle + 1;
+    int stop = core_cycle + 3200;
+
+    ready_percent = 100;
+    fork
+      while (core_cycle < stop) begin
+        stream_sample(k, 0, pattern, random_noise());
+        stream_gap(period - 2);
+      end
+
+      begin
+        stream_gap(200);
+        for (int round = 0; round < period; round++) begin
+          logic [63:0] matrix = plausible_matrix_word();
+          logic [63:0] taps = plausible_taps_word();
+          int restores = restore_taps_seen[k];
+          int id;
+          int saved;
+          int answered;
+          int restore_start;
+          int restored;
+          int updated;
+          while ((core_cycle - first_sample) % period != round * 5 % period) @(negedge clk_core);
+
+          // save, and the restore right behind it
+          context_save(k, index, id);
+          saved = ctx_taken_core_cycle;
+          fork
+            begin
+              while (!save_answer_matrix.exists(id) && core_cycle <= saved + save_bound) @(negedge clk_core);
+              answered = core_cycle;
+            end
+            begin
+              context_restore(k, index, matrix, taps);
+
+              // The restore's first word reaches the slice once its last word has crossed and the engine has
+              // left the save and taken the three words.
+              restore_start = ctx_taken_core_cycle + CTX_IN_CYCLES;
+              if (saved + save_engine + RESTORE_WORDS_CYCLES > restore_start) begin
+                restore_start = saved + save_engine + RESTORE_WORDS_CYCLES;
+              end
+              while (restore_taps_seen[k] == restores && core_cycle <= restore_start + restore_wait) begin
+                @(negedge clk_core);
+              end
+              restored = core_cycle;
+
+              // next update, which the reference computes from the restored words
+              while (last_update[k][index] == NEVER && core_cycle <= restored + update_bound) @(negedge clk_core);
+              updated = core_cycle;
+            end
+          join
+
+          if (!save_answer_matrix.exists(id) || answered - saved > save_bound) begin
+            fail($sformatf("slice %0d: save of context %0d not answered within %0d cycles, samples every %0d cycles",
+                           k, index, save_bound, period));
+            break;
+          end
+          if (answered - saved > worst_save) worst_save = answered - saved;
+
+          // the restore counts from the save command, as its bound does
+          if (restore_start + restore_wait - saved > restore_bound) restore_bound = restore_start + restore_wait - saved;
+          if (restore_taps_seen[k] == restores || restored > restore_start + restore_wait) begin
+            fail($sformatf("slice %0d: no restore taps word for context %0d within %0d cycles of the save, samples every %0d",
+                           k, index, restore_start + restore_wait - saved, period));
+            break;
+          end
+          if (restored - saved > worst_restore) worst_restore = restored - saved;
+
+          if (last_update[k][index] == NEVER || updated - restored > update_bound) begin
+            fail($sformatf("slice %0d: no update of context %0d within %0d cycles of its restore", k, index,
+                           update_bound));
+            break;
+          end
+          if (updated - restored > worst_update) worst_update = updated - restored;
+        end
+      end
+    join
+    wait_quiet();
+    ready_percent = 80;
+    $display("samples %0d apart: save answer %0d (bound %0d), restore taps %0d after the save (bound %0d), update %0d (bound %0d)",
+             period, worst_save, save_bound, worst_restore, restore_bound, worst_update, update_bound);
+    $display("CASE save and restore of a context whose samples keep it busy, each within its bound");
+  endtask
+
   task automatic test_context();
     int group = 0;
     int stop;
@@ -555,6 +657,7 @@
     logic [63:0] restored_matrix [4];
     logic [63:0] restored_taps [4];
     start_run();
+    paced_context_case();
 
     // save of contexts never written
     context_save(6, 'h45, id);
