@@ -109,7 +109,7 @@ ECO_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_SLICE_DB=$(ECO_SLICE)/closed
 	CHECK_TOP_DB=$(ECO_CHECK_TOP_DB) CHECK_TOP_SPEF=$(ECO_TOP)/closed.spef CHECK_TOP_CHAINS=$(ECO_TOP)/scan_chains.rpt
 ECO_CHECKS := eco-flat-timing eco-clock-flat eco-scan-shift eco-slvt eco-outline eco-fourstate
 
-.PHONY: eco-check $(ECO_CHECKS)
+.PHONY: eco-check eco-view-flat $(ECO_CHECKS)
 
 # Flat timing of the ECO top with the ECO slice's netlist and parasitics, and the clock tree over
 # all sinks of that run.
@@ -137,6 +137,9 @@ eco-outline:
 eco-fourstate:
 	scripts/eco_tree.sh $(ECO_CHECKS_DIR)/tree > /dev/null
 	cd $(ECO_CHECKS_DIR)/tree && scripts/fourstate.sh $(CURDIR)/$(ECO_CHECKS_DIR)/fourstate
+
+eco-view-flat:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-flat $(ECO_CHECK_VARS) CHECK_TOP_VIEWS=$(ECO_TOP)/views
 
 eco-check:
 	@failed=""; \

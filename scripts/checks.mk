@@ -18,7 +18,7 @@ CHECK_CASES := $(CHECKS_DIR)/cases
 OWN_CHECKS := check-flat-timing check-clock-flat check-slvt check-outline check-fourstate check-scan-shift check-s7 \
 	check-mutant-proofs
 
-.PHONY: $(OWN_CHECKS) check-own check-own-bad check-mutant-proofs-bad
+.PHONY: $(OWN_CHECKS) check-own check-own-bad check-mutant-proofs-bad view-flat
 
 # GATE NETLISTS
 # A netlist is written again whenever its database is newer.
@@ -54,6 +54,25 @@ check-clock-flat:
 		tclsh scripts/clock_tree_flat.tcl $$report || status=1; \
 	done; \
 	exit $$status
+
+# VIEWS AGAINST FLAT TIMING
+# A report, not a check: one input setup, hold and clock-to-output arc of each clock domain, read
+# from each Liberty view of the top and measured on the flat layout at the view's corner.
+CHECK_TOP_VIEWS ?= build/top/views
+VIEW_FLAT_ARCS := smp_data[0]:clk_core:setup_rising:rise smp_data[0]:clk_core:hold_rising:rise \
+	tap_data[0]:clk_core:rising_edge:rise ctx_in_data[0]:clk_fab:setup_rising:rise \
+	ctx_in_data[0]:clk_fab:hold_rising:rise ctx_out_data[0]:clk_fab:rising_edge:rise
+view-flat:
+	@$(call check_netlist,$(CHECK_SLICE_DB),$(CHECK_SLICE_NETLIST))
+	@$(call check_netlist,$(CHECK_TOP_DB),$(CHECK_TOP_NETLIST))
+	@mkdir -p $(CHECKS_DIR)/view_flat
+	@for view in ss:slow tt:typical ff:fast; do \
+		FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
+			FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF) \
+			VIEW_CORNER=$${view%:*} VIEW_FILE=$(CHECK_TOP_VIEWS)/npa_top_$${view#*:}.lib VIEW_ARCS="$(VIEW_FLAT_ARCS)" \
+			sta -no_init -no_splash -threads 2 -exit scripts/view_flat.tcl > $(CHECKS_DIR)/view_flat/$${view%:*}.log 2>&1; \
+		grep -E '^(arc|DONE|FAIL)' $(CHECKS_DIR)/view_flat/$${view%:*}.log || echo "FAIL view against flat $${view%:*}: no report"; \
+	done
 
 # CELLS AND OUTLINE
 check-slvt:
