@@ -20,4 +20,12 @@ if {$corner eq "ss"} {
 set view $out/views/${design}_$role.lib
 write_timing_model -scene $corner -library_name ${design}_$role -cell_name $design $view.model
 
+set block_views {}
+if {[info exists extra_libs]} {
+  foreach {lib_corner lib} $extra_libs {
+    if {$lib_corner eq $corner} {
+      lappend block_views $lib
+    }
+  }
+}
 source flow/view_arcs.tcl

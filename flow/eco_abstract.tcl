@@ -44,4 +44,5 @@ if {$corner eq "ss"} {
 set view $out/views/${design}_$role.lib
 write_timing_model -scene $corner -library_name ${design}_$role -cell_name $design $view.model
 
+set block_views [list $slice_view]
 source flow/view_arcs.tcl

@@ -36,6 +36,51 @@ proc model_groups {file} {
 }
 set model_arcs [model_groups $view.model]
 
+# HARD BLOCKS
+# The clock tree paths of each block view that the session reads (block_views), by cell and
+# clock pin.
+proc block_tree_paths {file} {
+  set trees {}
+  set input [open $file]
+  set cell ""
+  set pin ""
+  set type ""
+  set edge ""
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*cell\s*\("?([^")]+)"?\)} $line -> cell]} {
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+    } elseif {$type in {min_clock_tree_path max_clock_tree_path} && $edge ne "" &&
+              [regexp {^\s*values\("([^"]+)"\)} $line -> value]} {
+      dict set trees $cell $pin $type $edge [string trim $value]
+      set edge ""
+    }
+  }
+  close $input
+  set result {}
+  dict for {cell pins} $trees {
+    dict for {pin types} $pins {
+      foreach type {min_clock_tree_path max_clock_tree_path} {
+        foreach edge {rise fall} {
+          if {![dict exists $types $type $edge]} {
+            error "$file: $cell/$pin has no $type $edge"
+          }
+        }
+      }
+      lappend result $cell $pin $types
+    }
+  }
+  return $result
+}
+set block_trees {}
+if {[info exists block_views]} {
+  foreach block_view $block_views {
+    lappend block_trees {*}[block_tree_paths $block_view]
+  }
+}
+
 set check_types {setup_rising setup_falling hold_rising hold_falling}
 set delay_types {rising_edge falling_edge}
 set tree_types {min_clock_tree_path max_clock_tree_path}
@@ -161,20 +206,47 @@ proc measure_arcs {groups delay_kind slews} {
     # write_timing_model takes the earliest register early and the latest late. The view gets
     # both late in the slow and typical views and both early in the fast one instead, so that
     # their spread is the skew at one corner and matches the reader's own arrivals. A falling
-    # arrival counts from the falling edge.
-    set sinks [all_registers -clock_pins -clock $clock]
+    # arrival counts from the falling edge. A hard block's clock pin counts with the clock tree
+    # paths of its own view added. write_timing_model picks that pin by the sum but writes the
+    # top's part alone, so the model's figure is checked that way and the view takes the sum.
+    set sinks {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      lappend sinks [list $pin {rise 0.0 fall 0.0} {rise 0.0 fall 0.0}]
+    }
+    foreach {cell clock_pin trees} $::block_trees {
+      foreach instance [get_cells -quiet -hierarchical -filter "ref_name == $cell"] {
+        set pin [get_pins -quiet [get_full_name $instance]/$clock_pin]
+        if {$pin eq "" || $clock_name ni [lmap pin_clock [get_property $pin clocks] {get_full_name $pin_clock}]} continue
+        lappend sinks [list $pin [dict get $trees min_clock_tree_path] [dict get $trees max_clock_tree_path]]
+      }
+    }
     if {[llength $sinks]} {
       foreach edge {rise fall} {
         set edge_time [expr {$edge eq "rise" ? 0.0 : $period / 2.0}]
-        set early [lmap sink $sinks {get_property $sink arrival_min_$edge}]
-        set late [lmap sink $sinks {get_property $sink arrival_max_$edge}]
-        set corner_arrival [lmap sink $sinks {get_property $sink arrival_${delay_kind}_$edge}]
-        dict set arcs $clock_name $clock_name min_clock_tree_path $edge [expr {[tcl::mathfunc::min {*}$early] - $edge_time}]
-        dict set arcs $clock_name $clock_name max_clock_tree_path $edge [expr {[tcl::mathfunc::max {*}$late] - $edge_time}]
-        dict set arcs $clock_name $clock_name view_min_clock_tree_path $edge \
-          [expr {[tcl::mathfunc::min {*}$corner_arrival] - $edge_time}]
-        dict set arcs $clock_name $clock_name view_max_clock_tree_path $edge \
-          [expr {[tcl::mathfunc::max {*}$corner_arrival] - $edge_time}]
+        set early_total {}
+        set late_total {}
+        set early_pin {}
+        set late_pin {}
+        set view_early {}
+        set view_late {}
+        foreach sink $sinks {
+          lassign $sink pin internal_min internal_max
+          set early [expr {[get_property $pin arrival_min_$edge] - $edge_time}]
+          set late [expr {[get_property $pin arrival_max_$edge] - $edge_time}]
+          set corner_arrival [expr {[get_property $pin arrival_${delay_kind}_$edge] - $edge_time}]
+          lappend early_total [expr {$early + [dict get $internal_min $edge]}]
+          lappend late_total [expr {$late + [dict get $internal_max $edge]}]
+          lappend early_pin $early
+          lappend late_pin $late
+          lappend view_early [expr {$corner_arrival + [dict get $internal_min $edge]}]
+          lappend view_late [expr {$corner_arrival + [dict get $internal_max $edge]}]
+        }
+        set first [lindex [lsort -real -indices $early_total] 0]
+        set last [lindex [lsort -real -decreasing -indices $late_total] 0]
+        dict set arcs $clock_name $clock_name min_clock_tree_path $edge [lindex $early_pin $first]
+        dict set arcs $clock_name $clock_name max_clock_tree_path $edge [lindex $late_pin $last]
+        dict set arcs $clock_name $clock_name view_min_clock_tree_path $edge [tcl::mathfunc::min {*}$view_early]
+        dict set arcs $clock_name $clock_name view_max_clock_tree_path $edge [tcl::mathfunc::max {*}$view_late]
       }
     }
   }
