@@ -60,7 +60,8 @@ Note the following about these files:
   view session measures each arc of its model again from the port with the derates and at zero clock uncertainty,
   since the reader applies its own. Check arcs take the derated value, and delay arcs the derated change at the
   SDC's 4 fF load, late in the slow and typical views and early in the fast one. The clock tree paths give the
-  register arrivals at that one corner, so their spread is the block's skew there.
+  earliest and latest clock arrival at that one corner, so their spread is the block's skew there. At the top they
+  include the slices' own trees, which ``write_timing_model`` leaves out.
 - The views are written with no driving cell on any port, clock ports included, so an arc starts at the pin. Each
   check arc is a table over the input pin's slew from 0 to 200 ps.
 - ``fakeregfile_128x64`` has no layout in the kit. Its cell is empty in the GDS of both levels (checked on T4 and
