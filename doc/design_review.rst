@@ -178,6 +178,20 @@ These were found by probing the design after the reviews.
        so its first word reaches the slice port in the cycle the update issues. The RTL passes. The copy without
        the term fails at interval 2 with ``unexpected taps word`` and a save that matches no whole version.
      - bench run test=context (restore against a same-cycle issue), at both intervals
+   * - P3
+     - At interval 4 a save or restore of a context never starts while samples of that context arrive 17 cycles
+       apart. The first word is refused while the context is in flight, and in the cycle after the update's write
+       the next sample is in S1 with an open slot, so it issues and the context is in flight again. Every later
+       command on ``ctx_in`` waits behind it. At interval 2 the odd port cycles leave the word its turn.
+     - serious
+     - Fixed in ``npa_ctx_port``. From the cycle after a first word reaches the port until it is accepted it claims
+       its context as an open operation does, so a sample of that context counts a skip and the word waits at
+       most for the update already in flight (design specification, Context port). Before the fix::
+
+         ERROR core cycle 370 fab cycle 148: slice 2: save of context 5 not answered within 50 cycles, samples every 17 cycles
+
+     - bench run test=context (save and restore of a context whose samples arrive every 17 cycles, 18 at
+       interval 2, at every phase of the sample period), at both intervals; model self-test
    * - M1
      - Slice mutant 13 (``npa_saturate``, line 24, ``~negative`` stuck at 0 in the clamp of ``pi0``) survives the
        bench. It changes ``pi0`` only at the positive clamp, which needs p00 n1 + p01 n2 + 1024 of at least 2^30.
