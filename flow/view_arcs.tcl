@@ -121,6 +121,31 @@ set view_input_slews {0 20 50 100 200}
 # T10 keeps T9's views so that the broadcast placement is judged alone; the limit comes back once
 # a top has run with it.
 
+# A search from a port that names no endpoint visits every endpoint of the design, about a
+# second on the top for each arc. The search is therefore limited to the port's fan-out
+# endpoints, and the worst path of the group's clock is taken. A capture at the falling edge
+# keeps the search by clock edge.
+proc check_path {pin edge delay capture clock} {
+  if {$capture eq "-fall_to"} {
+    return [lindex [find_timing_paths -path_delay $delay -${edge}_from [get_ports $pin] -fall_to $clock \
+                      -sort_by_slack -group_path_count 1] 0]
+  }
+  set endpoints [get_fanout -from [get_ports $pin] -endpoints_only -flat]
+  if {![llength $endpoints]} {
+    return ""
+  }
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -${edge}_from [get_ports $pin] -to $endpoints \
+                  -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
+    set end_clock [get_property $path endpoint_clock]
+    if {$end_clock eq "" || [get_full_name $end_clock] ne [get_full_name $clock]} continue
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 # A check arc counts from the capture edge and a delay arc from the launch edge. Ports are
 # launched and captured at the clock's rising edge with zero delay outside, so a setup capture
 # is a period (or half a period for a falling edge) after the launch, and a hold capture a
@@ -163,8 +188,7 @@ proc measure_arcs {groups delay_kind slews} {
         set delay [expr {$check eq "setup" ? "max" : "min"}]
         set setup_edge [expr {$clock_edge eq "rising" ? $period : $period / 2.0}]
         foreach edge {rise fall} {
-          set path [lindex [find_timing_paths -path_delay $delay -${edge}_from [get_ports $pin] $capture $clock \
-                              -sort_by_slack -group_path_count 1] 0]
+          set path [check_path $pin $edge $delay $capture $clock]
           if {$path eq ""} continue
           set slack [get_property $path slack]
           if {$check eq "setup"} {
