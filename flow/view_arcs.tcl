@@ -234,15 +234,18 @@ proc measure_arcs {groups delay_kind slews} {
     # paths of its own view added. write_timing_model picks that pin by the sum but writes the
     # top's part alone, so the model's figure is checked that way and the view takes the sum.
     set sinks {}
-    foreach pin [all_registers -clock_pins -clock $clock] {
-      lappend sinks [list $pin {rise 0.0 fall 0.0} {rise 0.0 fall 0.0}]
-    }
+    set block_pins {}
     foreach {cell clock_pin trees} $::block_trees {
       foreach instance [get_cells -quiet -hierarchical -filter "ref_name == $cell"] {
         set pin [get_pins -quiet [get_full_name $instance]/$clock_pin]
         if {$pin eq "" || $clock_name ni [lmap pin_clock [get_property $pin clocks] {get_full_name $pin_clock}]} continue
         lappend sinks [list $pin [dict get $trees min_clock_tree_path] [dict get $trees max_clock_tree_path]]
+        dict set block_pins [get_full_name $pin] 1
       }
+    }
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      if {[dict exists $block_pins [get_full_name $pin]]} continue
+      lappend sinks [list $pin {rise 0.0 fall 0.0} {rise 0.0 fall 0.0}]
     }
     if {[llength $sinks]} {
       foreach edge {rise fall} {
