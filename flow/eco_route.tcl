@@ -163,8 +163,13 @@ proc eco_legalize {} {
         if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
           lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
           odb::dbInst_destroy $inst
+          set inst ""
           break
         }
+      }
+      if {$inst ne "" && [info exists ::eco_lock_fillers] && $::eco_lock_fillers} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
     } elseif {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
         [$inst getName] ni $::eco_relieved_cells} {
@@ -258,15 +263,19 @@ proc named_nets {text} {
   set block [ord::get_db_block]
   set nets {}
   foreach word [regexp -all -inline {[^\s(),:']+} $text] {
+    set escaped $word
     set net [$block findNet $word]
     if {$net eq "NULL"} {
       set word [string map {\\ {}} $word]
       set net [$block findNet $word]
     }
-    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && [set iterm [$inst findITerm $pin]] ne "NULL"} {
-        set net [$iterm getNet]
+    # A pin's instance keeps its escapes in the database, as in u_datapath.g_matrix_pipe\[13\].
+    foreach name [list $word $escaped] {
+      if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $name -> inst_name pin]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [set iterm [$inst findITerm $pin]] ne "NULL"} {
+          set net [$iterm getNet]
+        }
       }
     }
     if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {

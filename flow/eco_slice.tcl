@@ -148,6 +148,9 @@ for {set round 0} {$round < 3} {incr round} {
 # found none: the places looked up lie inside the outlines of new cells (eco_2, eco_35, diagonal_flag), where
 # the new nets meet wires of existing ones (runs/run13-t11.rst).
 set ::eco_spread_cells $::eco_new_cells
+# The fillers outside the lifted boxes stay where they are. On run 17's base the legalizer moved
+# some of them aside for new cells and then found no place for two (DPL-0036), so they are locked.
+set ::eco_lock_fillers 1
 eco_legalize
 set rerouted [eco_changed_nets]
 set crossing [eco_crossing_nets]
