@@ -414,6 +414,10 @@ code, so it must be told which one the SoC carries.
 Open items
 ==========
 
+- The hand-off folders that exist are release 1.0's (run 16). They carry the context port fault that the current RTL
+  mends (a save or restore of a context held off by its samples at interval 4) and top views without OCV and with
+  the port driver counted in. The current commit's layout has not closed at the top, so it has no hand-off folders
+  yet, and the notes on views above describe what ``make handoff`` writes from it.
 - All four sign-offs of run 16 give SIGNOFF PASS: base slice and top (top setup +5.5 ps at SS, hold +26.3 ps at
   FF), ECO slice and ECO top (setup +5.4 ps, hold +26.3 ps). The ECO top's database is the base top's, since the
   flag paths from ``spare_out[0]`` meet hold with 86.8 ps at FF and setup with 396.2 ps at SS without a buffer.

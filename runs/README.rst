@@ -259,6 +259,30 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 156.82 x 78.57
      -
+   * - 17
+     - ``make signoff RECORD=--record`` from a clean checkout of 39adca8 (worktree moved to a5ef0b2 and 9790c12 for the
+       top's views), then the sign-off targets at a444948 on the same folder (``runs/run17.rst``); the context
+       port's claim
+     - SIGNOFF PASS (28 checks)
+     - 36,472
+     - +6.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 156.87 x 78.57
+     - 51.8 routed
+   * - 17 ECO
+     - run 17's base slice with both ECO patches, in the same make runs
+     - ECO route stopped: 151 cells added, 113 routing violations left
+     -
+     -
+     -
+     -
+     -
+     - 113
+     - 156.87 x 78.57
+     -
 
 .. list-table:: Top runs
    :header-rows: 1
@@ -509,6 +533,18 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 511.54 x 341.01
      - 63.0 routed
+   * - run 17
+     - run 17's, in the same make runs
+     - closure (flow setup WNS and hold at its end); closure_hold stopped with 132 routing violations around the
+       wires of ``net7`` and ``net8`` after its 10 slew buffers
+     - 30,226
+     - +18.0
+     - 0
+     - +26.4
+     - 0
+     - 132
+     - 511.54 x 341.01
+     - 63.0 routed
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
@@ -540,3 +576,5 @@ Records
   held against the whole design's clock (T13), and the ECO revision on run 14's base.
 - ``run16.rst``: run 16, release 1.0: both revisions of both levels through one ``make signoff`` from a clean
   checkout of 8be0e9d, left alone to its end; every database equal to run 15's.
+- ``run17.rst``: run 17, the context port's claim and the top's views with OCV: the slice passes sign-off, the top
+  stops in its hold stage's routing and the ECO slice in its route.

@@ -9,7 +9,7 @@ is ASAP7 at 1.0 GHz.
 
 ![Routed top](runs/npa_top_closed.png)
 
-The picture is the closed top of run 16: two columns of four slices facing the spine, which holds the top's own
+The picture is the closed top of run 16, release 1.0: two columns of four slices facing the spine, which holds the top's own
 logic, with the sample and tap pins on the north edge. `runs/npa_top_place_cells.png` shows the spine's own cells
 at placement (registers red, logic blue, hold buffers yellow; T10d's placement, which runs 12 to 16 repeat byte for
 byte), and the routed slice of run 16 is in `runs/npa_slice_closed.png`.
@@ -33,9 +33,39 @@ run 16's records changes only records, documents and the figures of `signoff/pen
 The make run ends in a failure all the same: its summary lists `own` and `own_eco` as not passed, for the one own
 check that misses, the flat clock skew at FF (Open, below).
 
+## Since release 1.0
+
+Commit a444948 and the records after it differ from release 1.0 in three ways, and their layout is not signed off:
+
+- The slice's context port claims the context of a first request word that waits, as it does for an open
+  operation (design specification, Context port). At `UPDATE_INTERVAL` 4, samples of one context 17 cycles apart
+  held a save or restore of that context off without bound in release 1.0, and every later context command with
+  it. The bench's context run now has that case at both intervals (fails on release 1.0's RTL), and the model
+  self-test has it too.
+- The Liberty views of the top, in both revisions, are measured again with the SDC's 5% OCV, as the slice's were,
+  and are written without a driving cell on any port (`flow/view_arcs.tcl`, `doc/integration.rst`, Hand-off views).
+  Their clock tree paths include the slices' own trees. Release 1.0's top views have neither.
+- The specification, the interface and the integration notes state twelve more points of reset, event, framing
+  and data-word behaviour that they left open or gave wrongly.
+
+Run 17 laid the base out again from this RTL (`runs/run17.rst`). The slice passed sign-off. The top did not close
+and the ECO revision was not built, so there are no hand-off views of this commit yet:
+
+| level | revision | run 17 |
+|---|---|---|
+| `npa_slice` | base | SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells |
+| `npa_top` | base | routed (flow setup WNS +21.2 ps at SS), closure stopped: after the hold stage's 10 slew buffers the router left 132 violations around the wires of two long nets (`net7`, `net8`) |
+| `npa_slice` | ECO | ECO stage stopped: 151 cells added (release 1.0: 40), 113 routing violations left after two rounds |
+| `npa_top` | ECO | not run |
+
+The two stops of run 17's first invocation, a routing message that named a pin with escapes and two fillers that
+the ECO's legalizer pushed out, are mended in a444948. What stops the top and the ECO slice now has not been
+found. Release 1.0 (8be0e9d, below) remains the signed-off design, with the context port fault and views without
+OCV.
+
 ## Targets and results
 
-Figures are run 16's, at commit 8be0e9d; run 15 gave the same ones. Timing is from sign-off at SS for setup and FF
+The table is release 1.0's. Figures are run 16's, at commit 8be0e9d; run 15 gave the same ones. Timing is from sign-off at SS for setup and FF
 for hold, with extracted parasitics and 5% OCV, where sign-off is named; flow and flat figures are the project's own
 STA on the same parasitics. Macro timing rests on a typical-only view and is an estimate.
 
@@ -67,7 +97,7 @@ margin of 2.16 um all round.
 
 ## Status
 
-Closed: specification, reference model, full RTL of both levels, the top-level bench with ten runs passing at both
+Closed for release 1.0: specification, reference model, full RTL of both levels, the top-level bench with ten runs passing at both
 update intervals, mutants and coverage, synthesis, scan, floorplan, placement, clock trees, routing and GDS of both
 levels, both ECOs (denominator clamp, diagonal saturation flag) as patches under `eco/` with their scripted stages
 on the routed base, and the hand-off views of both revisions. Run 16 gave SIGNOFF PASS at both levels of both
@@ -84,6 +114,19 @@ compare a database with a copy of itself.
 
 Open, each in `signoff/pending` with its figure and cause where it is a check's miss:
 
+- The layout of the current RTL and views (Since release 1.0, above): run 17's top stopped in its closure and its
+  ECO slice in the ECO route, so neither revision of the current commit has a signed-off top or hand-off views,
+  and no `make signoff` from a clean checkout of it has run to its end. The project's view-against-flat report
+  (`make view-flat`, one setup, hold and clock-to-output arc of each view and clock domain against the flat layout)
+  has not been run on a closed top.
+- The bench's case of a save and a restore against samples every 17 cycles reaches first-word waits of 2 to 17
+  cycles at the slice port, not the 19 that the specification allows at interval 4, and the restore's first word
+  is never held off in it.
+- The model's port cycle at interval 4 counts only samples that are not frozen, while the RTL's also counts a
+  frozen one, so in a cycle with an open slot the model may take a request word that the RTL holds one cycle.
+- The top views' check of their clock tree paths against the model relies on a reading of how
+  `write_timing_model` picks its pin (by the sum with a block's own tree, writing the top's part alone), taken
+  from trials on run 17's synthesized, placed and clock-tree tops; it has not been seen on a closed top.
 - Flat clock skew at FF: 120.3 ps over all 44,566 core clock pins in runs 15 and 16 (ECO revision 122.3 ps over
   44,582; limit 100 ps; best 110.7 ps in T11g, T9 115.8 ps), with 82.2 ps at SS. Three attempts have been made: chains
   balanced at SS (T9), 75 um repeaters judged at global route (4 ps gained for 8 ps more insertion, not taken) and
@@ -129,7 +172,8 @@ four, the project's own checks on both revisions (`make check-own` and `make eco
 each check failing on its bad input, and the own checks include formal proofs that the two surviving slice mutants
 agree with their modules under the slice's input contract), and writes the hand-off views of both revisions
 (`make handoff`: GDS, LEF, Liberty for three corners, netlist, SPEF and stand-alone SDC of each level and revision
-in `build/handoff/`). `doc/integration.rst` describes the block for integration, and `doc/pin_order.rst` (generated
+in `build/handoff/`). `make view-flat` and `make eco-view-flat`, after it, compare arcs of the top's views with
+the flat layout. `doc/integration.rst` describes the block for integration, and `doc/pin_order.rst` (generated
 by `make pin-table`) its pins.
 
 | folder | contents |
