@@ -90,10 +90,20 @@ The top routed and closed its setup and hold in the closure stage::
 ``closure_hold`` found no hold buffer to add and put in 10 slew buffers (26 standard cell pins on 11 nets over its
 288 ps target). Routing them, the router met ``DRT-1231`` on the ``SE`` pin of
 ``g_slice[0].u_counters.g_track[2].g_kind[1].stored[2]``, and the mended handler destroyed the wires of its scan
-enable net (``net1543``). The next route went from 379 to 132 violations and stayed there; round 1 then destroyed
-the wires of the 16 nets named, and round 2 stood at 133. Most markers are shorts and end-of-line spacing on M3 to
-M5 along long wires of ``net7`` (74 markers) and ``net8`` (41), which the router does not clear. When the session
-ended the stage had not finished, so the top has no closed database, views or sign-off in run 17.
+enable net (``net1543``). The next route went from 379 to 132 violations and stayed there. Round 1 destroyed the
+wires of the 16 nets named, round 2 left the same 132 on the same nets, and the full detailed route that follows
+left 132 as well. Most markers are shorts and end-of-line spacing on M3 to M5 along long wires of ``net7`` (74
+markers) and ``net8`` (41), which the router does not clear. The full route had also moved the clock wiring, so the
+stage's last report was far from the closure's::
+
+    timing: setup WNS 87.9 ps, TNS 0.0 ps at SS; hold WNS -44.7 ps at FF
+    clock: 5510 sinks, insertion 324.1 to 495.3 ps and skew 171.2 ps at SS, skew 117.9 ps at FF
+    Error: closure_hold.tcl, 256 132 routing violations remain after the hold buffers
+
+The top therefore has no closed database, views or sign-off in run 17. Invocation 2 ended there (19:32) with make's
+failure, and its ``make handoff``, which would have started the top's closure again, was stopped after writing the
+slice's stand-alone SDC files. Where the ``SE`` pin lost its access, and whether a slew buffer placed beside that
+flop is the cause, has not been examined.
 
 The ECO slice, on run 17's base, takes 151 new cells (run 16: 40), because the base synthesis changed with the
 context port and the patch follows it::

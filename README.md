@@ -54,7 +54,7 @@ and the ECO revision was not built, so there are no hand-off views of this commi
 | level | revision | run 17 |
 |---|---|---|
 | `npa_slice` | base | SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells |
-| `npa_top` | base | routed (flow setup WNS +21.2 ps at SS), closure stopped: after the hold stage's 10 slew buffers the router left 132 violations around the wires of two long nets (`net7`, `net8`) |
+| `npa_top` | base | routed and closed by the flow's repair (setup +18.0 ps at SS, hold +26.4 ps at FF); the hold stage stopped: routing its 10 slew buffers, the router left 132 violations around the wires of two long nets (`net7`, `net8`), also after a full detailed route |
 | `npa_slice` | ECO | ECO stage stopped: 151 cells added (release 1.0: 40), 113 routing violations left after two rounds |
 | `npa_top` | ECO | not run |
 
