@@ -102,8 +102,11 @@ stage's last report was far from the closure's::
 
 The top therefore has no closed database, views or sign-off in run 17. Invocation 2 ended there (19:32) with make's
 failure, and its ``make handoff``, which would have started the top's closure again, was stopped after writing the
-slice's stand-alone SDC files. Where the ``SE`` pin lost its access, and whether a slew buffer placed beside that
-flop is the cause, has not been examined.
+slice's stand-alone SDC files. ``net7``, ``net8`` and ``net3`` do not exist in the routed database, so they are nets of the
+stage's new slew buffers. The markers of ``net8`` are shorts on M5 with a tie-low net (``_28455_``, driven by
+``_52553_``) in boxes of about 0.02 x 0.13 um every 4 um at x = 257.23 um, the size and pitch of slice pins, so the
+new net runs along a column of slice pins. Release 1.0's hold stage put in 4 slew buffers and routed them clean.
+Where the ``SE`` pin lost its access has not been examined.
 
 The ECO slice, on run 17's base, takes 151 new cells (run 16: 40), because the base synthesis changed with the
 context port and the patch follows it::

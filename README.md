@@ -59,8 +59,9 @@ and the ECO revision was not built, so there are no hand-off views of this commi
 | `npa_top` | ECO | not run |
 
 The two stops of run 17's first invocation, a routing message that named a pin with escapes and two fillers that
-the ECO's legalizer pushed out, are mended in a444948. What stops the top and the ECO slice now has not been
-found. Release 1.0 (8be0e9d, below) remains the signed-off design, with the context port fault and views without
+the ECO's legalizer pushed out, are mended in a444948. At the top, the shorts that remain lie between the nets of
+new slew buffers and a tie-low net along a column of slice pins on M5 (`runs/run17.rst`); what stops the ECO slice
+has not been examined. Release 1.0 (8be0e9d, below) remains the signed-off design, with the context port fault and views without
 OCV.
 
 ## Targets and results
