@@ -49,20 +49,20 @@ Commit a444948 and the records after it differ from release 1.0 in three ways, a
   and data-word behaviour that they left open or gave wrongly.
 
 Run 17 laid the base out again from this RTL (`runs/run17.rst`). The slice passed sign-off. The top did not close
-and the ECO revision was not built, so there are no hand-off views of this commit yet:
+and neither did the ECO slice, so there are no hand-off views of this commit yet:
 
 | level | revision | run 17 |
 |---|---|---|
 | `npa_slice` | base | SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells |
 | `npa_top` | base | routed and closed by the flow's repair (setup +18.0 ps at SS, hold +26.4 ps at FF); the hold stage stopped: routing its 10 slew buffers, the router left 132 violations around the wires of two long nets (`net7`, `net8`), also after a full detailed route |
-| `npa_slice` | ECO | ECO stage stopped: 151 cells added (release 1.0: 40), 113 routing violations left after two rounds |
+| `npa_slice` | ECO | ECO stage stopped: 151 cells added (release 1.0: 40), 113 routing violations left after two rounds and a full detailed route |
 | `npa_top` | ECO | not run |
 
 The two stops of run 17's first invocation, a routing message that named a pin with escapes and two fillers that
 the ECO's legalizer pushed out, are mended in a444948. At the top, the shorts that remain lie between the nets of
 new slew buffers and a tie-low net along a column of slice pins on M5 (`runs/run17.rst`); what stops the ECO slice
-has not been examined. Release 1.0 (8be0e9d, below) remains the signed-off design, with the context port fault and views without
-OCV.
+has not been examined. Release 1.0 (8be0e9d, below) remains the signed-off design, with the context port fault
+and views without OCV.
 
 ## Targets and results
 
