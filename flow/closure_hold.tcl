@@ -116,17 +116,137 @@ set worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
 set slew_pins 0
 set slew_nets {}
 set keep_nets {}
+set slew_candidates {}
+proc slew_violators {} {
+  tee -variable report -quiet {report_check_types -max_slew -violators -scenes ss}
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
 if {[info exists closure_slew_target_ps]} {
   set_max_transition $closure_slew_target_ps [current_design]
-  tee -variable slew_report -quiet {report_check_types -max_slew -violators -scenes ss}
   tee -quiet -file $out/closure_hold_slew_start.rpt {report_check_types -max_slew -violators -scenes ss}
-  foreach line [split $slew_report \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  foreach name [slew_violators] {
     set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
-    set net_name [get_full_name $net]
+    set net_name [get_full_name [get_nets -of_objects $pin]]
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
       lappend keep_nets $net_name
+    } elseif {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      # A net held by case analysis (the test_mode port tree) is not timed, and the resizer does
+      # not see its slew either.
+      lappend keep_nets $net_name
+    } elseif {[get_property $pin slack_max] >= $closure_slew_setup_keep_ps && $net_name ni $slew_candidates} {
+      lappend slew_candidates $net_name
+    }
+  }
+}
+
+if {$worst >= 0 && ![llength $slew_candidates]} {
+  restore_core_outputs
+  set worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
+    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
+  }]]
+  puts [format "closure hold: no hold miss on the closed database (worst %.1f ps), no buffer added" $worst]
+  write_figures $out/closure_hold_summary.rpt [dict create hold_buffers 0 slew_buffers 0 drivers_upsized 0 hold_wns_ps $worst]
+  exit
+}
+puts [format "closure hold: worst hold slack %.1f ps on the closed database" $worst]
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $out/closure_hold_start.rpt
+
+# GUIDES
+# The closed database has wires but no guides. Every net is routed globally once, so that the
+# detailed router has a guide for each net and the incremental router a routing to update.
+remove_fillers
+eco_start_state
+set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
+global_route -congestion_report_file $out/closure_hold_congestion.rpt
+global_route -start_incremental
+
+# DRIVER SIZES
+# A slew miss on a long wire is mended first by a stronger driver of the same function in SLVT.
+# The net stays one net, so the extracted parasitics of its wire hold for the choice and the new
+# slew is known before any routing; only the driver's nets are routed again, to its new pins. On
+# run 17's closed top the resizer's 10 repeaters split long port nets into new nets, two of which
+# (net7, net8 on ctx_out_data bits) kept 132 shorts on M3 to M5 through every routing round; on
+# the same database stronger drivers (BUFx2 to BUFx3 or BUFx4f, INVx1 to INVx2) met the target on
+# all 11 nets. A size is kept where every pin of the net, and of the nets into the driver, meets
+# the target; otherwise the driver goes back and the net is left for the repeaters below. Nets
+# whose setup slack is under closure_slew_setup_keep_ps, and nets held by case analysis, are left
+# as they are here too: a trial that also upsized two such drivers and the test_mode port tree
+# routed those long nets again and left 111 violations on them.
+proc stronger_masters {master_name} {
+  if {![regexp {^(.*)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_(L|R|SL)$} $master_name -> base whole fraction suffix vt]} {
+    return {}
+  }
+  set drive [expr {$whole + ($fraction eq "" ? 0 : double("0.[string range $fraction 1 end]"))}]
+  set candidates {}
+  foreach cell [get_lib_cells */${base}x*_ASAP7_75t_SL] {
+    set name [get_name $cell]
+    if {![regexp {^(.*)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_SL$} $name -> other_base other_whole other_fraction]} continue
+    if {$other_base ne $base || [get_property $cell dont_use]} continue
+    set other [expr {$other_whole + ($other_fraction eq "" ? 0 : double("0.[string range $other_fraction 1 end]"))}]
+    if {$other > $drive} {
+      lappend candidates [list $other $name]
+    }
+  }
+  return [lmap candidate [lsort -real -index 0 -unique $candidates] {lindex $candidate 1}]
+}
+proc net_slew_worst {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+set resized_cells {}
+set resized_nets {}
+foreach net_name $slew_candidates {
+  set net [get_nets $net_name]
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} continue
+  set cell [get_cells -of_objects $drivers]
+  set inst [sta::sta_to_db_inst $cell]
+  set original [[$inst getMaster] getName]
+  set nets [list $net]
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    set input_net [get_nets -quiet -of_objects $input]
+    if {$input_net ne ""} {
+      lappend nets $input_net
+    }
+  }
+  set chosen ""
+  foreach master [stronger_masters $original] {
+    replace_cell $cell $master
+    set worst_slew [tcl::mathfunc::max {*}[lmap item $nets {net_slew_worst $item}]]
+    if {$worst_slew <= $closure_slew_target_ps} {
+      set chosen $master
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    replace_cell $cell $original
+    continue
+  }
+  puts [format "closure hold: %s (%s) takes %s, worst slew %.1f ps on its nets" [get_full_name $cell] $original $chosen $worst_slew]
+  lappend resized_cells [$inst getName]
+  foreach item $nets {
+    lappend resized_nets [[sta::sta_to_db_net $item] getName]
+  }
+}
+puts "closure hold: [llength $resized_cells] drivers upsized for slew"
+
+if {[info exists closure_slew_target_ps]} {
+  foreach name [slew_violators] {
+    set pin [get_pins $name]
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
       continue
     }
     set setup [get_property $pin slack_max]
@@ -145,30 +265,12 @@ if {[info exists closure_slew_target_ps]} {
       set_dont_touch [get_nets $net_name]
     }
   }
-  puts [format "closure hold: %d standard cell pins on %d nets over %.0f ps of slew at SS on the closed database" \
+  puts [format "closure hold: %d standard cell pins on %d nets over %.0f ps of slew at SS after the driver sizes" \
     $slew_pins [llength $slew_nets] $closure_slew_target_ps]
 }
-
-if {$worst >= 0 && $slew_pins == 0} {
-  restore_core_outputs
-  set worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
-    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
-  }]]
-  puts [format "closure hold: no hold miss on the closed database (worst %.1f ps), no buffer added" $worst]
-  write_figures $out/closure_hold_summary.rpt [dict create hold_buffers 0 slew_buffers 0 hold_wns_ps $worst]
-  exit
-}
-puts [format "closure hold: worst hold slack %.1f ps on the closed database" $worst]
-report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $out/closure_hold_start.rpt
-
-# GUIDES
-# The closed database has wires but no guides. Every net is routed globally once, so that the
-# detailed router has a guide for each net and the incremental router a routing to update.
-remove_fillers
-eco_start_state
-set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
-global_route -congestion_report_file $out/closure_hold_congestion.rpt
-global_route -start_incremental
+set worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
+}]]
 
 # BUFFERS
 # Slew buffers first, on the nets over the target; then hold buffers, where hold is missed. The
@@ -211,8 +313,20 @@ puts "closure hold: [llength $hold_cells] hold buffers"
 # T8's hold buffers among the port buffers kept 5 M2 shorts through the routing rounds; they
 # move to sparser rows nearby first (eco_spread).
 set ::eco_spread_cells $::eco_new_cells
+# An upsized driver is wider than the cell it replaces, so it may move as a new cell does, and the
+# wires of its nets are routed again to its new pins.
+set ::eco_relieved_cells $resized_cells
 eco_legalize
 set rerouted [eco_changed_nets]
+set block [ord::get_db_block]
+foreach net_name [lsort -unique $resized_nets] {
+  if {$net_name in $rerouted} continue
+  set net [$block findNet $net_name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $net_name
+}
 puts "closure hold: [llength $rerouted] nets to route"
 global_route -end_incremental -congestion_report_file $out/closure_hold_congestion_incremental.rpt
 
@@ -244,7 +358,7 @@ foreach corner {ss ff} {
 report_timing_summary $out/closure_hold
 report_clock_sinks $out/closure_hold
 tee -quiet -file $out/closure_hold_slew.rpt {report_check_types -max_slew -max_capacitance -violators}
-eco_figures $out/closure_hold_summary.rpt [dict create hold_buffers [llength $hold_cells] \
+eco_figures $out/closure_hold_summary.rpt [dict create hold_buffers [llength $hold_cells] drivers_upsized [llength $resized_cells] \
   slew_buffers [llength $slew_cells] router_violations $violations]
 save_layout_image $out/closed.png
 

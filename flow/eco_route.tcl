@@ -308,6 +308,7 @@ proc eco_detailed_route_once {prefix} {
       lappend rerouted [$net getName]
     }
     puts "eco: DRT-1231 in attempt $attempt, wires of [llength $nets] nets destroyed: [lmap net $nets {$net getName}]"
+    global_route -congestion_report_file ${prefix}_attempt${attempt}_congestion.rpt
   }
   set violations [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $messages] end]
   if {$violations eq ""} {
@@ -320,8 +321,8 @@ proc eco_detailed_route_once {prefix} {
 # up: 13 such shorts on M2 stayed from the third iteration on in a trial on the top. Each round
 # stops after a few iterations, and the wires of every net that a remaining violation names are
 # destroyed before the next. Where a round leaves the same nets as the one before (8 shorts around
-# a new flop in the ECO slice of run 10, twice), every signal wire is destroyed and the router
-# routes the whole block again on the guides that it holds.
+# a new flop in the ECO slice of run 10, twice), every signal wire is destroyed and the whole
+# block is routed again, globally and in detail.
 set eco_route_iterations 8
 proc eco_detailed_route {prefix} {
   global rerouted
@@ -347,6 +348,9 @@ proc eco_detailed_route {prefix} {
       lappend rerouted [$net getName]
     }
     puts "eco: round $round left $violations violations, wires of [llength $nets] nets destroyed: $names"
+    # A net that the incremental global route did not route again has no guide, and the detailed
+    # router would leave it open once its wires are gone.
+    global_route -congestion_report_file ${prefix}_round${round}_congestion.rpt
   }
   if {$violations > 0} {
     set count 0
@@ -356,7 +360,12 @@ proc eco_detailed_route {prefix} {
       lappend rerouted [$net getName]
       incr count
     }
-    puts "eco: $violations violations left, wires of all $count routed signal nets destroyed, full detailed route"
+    # The detailed router routes only nets that have a guide, and the incremental global route
+    # gives guides only to the nets that it routed again: run 17's full routes after destroying
+    # every wire read 12,640 guides on the ECO slice and routed 9.7 mm of its 232 mm. Every net
+    # is therefore routed globally again first (395,111 guides on the same database).
+    global_route -congestion_report_file ${prefix}_full_congestion.rpt
+    puts "eco: $violations violations left, wires of all $count routed signal nets destroyed, full global and detailed route"
     set ::eco_route_iterations 64
     set violations [eco_detailed_route_once ${prefix}_full]
   }

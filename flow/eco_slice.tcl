@@ -82,10 +82,25 @@ foreach inst [$block getInsts] {
 # A new cell starts at the mean of the cells that share its nets, so a new register can sit far
 # from the driver of its D pin. On run 10's ECO base the flop u_datapath.diagonal_fits_s16 stood
 # 53 um from eco_5, an INVx1 that then drove 12.5 fF and missed setup by 13.2 ps at SS after
-# routing. A new cell on a path through new cells whose setup slack on placement estimates is
-# under eco_setup_margin_ps takes the next drive strength of its own family and threshold, a few
-# rounds at most; existing cells keep their size.
+# routing. A path through new cells whose setup slack on placement estimates is under
+# eco_setup_margin_ps is mended over a few rounds. Each combinational cell on it moves to SLVT
+# first, a new cell in its own size and an existing one only so (registers and clock gates keep
+# theirs): a threshold swap keeps the footprint and the pins, so an existing cell keeps its place
+# and its wires. A new cell that is SLVT already takes the next drive strength of its family. The
+# new cells come from the ECO synthesis in all three thresholds, and sizes alone left run 17's
+# S16 compare at -15.2 ps on placement estimates (-56.0 ps after routing), through four new RVT
+# and LVT cells.
 set eco_setup_margin_ps 60
+proc eco_slvt_master {master} {
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt]} {
+    return ""
+  }
+  set lib_cell [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+  if {![llength $lib_cell] || [get_property [lindex $lib_cell 0] dont_use]} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_SL
+}
 proc eco_stronger_master {master} {
   if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] ||
       ![regexp {^([A-Za-z0-9]+?)x([0-9]*)(p[0-9]+)?([a-z]*)_(ASAP7_75t_[A-Z]+)$} $master -> family size fraction suffix vt]} {
@@ -111,7 +126,7 @@ proc eco_stronger_master {master} {
 }
 estimate_parasitics -placement
 set sized {}
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   set new_outputs {}
   foreach name $::eco_new_cells {
     lappend new_outputs {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
@@ -124,8 +139,11 @@ for {set round 0} {$round < 3} {incr round} {
       if {[get_property $pin direction] ne "output"} continue
       set cell [get_cells -of_objects $pin]
       set name [get_full_name $cell]
-      if {$name ni $::eco_new_cells || $name in $sized} continue
-      set master [eco_stronger_master [get_property $cell ref_name]]
+      if {$name in $sized} continue
+      set master [eco_slvt_master [get_property $cell ref_name]]
+      if {$master eq "" && $name in $::eco_new_cells} {
+        set master [eco_stronger_master [get_property $cell ref_name]]
+      }
       if {$master eq ""} continue
       puts [format "eco: %s (%s) takes %s, slack %.1f ps at %s" $name [get_property $cell ref_name] $master \
         [get_property $path slack] [get_full_name [get_property $path endpoint]]]

@@ -36,10 +36,42 @@ report_timing_summary $out/global_route
 # REPAIR WITH ROUTED PARASITICS
 # Legalizing the hold buffers and rerouting their nets moves the macro input paths by up to
 # 20 ps, so the repair runs a second round on the new routes.
+# A design may set route_slew_cap_scale: the electrical repair then reads each routing layer's
+# capacitance that many times the platform's, and the timing repairs read the platform's again.
+# On run 17's routed top the flow's extraction gave long nets 1.35 times the wire capacitance of
+# the global-route estimate (19.1 against 14.0 fF over 72 um, 29.2 against 21.6 fF over 138 um),
+# and the slew at their far ends 1.4 to 1.7 times the estimate (ctx_out_data[3] 359 against
+# 210 ps): nets that the repair had left inside 80% of the 320 ps limit came out over the limit
+# and needed repeaters on the routed database, whose routing failed.
+proc set_layer_capacitance_scale {scale} {
+  global platform_dir
+  set handle [open $platform_dir/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> layer resistance capacitance]} {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no layer capacitance read from $platform_dir/setRC.tcl"
+  }
+}
 proc repair_round {name} {
   global setup_margin_ps route_hold_margin_ps route_repair_options repair_design_options route_hold_options out
+  global route_slew_cap_scale
   global_route -start_incremental
+  if {[info exists route_slew_cap_scale]} {
+    set_layer_capacitance_scale $route_slew_cap_scale
+    estimate_parasitics -global_routing
+  }
   repair_design {*}$repair_design_options
+  if {[info exists route_slew_cap_scale]} {
+    set_wire_estimates
+    estimate_parasitics -global_routing
+  }
   repair_timing -setup -setup_margin $setup_margin_ps {*}$route_repair_options
   repair_timing -hold -hold_margin $route_hold_margin_ps {*}$route_hold_options
   detailed_placement

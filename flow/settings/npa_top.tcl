@@ -120,6 +120,9 @@ set closure_slew_setup_keep_ps 100
 # incremental router (GRT-0228) where a clock net carries a non-default rule, so the top's
 # repair only adds and resizes.
 set route_repair_options {-skip_buffer_removal}
+# The electrical repair on global routes reads 1.35 times the platform's layer capacitance, the
+# ratio of the flow's extraction to the estimate on run 17's long nets (flow/route.tcl).
+set route_slew_cap_scale 1.35
 set route_threads 8
 set route_layer_adjustment 0.25
 set filler_cells {
