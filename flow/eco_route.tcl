@@ -318,36 +318,96 @@ proc eco_detailed_route_once {prefix} {
 }
 
 # The router leaves shorts against wires of nets that the ECO did not touch, which it does not rip
-# up: 13 such shorts on M2 stayed from the third iteration on in a trial on the top. Each round
-# stops after a few iterations, and the wires of every net that a remaining violation names are
-# destroyed before the next. Where a round leaves the same nets as the one before (8 shorts around
-# a new flop in the ECO slice of run 10, twice), every signal wire is destroyed and the whole
-# block is routed again, globally and in detail.
+# up: 13 such shorts on M2 stayed from the third iteration on in a trial on the top. The detailed
+# router keeps every net that has wires as it is and routes only nets without wires, so a
+# violation between a new wire and an old one stays unless the old one is destroyed too. Each
+# round stops after a few iterations, and the wires of every net that a remaining violation names
+# are destroyed before the next; from the second round on, so are the wires of every net of at
+# most eco_ripup_span um whose pins lie within eco_ripup_halo um of a violation (1 um, then 3 um),
+# so that the router finds free tracks around it. Naming alone left run 17's ECO slice and closed
+# top with the same violations on the same nets after two rounds (113 and 111). Where violations
+# remain after the last round, every signal wire is destroyed and the whole block is routed again,
+# globally and in detail.
 set eco_route_iterations 8
+set eco_ripup_halo {0 1.0 3.0}
+set eco_ripup_span 40.0
+proc violation_boxes {report} {
+  set boxes {}
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $report] {
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  return $boxes
+}
+# Nets of at most span um (half the perimeter of their pins' instances) with a pin instance within
+# halo um of one of the boxes.
+proc nets_near {boxes halo span} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set windows [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {($x0 - $halo) * $micron}] [expr {($y0 - $halo) * $micron}] [expr {($x1 + $halo) * $micron}] [expr {($y1 + $halo) * $micron}]
+  }]
+  set limit [expr {$span * $micron}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set pin_boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+    lappend pin_boxes {*}[lmap bterm [$net getBTerms] {$bterm getBBox}]
+    if {![llength $pin_boxes]} continue
+    set xs {}
+    set ys {}
+    foreach box $pin_boxes {
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set left [tcl::mathfunc::min {*}$xs]
+    set right [tcl::mathfunc::max {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set top [tcl::mathfunc::max {*}$ys]
+    if {$right - $left + $top - $bottom > $limit} continue
+    set near 0
+    foreach box $pin_boxes {
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} break
+    }
+    if {$near} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
 proc eco_detailed_route {prefix} {
-  global rerouted
-  set last_nets {}
+  global rerouted eco_ripup_halo eco_ripup_span
   for {set round 1} {1} {incr round} {
     set violations [eco_detailed_route_once $prefix]
-    if {$violations == 0 || $round >= 3} break
+    if {$violations == 0 || $round > [llength $eco_ripup_halo]} break
     set handle [open $prefix.drc.rpt]
     set report [read $handle]
     close $handle
     set nets [named_nets [join [regexp -all -inline -line {^\s*srcs:.*$} $report] \n]]
-    if {![llength $nets]} break
-    set names [lsort [lmap net $nets {$net getName}]]
-    if {$names eq $last_nets} {
-      puts "eco: round $round left the same $violations violations on the same nets"
-      break
+    set halo [lindex $eco_ripup_halo [expr {$round - 1}]]
+    set named [llength $nets]
+    if {$halo > 0} {
+      foreach net [nets_near [violation_boxes $report] $halo $eco_ripup_span] {
+        if {$net ni $nets} {
+          lappend nets $net
+        }
+      }
     }
-    set last_nets $names
+    if {![llength $nets]} break
     foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       lappend rerouted [$net getName]
     }
-    puts "eco: round $round left $violations violations, wires of [llength $nets] nets destroyed: $names"
+    puts "eco: round $round left $violations violations, wires of $named named nets and [expr {[llength $nets] - $named}] nets within $halo um destroyed"
     # A net that the incremental global route did not route again has no guide, and the detailed
     # router would leave it open once its wires are gone.
     global_route -congestion_report_file ${prefix}_round${round}_congestion.rpt
