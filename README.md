@@ -48,6 +48,15 @@ Commit a444948 and the records after it differ from release 1.0 in three ways, a
 - The specification, the interface and the integration notes state twelve more points of reset, event, framing
   and data-word behaviour that they left open or gave wrongly.
 
+Commits 6d37eaf and 11583de change the flow after run 17 (below) and have no run record yet: the top's repair on
+global routes reads 1.35 times the platform's layer capacitance for slew, the ratio that run 17's extraction gave
+on long nets, so that no slew repeater is needed on the routed top; the hold stage tries a stronger driver before
+a repeater; every ECO routing round routes globally again, later rounds also route the short nets around each
+remaining violation again, and the last resort is a real full route (run 17's routed only the nets the ECO had
+touched); and the ECO slice moves the cells of a short new path to SLVT first. On run 17's databases these gave a
+routed top with no standard-cell pin over the 288 ps slew target except the test_mode tree, which case analysis
+holds, and the S16 compare of the ECO slice at +56.5 ps on placement estimates (-38.2 ps before).
+
 Run 17 laid the base out again from this RTL (`runs/run17.rst`). The slice passed sign-off. The top did not close
 and neither did the ECO slice, so there are no hand-off views of this commit yet:
 
