@@ -66,12 +66,15 @@ $(ECO_SLICE)/patch.tcl: $(ECO_SLICE)/synth.v $(ECO_SLICE_START)/closed.odb scrip
 	@mv $@.new $@
 
 # ECO STAGE
+# The routed ECO then takes the base's closure, threshold swaps only on extracted parasitics.
 $(ECO_SLICE)/eco.stamp: $(ECO_SLICE)/patch.tcl $(ECO_SLICE_START)/closed.odb flow/eco_slice.tcl flow/eco_crossing.tcl flow/eco_route.tcl flow/scan_chains.tcl \
-		flow/scan_enable.tcl flow/stream.tcl flow/settings/npa_slice.tcl constraints/npa_slice.sdc $(OPENROAD_TCL) FORCE
+		flow/scan_enable.tcl flow/stream.tcl flow/closure.tcl flow/closure_write.tcl flow/checks.tcl \
+		flow/settings/npa_slice.tcl constraints/npa_slice.sdc $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(ECO_SLICE)/closed.odb: $(ECO_SLICE)/eco.stamp
 	$(call run_stage,npa_slice,eco,$(ECO_SLICE),ECO_START=$(ECO_SLICE_START)/closed.odb ECO_PATCH=$(ECO_SLICE)/patch.tcl \
 		ECO_THREADS=$(ECO_THREADS) $(ECO_LAUNCH) $(OPENROAD) flow/eco_slice.tcl)
+	$(call run_stage,npa_slice,eco_closure,$(ECO_SLICE),ECO_REVISION=1 $(ECO_LAUNCH) $(OPENROAD) flow/closure.tcl)
 $(ECO_SLICE)/closed.gds $(ECO_SLICE)/closed.def $(ECO_SLICE)/closed.spef $(ECO_SLICE)/closed.v: $(ECO_SLICE)/closed.odb
 	@test -f $@
 

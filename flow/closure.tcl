@@ -5,7 +5,11 @@ source flow/stream.tcl
 read_db $out/final.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
-apply_reserve
+# The S7 reserve is a budget of the base revision; in the ECO revision the clamp's paths are timed
+# like any other.
+if {![info exists ::env(ECO_REVISION)]} {
+  apply_reserve
+}
 source flow/scan_enable.tcl
 set_wire_estimates
 set_dont_use $dont_use_cells

@@ -219,27 +219,27 @@ if {[info exists ::eco_register_names]} {
 }
 
 # DATABASE, NETLIST AND DEF
-# All three are written before extraction, which drops the router's patches.
-write_db $out/closed.odb
-write_def $out/closed.def
-write_verilog $out/closed.v
+# The routed ECO is written as the base's route stage writes its result, and the base's closure
+# (flow/closure.tcl, threshold swaps only, which keep every wire) then times it on extracted
+# parasitics and writes the closed database. All three are written before extraction, which
+# drops the router's patches.
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
 write_scan_chains $out/scan_chains.rpt $scan_chains
 
 # EXTRACTION AND TIMING
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/closed.spef
+write_spef $out/final.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $out/closed.spef
+  read_spef -corner $corner $out/final.spef
 }
-report_timing_summary $out/closed
-report_clock_sinks $out/closed
-tee -quiet -file $out/closed_slew.rpt {report_check_types -max_slew -max_capacitance -violators}
+report_timing_summary $out/final
+report_clock_sinks $out/final
+tee -quiet -file $out/final_slew.rpt {report_check_types -max_slew -max_capacitance -violators}
 eco_figures $out/eco_summary.rpt [dict create router_violations $violations]
-save_layout_image $out/closed.png
-
-# GDS
-write_stream $out/closed.def $out/closed.gds
+save_layout_image $out/final.png
 
 if {$violations > 0} {
   error "$violations routing violations remain, see $out/eco_route.drc.rpt"
