@@ -5,6 +5,11 @@ source flow/stream.tcl
 source flow/scan_chains.tcl
 source flow/eco_route.tcl
 source flow/eco_crossing.tcl
+# Rounds that route the named nets again left the ECO slice's violations as they were: run 17's 113
+# through two rounds, and a trial at 11583de 113 twice. A full route of the same ECO routed clean
+# in 1,552 s, and the closure then met timing (flow/closure.tcl). So where the first round leaves
+# violations, the slice is routed in full at once.
+set eco_ripup_halo {}
 set_thread_count $::env(ECO_THREADS)
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
