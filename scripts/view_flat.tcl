@@ -44,7 +44,9 @@ proc view_value {file pin related type edge load} {
   set table [expr {$type in {rising_edge falling_edge} ? "cell_$edge" : "${edge}_constraint"}]
   foreach group [lrange [split [string map [list "timing()" \x01] $rest] \x01] 1 end] {
     if {![regexp "related_pin : \"$related\";" $group] || ![regexp "timing_type : $type;" $group]} continue
-    if {![regexp "$table\\(\[^)\]*\\) \\{(\[^\\}\]*)\\}" $group -> body]} {
+    # The pattern is built from a braced word, whose escaped braces do not count in the proc's body.
+    set pattern [string cat $table {\([^)]*\) \{([^\}]*)\}}]
+    if {![regexp $pattern $group -> body]} {
       fail "$pin $type: no $table table"
     }
     regexp {values\("([^"]+)"\)} $body -> numbers
