@@ -1,0 +1,135 @@
+=====================================================================
+Run 18: the context port's claim and the top's views with OCV, laid out
+=====================================================================
+
+Run 18 lays out the RTL and views of run 17 again, after four changes to the flow that run 17's stops called for.
+Its base revision comes from one ``make signoff``; its ECO revision was built again beside it on a copy of run 18's
+base slice, at a later commit that changes the ECO slice's stage only.
+
+Causes found in run 17
+======================
+
+Trials on run 17's databases in ``/var/cache/npa/exp`` found three causes.
+
+1. The top's slew misses come from the estimate. On run 17's routed top (``final.odb``, before the closure), the
+   flow's extraction gave long nets 1.35 times the wire capacitance of the global-route estimate, and their far
+   ends 1.4 to 1.7 times its slew (``report_net`` and the slew at each pin, both sessions on the same database)::
+
+       net                     wire cap extracted / estimated   slew at the far end extracted / estimated
+       net6563 (72 um)         19.14 / 14.03 fF                 319.4 / 232.9 ps (output6625/A, tap_data[240])
+       ctx_out_data[3]5362     29.20 / 21.64 fF                 358.8 / 209.9 ps (output6385/A, 138 um)
+       net6263 (ctx_in_data)   -                                348.7 / 236.7 ps (u_ctx_in_fifo D pins)
+
+   The repair on global routes kept 20% of margin under the 320 ps limit, so these nets passed it and came out
+   over the hold stage's 288 ps target after routing. The hold stage's repeaters then split them into new nets
+   that had to be routed among routed ones.
+
+2. The ECO routing's last resort was no full route. The incremental global route gives guides only to the nets
+   that it routes again, and the detailed router routes only nets that have a guide. Run 17's full route of the
+   ECO slice, after every wire was destroyed, read 12,640 guides and routed 9.7 mm of the slice's 232 mm; the
+   top's did the same, so its last report timed mostly unrouted nets. With every net routed globally after the
+   wires are destroyed, the same ECO slice read 395,111 guides and routed clean in 1,552 s.
+
+3. The detailed router keeps every net that has wires and routes only the others. A violation between a new wire
+   and an old one stays unless the old one is routed again too. Rounds that destroyed the wires of the named nets
+   left the same violations on the same nets twice, on the ECO slice (113) and on the closed top (111), also once
+   a global route had given those nets new guides.
+
+On the same databases:
+
+- Stronger drivers (BUFx2 to BUFx3 or BUFx4f, INVx1 to INVx2, in SLVT) met the 288 ps target on every slew net of
+  the closed top, on its extracted parasitics. Routing the nets of all 13 upsized drivers again, among them two
+  setup-limited nets and the ``test_mode`` port tree, left 111 violations on those three long nets.
+- The ECO slice's S16 compare (``u_datapath.diagonal_fits_s16``) went from -38.2 ps to +56.5 ps on placement
+  estimates when the cells of its paths moved to SLVT before their sizes (sizes alone: -15.2 ps). Four of its new
+  cells came from the ECO synthesis in RVT or LVT.
+- After the full route of the ECO slice (setup -56.0 ps at SS on the S16 compare, -12.4 ps on multiplier paths
+  that the base closure had met; hold +0.2 ps at FF), the base's closure swapped 14 cells and gave setup +21.6 ps
+  and hold +1.9 ps.
+- The route stage with the new repair, on run 17's clock-tree top, routed with 0 violations; on its extraction no
+  standard-cell pin but one on the ``test_mode`` port tree, which case analysis holds in both modes, was over
+  288 ps. Its closure met setup with +2.1 ps at SS and hold with +25.0 ps at FF, and the hold stage found nothing
+  to add.
+
+Changes
+=======
+
+- 6d37eaf: the top's repair on global routes reads 1.35 times the platform's layer capacitance for its electrical
+  repair (``route_slew_cap_scale``) and the platform's again for the timing repairs; the hold stage tries a
+  stronger driver before a repeater and leaves nets under case analysis alone; each ECO routing round routes
+  globally again, and the last resort routes every net globally before the full detailed route; the ECO slice
+  moves the cells of a short new path to SLVT first.
+- 11583de: from the third routing round on, the wires of every net of at most 40 um with a pin within 1 um and
+  then 3 um of a remaining violation are destroyed too.
+- e72cccb: the routed ECO slice takes the base's closure (threshold swaps on extracted parasitics), without the S7
+  reserve, which is a budget of the base revision.
+- 3c304a1: where its first routing round leaves violations, the ECO slice is routed in full at once.
+- cae2568: the view-against-flat report's table pattern no longer unbalances its procedure (it stopped at its
+  first arc).
+
+Invocations
+===========
+
+1. Base: ``make signoff RECORD=--record`` from a clean checkout of 6d37eaf in ``/work/r18`` with an empty build
+   folder (``/var/cache/npa/r18``, 15 cores, 47 GB), started at 20:57. Trials ran beside it until 00:30, so its
+   stage times are longer than run 17's.
+
+   - At 22:10 the worktree moved to 11583de, which changes ``flow/eco_route.tcl`` alone. The file is read by the
+     ECO slice's stage and the top's hold stage, neither of which had started.
+   - At 23:40 the ECO slice's stage of this invocation was stopped in its second routing round, because e72cccb
+     and 3c304a1 change that stage. The ECO revision of run 18 is invocation 2's.
+
+2. ECO revision: ``make eco-slice-signoff ECO_THREADS=6 RECORD=--record`` from a clean checkout of 3c304a1 in
+   ``/work/r18eco`` (build ``/var/cache/npa/r18eco``), started at 23:40 on a copy of invocation 1's base slice
+   folder (``cp -a``; ``closed.odb`` MD5 d644ff27..., run 17's).
+
+Results
+=======
+
+The base slice is run 17's database (MD5 of ``final.odb`` 55816a17... and ``closed.odb`` d644ff27... in both
+runs), and so is the top up to its clock tree (``synth.v``, ``place.odb``, ``cts.odb``)::
+
+    slice:  synth 82 s, floorplan 30 s, global_place 191 s, place 75 s, cts 156 s, route 3723 s, closure 177 s,
+            closure_clock 1009 s, abstract 69 + 58 + 50 s
+    SIGNOFF PASS npa_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+      synth_cells=36472 power_mw=23.922 setup_slack_ns=0.006294 hold_slack_ns=0.003821
+
+The top's route, with 0 routing violations::
+
+    top:    synth 26 s, floorplan 78 s, global_place 635 s, place 298 s, cts 2139 s, route 4391 s
+    route:  setup WNS 7.1 ps, TNS 0.0 ps at SS; hold WNS 12.3 ps at FF
+
+Both levels and both revisions were still running when this record was first written; the rest of the results
+follow in the commits after it.
+
+Views against the flat layout
+=============================
+
+On the trial's closed top (run 17's clock-tree top with the new route, closure and hold stage, ``/var/cache/npa/exp/top2``),
+``make view-flat`` (cae2568) gave, view and flat timing of the same layout, each arc at the SDC's 4 fF load and
+0 ps of input slew::
+
+    arc smp_data[0]      clk_core setup_rising  rise view   -103.94 ps  flat   -103.94 ps  (slow view, SS)
+    arc smp_data[0]      clk_core hold_rising   rise view    220.86 ps  flat    220.86 ps
+    arc tap_data[0]      clk_core rising_edge   rise view    682.10 ps  flat    685.60 ps  view - flat -3.50 ps
+    arc ctx_in_data[0]   clk_fab  setup_rising  rise view     21.73 ps  flat     21.73 ps
+    arc ctx_in_data[0]   clk_fab  hold_rising   rise view     42.18 ps  flat     42.18 ps
+    arc ctx_out_data[0]  clk_fab  rising_edge   rise view    436.97 ps  flat    438.87 ps  view - flat -1.90 ps
+    arc smp_data[0]      clk_core setup_rising  rise view   -102.27 ps  flat   -102.27 ps  (fast view, FF)
+    arc smp_data[0]      clk_core hold_rising   rise view    166.35 ps  flat    166.35 ps
+    arc tap_data[0]      clk_core rising_edge   rise view    346.10 ps  flat    336.27 ps  view - flat +9.83 ps
+    arc ctx_in_data[0]   clk_fab  setup_rising  rise view     -0.56 ps  flat     -0.56 ps
+    arc ctx_in_data[0]   clk_fab  hold_rising   rise view     35.63 ps  flat     35.63 ps
+    arc ctx_out_data[0]  clk_fab  rising_edge   rise view    244.09 ps  flat    236.38 ps  view - flat +7.71 ps
+
+The check arcs agree to the hundredth of a picosecond. The clock-to-output arcs do not: at SS the view is 1.9 to
+3.5 ps early, and at FF it is 7.7 to 9.8 ps late, which is optimistic for hold at the receiver by as much. The
+delay arcs are written as ``write_timing_model``'s table moved by the change that the derates make at the SDC's
+load; that the table's own value at FF lies above the plain minimum at that load is read from these figures, and
+its cause has not been examined.
+
+Not run or not checked
+======================
+
+- A ``make signoff`` from a clean checkout of the last commit, left alone to its end: invocation 1 moved once and
+  lost its ECO revision to invocation 2.
