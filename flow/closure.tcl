@@ -15,7 +15,11 @@ set_wire_estimates
 set_dont_use $dont_use_cells
 set_thread_count $route_threads
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set closure_setup_margin_ps 5
+# A design may set closure_setup_margin_ps (5 ps otherwise) and closure_keep_hold_buffers, which
+# keeps the hold buffers out of the setup swaps, so that a swap does not undo their hold.
+if {![info exists closure_setup_margin_ps]} {
+  set closure_setup_margin_ps 5
+}
 
 # EXTRACTED PARASITICS
 foreach corner {ss ff} {
@@ -126,7 +130,19 @@ foreach line [split $slew_report \n] {
 puts "closure: [llength $swapped] drivers moved to SLVT for slew"
 
 # SETUP
+set kept_hold_buffers {}
+if {[info exists closure_keep_hold_buffers] && $closure_keep_hold_buffers} {
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      lappend kept_hold_buffers [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $kept_hold_buffers]
+}
 repair_timing -setup -setup_margin $closure_setup_margin_ps -sequence vt_swap
+if {[llength $kept_hold_buffers]} {
+  unset_dont_touch [get_cells $kept_hold_buffers]
+}
 
 # HOLD
 # Hold misses left after routing are mended by moving cells of the short paths to RVT, which

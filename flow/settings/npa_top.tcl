@@ -105,6 +105,12 @@ set route_hold_options {-max_buffer_percent 100}
 set route_hold_before_global_route 1
 # After routing, cells of short paths move to RVT where 30 ps of setup slack stays.
 set closure_hold_rounds 3
+# Run 18's sign-off timed u_ctx_engine.words[20] into slice 3's ctx_req_wdata[20] at -3.0 ps at
+# SS, where the flow's closure had left it inside its 5 ps margin: the path ends in a 32 fF net
+# into a slice pin, whose slew and setup arc sign-off's own extraction reads worse. The top's
+# closure keeps 15 ps, and leaves the hold buffers to their own threshold.
+set closure_setup_margin_ps 15
+set closure_keep_hold_buffers 1
 set closure_hold_setup_margin_ps 30
 # Hold misses that the swaps leave get buffers on the routed database (flow/closure_hold.tcl),
 # chosen on extracted parasitics: 5 ps of hold margin, and 10 ps of setup slack kept.
