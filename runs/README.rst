@@ -283,6 +283,30 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 113
      - 156.87 x 78.57
      -
+   * - 18
+     - ``make signoff RECORD=--record`` from a clean checkout of 6d37eaf (worktree moved to 11583de, ECO routing
+       only) (``runs/run18.rst``); the same RTL as run 17
+     - SIGNOFF PASS (28 checks); run 17's database
+     - 36,472
+     - +6.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 156.87 x 78.57
+     - 51.8 routed
+   * - 18 ECO
+     - run 18's base slice with both ECO patches, ``make eco-slice-signoff`` at 3c304a1 on a copy of the base
+     - ECO route stopped: 151 cells added, 116 violations after the first round and after the full route in the
+       same session
+     -
+     -
+     -
+     -
+     -
+     - 116
+     - 156.87 x 78.57
+     -
 
 .. list-table:: Top runs
    :header-rows: 1
@@ -545,6 +569,18 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 132
      - 511.54 x 341.01
      - 63.0 routed
+   * - run 18
+     - run 18's, in the same make run; its closure again at f3f3d0f on a copy of the routed top
+     - closure at 6d37eaf (no slew repeater or hold buffer after routing); sign-off stopped after its slack check
+       failed by 3.0 ps at one slice input (flow: +4.9 ps)
+     - 30,226
+     - +4.9
+     - 0
+     - +24.8
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - routed
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
@@ -578,3 +614,6 @@ Records
   checkout of 8be0e9d, left alone to its end; every database equal to run 15's.
 - ``run17.rst``: run 17, the context port's claim and the top's views with OCV: the slice passes sign-off, the top
   stops in its hold stage's routing and the ECO slice in its route.
+- ``run18.rst``: run 18, the same RTL after the causes of run 17's stops were found: the slice passes sign-off,
+  the top routes with no repair after routing and misses sign-off's setup by 3.0 ps at one slice input, and the
+  ECO slice's router repeats its first violations within one session.

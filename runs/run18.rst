@@ -77,11 +77,21 @@ Invocations
    - At 22:10 the worktree moved to 11583de, which changes ``flow/eco_route.tcl`` alone. The file is read by the
      ECO slice's stage and the top's hold stage, neither of which had started.
    - At 23:40 the ECO slice's stage of this invocation was stopped in its second routing round, because e72cccb
-     and 3c304a1 change that stage. The ECO revision of run 18 is invocation 2's.
+     and 3c304a1 change that stage. The ECO revision of run 18 is invocation 2's. At 00:54 the ECO top's target
+     of this invocation began to build the ECO slice again, and that stage was stopped too.
+   - The top's sign-off failed its slack check (below). The invocation was stopped at 01:37, in that sign-off's
+     remaining groups, before its own checks and hand-off.
 
 2. ECO revision: ``make eco-slice-signoff ECO_THREADS=6 RECORD=--record`` from a clean checkout of 3c304a1 in
    ``/work/r18eco`` (build ``/var/cache/npa/r18eco``), started at 23:40 on a copy of invocation 1's base slice
-   folder (``cp -a``; ``closed.odb`` MD5 d644ff27..., run 17's).
+   folder (``cp -a``; ``closed.odb`` MD5 d644ff27..., run 17's). It stopped at 01:09 in the ECO slice's stage
+   (below).
+
+3. Top closure again: at f3f3d0f in ``/work/r18b`` (build ``/var/cache/npa/r18b``), on copies of invocation 1's
+   base slice folder and routed top (``final.*``), the top's closure, hold stage and three view sessions run with
+   the commands of their make recipes, started at 01:37. The settings file that f3f3d0f changes is an input of
+   every stage of the top, so make would have built the top again from synthesis; the route's inputs are the
+   same as in invocation 1 but for that setting, which only the closure reads.
 
 Results
 =======
@@ -99,8 +109,41 @@ The top's route, with 0 routing violations::
     top:    synth 26 s, floorplan 78 s, global_place 635 s, place 298 s, cts 2139 s, route 4391 s
     route:  setup WNS 7.1 ps, TNS 0.0 ps at SS; hold WNS 12.3 ps at FF
 
-Both levels and both revisions were still running when this record was first written; the rest of the results
-follow in the commits after it.
+The closure at 6d37eaf swapped 37 cells and the hold stage found nothing to add, so the closed top is the
+closure's database, with no routing after the route stage::
+
+    closure: setup WNS 4.9 ps, TNS 0.0 ps at SS; hold WNS 24.8 ps at FF
+    clock:   5510 sinks, insertion 472.5 to 548.2 ps and skew 75.8 ps at SS, skew 87.5 ps at FF
+    closure hold: no hold miss on the closed database (worst 24.8 ps), no buffer added
+
+Sign-off of that top failed one check::
+
+    FAIL  slack        29 of 30 items passed, 1724 s
+          fail setup/func/SS: -0.002992 ns (at least 0), u_ctx_engine.words[20]$_DFFE_PP_/QN to
+          g_slice[3].u_slice/ctx_req_wdata[20]; 1 of 13179 endpoints miss, by 0.002992 ns in all
+
+The path runs through three RVT hold buffers, four more cells and a BUFx2 that drives 32.4 fF into the slice pin
+(236 ps of slew there, and a setup arc of 239 ps at that slew). The flow's closure had left it at +4.9 ps, inside
+its 5 ps margin; sign-off's extraction reads it 7.9 ps worse. Until it stopped, the sign-off had also passed
+size, design, structure, equiv, bench, coverage, gatesim, crossings, mutants, lvs, rtl, electrical, parasitics,
+corners and placement.
+
+ECO slice (invocation 2): 151 cells added, and the SLVT swaps on its new paths::
+
+    eco: round 1 left 116 violations
+    eco: 116 violations left, wires of all 44611 routed signal nets destroyed, full global and detailed route
+    [INFO DRT-0157] Number of guides:     394888
+    [INFO DRT-0199]   Number of violations = 13851.   (iteration 0; 116 from iteration 5 to 63)
+    Error: eco_slice.tcl, 251 116 routing violations remain
+
+The full route routed every net (233.7 mm at its first iteration) and ended with the same 98 marker boxes as
+the first round, box for box; 74 of them are also boxes of run 17's ECO slice. A full route of run 17's ECO,
+on the same base, in a session of its own, routed clean. So the detailed router, called again in one session,
+keeps its view of the design from the call before, and no round or full route in that session can clear what
+the first left.
+
+A full route of run 18's ECO slice (its ``final.odb``, every wire destroyed) in a session of its own was
+started at 01:18 to confirm this; its result follows in a later commit if it ended in the session.
 
 Views against the flat layout
 =============================
@@ -131,5 +174,9 @@ its cause has not been examined.
 Not run or not checked
 ======================
 
-- A ``make signoff`` from a clean checkout of the last commit, left alone to its end: invocation 1 moved once and
-  lost its ECO revision to invocation 2.
+- A ``make signoff`` from a clean checkout of the last commit, left alone to its end: invocation 1 moved once, lost
+  its ECO revision to invocation 2 and its closure to invocation 3.
+- The own checks (flat timing, flat clock skew, scan shift, SLVT share, outline, four-state, S7 reserve, mutant
+  proofs) and the hand-off of run 18: invocation 1 was stopped before them.
+- The ECO top, and the ECO revision's sign-offs and own checks.
+- ``make view-flat`` on run 18's own closed top: the figures above are from the trial top of the same flow.

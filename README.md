@@ -35,7 +35,7 @@ check that misses, the flat clock skew at FF (Open, below).
 
 ## Since release 1.0
 
-Commit a444948 and the records after it differ from release 1.0 in three ways, and their layout is not signed off:
+The current commit differs from release 1.0 in three ways, and its layout is not signed off:
 
 - The slice's context port claims the context of a first request word that waits, as it does for an open
   operation (design specification, Context port). At `UPDATE_INTERVAL` 4, samples of one context 17 cycles apart
@@ -48,30 +48,29 @@ Commit a444948 and the records after it differ from release 1.0 in three ways, a
 - The specification, the interface and the integration notes state twelve more points of reset, event, framing
   and data-word behaviour that they left open or gave wrongly.
 
-Commits 6d37eaf and 11583de change the flow after run 17 (below) and have no run record yet: the top's repair on
-global routes reads 1.35 times the platform's layer capacitance for slew, the ratio that run 17's extraction gave
-on long nets, so that no slew repeater is needed on the routed top; the hold stage tries a stronger driver before
-a repeater; every ECO routing round routes globally again, later rounds also route the short nets around each
-remaining violation again, and the last resort is a real full route (run 17's routed only the nets the ECO had
-touched); and the ECO slice moves the cells of a short new path to SLVT first. On run 17's databases these gave a
-routed top with no standard-cell pin over the 288 ps slew target except the test_mode tree, which case analysis
-holds, and the S16 compare of the ECO slice at +56.5 ps on placement estimates (-38.2 ps before).
+Runs 17 and 18 laid this RTL out (`runs/run17.rst`, `runs/run18.rst`). Run 17 stopped in the top's hold stage
+and in the ECO slice's route. The flow changes after it (6d37eaf to f3f3d0f, `runs/run18.rst`, Changes):
 
-Run 17 laid the base out again from this RTL (`runs/run17.rst`). The slice passed sign-off. The top did not close
-and neither did the ECO slice, so there are no hand-off views of this commit yet:
+- The top's repair on global routes reads 1.35 times the platform's layer capacitance for slew, the ratio that
+  run 17's extraction gave on long nets, so that no slew repeater is needed on the routed top.
+- The hold stage tries a stronger driver before a repeater.
+- Each ECO routing round routes globally again, later rounds also route the short nets near each remaining
+  violation again, and the last resort is a real full route (run 17's routed only the nets that the ECO had
+  touched). The ECO slice goes to that full route after its first round, and then takes the base's closure.
+- The top's closure keeps 15 ps of setup margin and leaves the hold buffers out of its threshold swaps.
 
-| level | revision | run 17 |
+| level | revision | run 18 |
 |---|---|---|
-| `npa_slice` | base | SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells |
-| `npa_top` | base | routed and closed by the flow's repair (setup +18.0 ps at SS, hold +26.4 ps at FF); the hold stage stopped: routing its 10 slew buffers, the router left 132 violations around the wires of two long nets (`net7`, `net8`), also after a full detailed route |
-| `npa_slice` | ECO | ECO stage stopped: 151 cells added (release 1.0: 40), 113 routing violations left after two rounds and a full detailed route |
+| `npa_slice` | base | SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells (run 17's database) |
+| `npa_top` | base | routed clean, no slew repeater and no hold buffer after routing; closure at 6d37eaf: setup +4.9 ps, hold +24.8 ps in the flow; sign-off: slack fails, setup -3.0 ps at SS on one endpoint (`g_slice[3].u_slice/ctx_req_wdata[20]`); the closure with f3f3d0f's margin is being rerun |
+| `npa_slice` | ECO | stopped: the full route left 116 violations, the same 98 marker boxes as its first round in the same session |
 | `npa_top` | ECO | not run |
 
-The two stops of run 17's first invocation, a routing message that named a pin with escapes and two fillers that
-the ECO's legalizer pushed out, are mended in a444948. At the top, the shorts that remain lie between the nets of
-new slew buffers and a tie-low net along a column of slice pins on M5 (`runs/run17.rst`); what stops the ECO slice
-has not been examined. Release 1.0 (8be0e9d, below) remains the signed-off design, with the context port fault
-and views without OCV.
+At the ECO slice, every detailed route in one session after the first reproduced the first one's violations
+box for box, while a full route of run 17's ECO in a session of its own routed clean (1,552 s, 0 violations).
+The detailed router evidently keeps its view of the design between calls; routing the ECO's last resort in a
+session of its own is the next step, and has not been done. Release 1.0 (8be0e9d, below) remains the signed-off
+design, with the context port fault and views without OCV.
 
 ## Targets and results
 
@@ -124,11 +123,14 @@ compare a database with a copy of itself.
 
 Open, each in `signoff/pending` with its figure and cause where it is a check's miss:
 
-- The layout of the current RTL and views (Since release 1.0, above): run 17's top stopped in its closure and its
-  ECO slice in the ECO route, so neither revision of the current commit has a signed-off top or hand-off views,
-  and no `make signoff` from a clean checkout of it has run to its end. The project's view-against-flat report
-  (`make view-flat`, one setup, hold and clock-to-output arc of each view and clock domain against the flat layout)
-  has not been run on a closed top.
+- The layout of the current RTL and views (Since release 1.0, above): run 18's base top missed sign-off's setup by
+  3.0 ps at one endpoint, and its ECO slice stopped in its full route, so neither revision of the current commit
+  has a signed-off top or hand-off views, and no `make signoff` from a clean checkout of it has run to its end.
+- The top's fast view gives clock-to-output arcs 7.7 to 9.8 ps later than flat timing of the same layout at FF
+  (`tap_data[0]`, `ctx_out_data[0]`), which is optimistic for hold at the receiver; its check arcs agree with flat
+  timing to 0.01 ps (`make view-flat` on run 18's trial top, `runs/run18.rst`). The cause has not been examined.
+- The ECO's routing rounds, and the top's hold stage, route in the session that routed before them, whose router
+  repeats its first violations (run 18's ECO slice).
 - The bench's case of a save and a restore against samples every 17 cycles reaches first-word waits of 2 to 17
   cycles at the slice port, not the 19 that the specification allows at interval 4, and the restore's first word
   is never held off in it.
@@ -136,7 +138,8 @@ Open, each in `signoff/pending` with its figure and cause where it is a check's 
   frozen one, so in a cycle with an open slot the model may take a request word that the RTL holds one cycle.
 - The top views' check of their clock tree paths against the model relies on a reading of how
   `write_timing_model` picks its pin (by the sum with a block's own tree, writing the top's part alone), taken
-  from trials on run 17's synthesized, placed and clock-tree tops; it has not been seen on a closed top.
+  from trials on run 17's synthesized, placed and clock-tree tops; on run 18's trial top, closed, the check passed
+  at all three corners.
 - Flat clock skew at FF: 120.3 ps over all 44,566 core clock pins in runs 15 and 16 (ECO revision 122.3 ps over
   44,582; limit 100 ps; best 110.7 ps in T11g, T9 115.8 ps), with 82.2 ps at SS. Three attempts have been made: chains
   balanced at SS (T9), 75 um repeaters judged at global route (4 ps gained for 8 ps more insertion, not taken) and
