@@ -142,41 +142,85 @@ on the same base, in a session of its own, routed clean. So the detailed router,
 keeps its view of the design from the call before, and no round or full route in that session can clear what
 the first left.
 
-A full route of run 18's ECO slice (its ``final.odb``, every wire destroyed) in a session of its own was
-started at 01:18 to confirm this; its result follows in a later commit if it ended in the session.
+A full route of run 18's ECO slice (its ``final.odb``, every wire destroyed, every net routed globally) in a
+session of its own read the same 394,888 guides and routed clean, where the same full route in the stage's session
+had stopped at 116::
+
+    exp: detailed route 2689 s, violations 0
+    timing: setup WNS -15.8 ps, TNS -171.9 ps at SS; hold WNS -0.3 ps at FF   (before any closure)
+
+That database is a trial's, outside the flow, and no closure, sign-off or ECO top was run on it.
+
+Top closure again (invocation 3, f3f3d0f)
+=========================================
+
+With 15 ps of margin and the hold buffers kept out, the closure swapped 54 cells (37 before), and the hold stage
+again found nothing to add::
+
+    closure: setup WNS 21.7 ps, TNS 0.0 ps at SS; hold WNS 24.8 ps at FF
+    clock:   5510 sinks, insertion 472.5 to 548.2 ps and skew 75.8 ps at SS
+    closure hold: no hold miss on the closed database (worst 24.8 ps), no buffer added
+    stages:  closure, closure_hold, abstract 127 + 97 + 95 s
+
+The own checks (``make check-own``, started at 01:59 beside the sign-off) pass but the flat clock skew at FF::
+
+    PASS flat timing func/ss: setup WNS 6.1 ps (TNS 0.0 ps), hold WNS 23.9 ps, 45065 clock sinks
+    PASS flat timing func/ff: setup WNS 228.5 ps (TNS 0.0 ps), hold WNS 3.8 ps, 45065 clock sinks
+    PASS flat timing shift/ss: setup WNS 329.0 ps (TNS 0.0 ps), hold WNS 23.9 ps, 45065 clock sinks
+    PASS flat timing shift/ff: setup WNS 581.7 ps (TNS 0.0 ps), hold WNS 3.8 ps, 45065 clock sinks
+    PASS clock flat clk_core (SS): 44566 sinks, insertion 479.7 to 559.4 ps, skew 79.7 ps
+    FAIL clock flat clk_core (FF): 44566 sinks, insertion 294.4 to 401.0 ps, skew 106.6 ps (limit 100 ps)
+    PASS clock flat clk_fab: skew 19.2 ps at SS, 22.9 ps at FF
+    PASS slvt slice: 10.19% SLVT (4524 of 44381); slvt top: 6.47% SLVT (3933 of 60753)
+    PASS outline, fourstate, scan shift (slice 2 chains, top 20 chains), stage slack (S7 reserve 311.3 ps at SS),
+         mutant proofs pi_clamp and issue_wait
+
+The flat skew at FF is 106.6 ps against release 1.0's 120.3 ps, still over its 100 ps limit (``signoff/pending``).
+
+The top's sign-off on this closed top (``signoff run signoff/npa_top.toml -j 9 --record``, started at 01:59) had
+passed size, design, structure, equiv, bench, coverage, gatesim, grid, crossings, mutants, lvs, placement and
+macros when this record was written; its verdict follows in a later commit if it ended in the session.
 
 Views against the flat layout
 =============================
 
-On the trial's closed top (run 17's clock-tree top with the new route, closure and hold stage, ``/var/cache/npa/exp/top2``),
-``make view-flat`` (cae2568) gave, view and flat timing of the same layout, each arc at the SDC's 4 fF load and
-0 ps of input slew::
+``make view-flat`` (cae2568) on run 18's closed top of invocation 3 gives, view and flat timing of the same layout,
+each arc at the SDC's 4 fF load and 0 ps of input slew::
 
-    arc smp_data[0]      clk_core setup_rising  rise view   -103.94 ps  flat   -103.94 ps  (slow view, SS)
-    arc smp_data[0]      clk_core hold_rising   rise view    220.86 ps  flat    220.86 ps
-    arc tap_data[0]      clk_core rising_edge   rise view    682.10 ps  flat    685.60 ps  view - flat -3.50 ps
-    arc ctx_in_data[0]   clk_fab  setup_rising  rise view     21.73 ps  flat     21.73 ps
-    arc ctx_in_data[0]   clk_fab  hold_rising   rise view     42.18 ps  flat     42.18 ps
-    arc ctx_out_data[0]  clk_fab  rising_edge   rise view    436.97 ps  flat    438.87 ps  view - flat -1.90 ps
-    arc smp_data[0]      clk_core setup_rising  rise view   -102.27 ps  flat   -102.27 ps  (fast view, FF)
-    arc smp_data[0]      clk_core hold_rising   rise view    166.35 ps  flat    166.35 ps
-    arc tap_data[0]      clk_core rising_edge   rise view    346.10 ps  flat    336.27 ps  view - flat +9.83 ps
-    arc ctx_in_data[0]   clk_fab  setup_rising  rise view     -0.56 ps  flat     -0.56 ps
-    arc ctx_in_data[0]   clk_fab  hold_rising   rise view     35.63 ps  flat     35.63 ps
-    arc ctx_out_data[0]  clk_fab  rising_edge   rise view    244.09 ps  flat    236.38 ps  view - flat +7.71 ps
+    slow view, SS
+    arc smp_data[0]      clk_core setup_rising  rise view   -102.48 ps  flat   -102.48 ps  view - flat   -0.00 ps
+    arc smp_data[0]      clk_core hold_rising   rise view    219.45 ps  flat    219.45 ps  view - flat    0.00 ps
+    arc tap_data[0]      clk_core rising_edge   rise view    681.92 ps  flat    685.42 ps  view - flat   -3.50 ps
+    arc ctx_in_data[0]   clk_fab  setup_rising  rise view     22.81 ps  flat     22.81 ps  view - flat   -0.00 ps
+    arc ctx_in_data[0]   clk_fab  hold_rising   rise view     41.47 ps  flat     41.47 ps  view - flat    0.00 ps
+    arc ctx_out_data[0]  clk_fab  rising_edge   rise view    429.76 ps  flat    431.73 ps  view - flat   -1.98 ps
+    typical view, TT
+    arc smp_data[0]      clk_core setup_rising  rise view   -100.69 ps  flat   -100.69 ps  view - flat    0.00 ps
+    arc smp_data[0]      clk_core hold_rising   rise view    183.66 ps  flat    183.66 ps  view - flat   -0.00 ps
+    arc tap_data[0]      clk_core rising_edge   rise view    489.97 ps  flat    492.37 ps  view - flat   -2.39 ps
+    arc ctx_in_data[0]   clk_fab  setup_rising  rise view      7.62 ps  flat      7.62 ps  view - flat   -0.00 ps
+    arc ctx_in_data[0]   clk_fab  hold_rising   rise view     37.22 ps  flat     37.22 ps  view - flat   -0.00 ps
+    arc ctx_out_data[0]  clk_fab  rising_edge   rise view    325.00 ps  flat    326.38 ps  view - flat   -1.38 ps
+    fast view, FF
+    arc smp_data[0]      clk_core setup_rising  rise view   -101.45 ps  flat   -101.45 ps  view - flat    0.00 ps
+    arc smp_data[0]      clk_core hold_rising   rise view    165.53 ps  flat    165.53 ps  view - flat    0.00 ps
+    arc tap_data[0]      clk_core rising_edge   rise view    346.04 ps  flat    336.21 ps  view - flat    9.83 ps
+    arc ctx_in_data[0]   clk_fab  setup_rising  rise view      0.35 ps  flat      0.35 ps  view - flat    0.00 ps
+    arc ctx_in_data[0]   clk_fab  hold_rising   rise view     34.87 ps  flat     34.87 ps  view - flat    0.00 ps
+    arc ctx_out_data[0]  clk_fab  rising_edge   rise view    239.62 ps  flat    231.75 ps  view - flat    7.87 ps
 
-The check arcs agree to the hundredth of a picosecond. The clock-to-output arcs do not: at SS the view is 1.9 to
-3.5 ps early, and at FF it is 7.7 to 9.8 ps late, which is optimistic for hold at the receiver by as much. The
-delay arcs are written as ``write_timing_model``'s table moved by the change that the derates make at the SDC's
-load; that the table's own value at FF lies above the plain minimum at that load is read from these figures, and
-its cause has not been examined.
+The trial top of the same flow (run 17's clock-tree top, ``/var/cache/npa/exp/top2``) gave the same differences
+to 0.2 ps. The check arcs agree to the hundredth of a picosecond. The clock-to-output arcs do not: at SS and TT
+the view is 1.4 to 3.5 ps early, and at FF it is 7.9 to 9.8 ps late, which is optimistic for hold at the receiver
+by as much. The delay arcs are written as ``write_timing_model``'s table moved by the change that the derates make
+at the SDC's load; that the table's own value at FF lies above the plain minimum at that load is read from these
+figures, and its cause has not been examined. The views' check of their clock tree paths against the model
+passed at all three corners on this closed top.
 
 Not run or not checked
 ======================
 
 - A ``make signoff`` from a clean checkout of the last commit, left alone to its end: invocation 1 moved once, lost
   its ECO revision to invocation 2 and its closure to invocation 3.
-- The own checks (flat timing, flat clock skew, scan shift, SLVT share, outline, four-state, S7 reserve, mutant
-  proofs) and the hand-off of run 18: invocation 1 was stopped before them.
-- The ECO top, and the ECO revision's sign-offs and own checks.
-- ``make view-flat`` on run 18's own closed top: the figures above are from the trial top of the same flow.
+- The ECO slice's closure, views and sign-off, the ECO top, and the ECO revision's own checks.
+- ``make pin-table-check``.

@@ -9,7 +9,7 @@ is ASAP7 at 1.0 GHz.
 
 ![Routed top](runs/npa_top_closed.png)
 
-The picture is the closed top of run 16, release 1.0: two columns of four slices facing the spine, which holds the top's own
+The picture is the closed top of run 18 (invocation 3, not yet signed off): two columns of four slices facing the spine, which holds the top's own
 logic, with the sample and tap pins on the north edge. `runs/npa_top_place_cells.png` shows the spine's own cells
 at placement (registers red, logic blue, hold buffers yellow; T10d's placement, which runs 12 to 16 repeat byte for
 byte), and the routed slice of run 16 is in `runs/npa_slice_closed.png`.
@@ -58,11 +58,12 @@ and in the ECO slice's route. The flow changes after it (6d37eaf to f3f3d0f, `ru
   violation again, and the last resort is a real full route (run 17's routed only the nets that the ECO had
   touched). The ECO slice goes to that full route after its first round, and then takes the base's closure.
 - The top's closure keeps 15 ps of setup margin and leaves the hold buffers out of its threshold swaps.
+- The view-against-flat report runs (it stopped at its first arc before).
 
 | level | revision | run 18 |
 |---|---|---|
 | `npa_slice` | base | SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells (run 17's database) |
-| `npa_top` | base | routed clean, no slew repeater and no hold buffer after routing; closure at 6d37eaf: setup +4.9 ps, hold +24.8 ps in the flow; sign-off: slack fails, setup -3.0 ps at SS on one endpoint (`g_slice[3].u_slice/ctx_req_wdata[20]`); the closure with f3f3d0f's margin is being rerun |
+| `npa_top` | base | routed clean, no slew repeater and no hold buffer after routing; the closure at f3f3d0f: setup +21.7 ps at SS, hold +24.8 ps at FF in the flow; flat timing met in both modes at SS and FF (func SS setup +6.1 ps, FF hold +3.8 ps); flat FF skew 106.6 ps (miss, limit 100 ps); sign-off running (at 6d37eaf's closure it failed setup by 3.0 ps at one slice input) |
 | `npa_slice` | ECO | stopped: the full route left 116 violations, the same 98 marker boxes as its first round in the same session |
 | `npa_top` | ECO | not run |
 
@@ -123,12 +124,12 @@ compare a database with a copy of itself.
 
 Open, each in `signoff/pending` with its figure and cause where it is a check's miss:
 
-- The layout of the current RTL and views (Since release 1.0, above): run 18's base top missed sign-off's setup by
-  3.0 ps at one endpoint, and its ECO slice stopped in its full route, so neither revision of the current commit
-  has a signed-off top or hand-off views, and no `make signoff` from a clean checkout of it has run to its end.
-- The top's fast view gives clock-to-output arcs 7.7 to 9.8 ps later than flat timing of the same layout at FF
+- The layout of the current RTL and views (Since release 1.0, above): run 18's ECO slice stopped in its full route,
+  the base top's sign-off on its closure at f3f3d0f had not ended when this was written, neither revision has
+  hand-off views, and no `make signoff` from a clean checkout of the current commit has run to its end.
+- The top's fast view gives clock-to-output arcs 7.9 to 9.8 ps later than flat timing of the same layout at FF
   (`tap_data[0]`, `ctx_out_data[0]`), which is optimistic for hold at the receiver; its check arcs agree with flat
-  timing to 0.01 ps (`make view-flat` on run 18's trial top, `runs/run18.rst`). The cause has not been examined.
+  timing to 0.01 ps (`make view-flat` on run 18's closed top, `runs/run18.rst`). The cause has not been examined.
 - The ECO's routing rounds, and the top's hold stage, route in the session that routed before them, whose router
   repeats its first violations (run 18's ECO slice).
 - The bench's case of a save and a restore against samples every 17 cycles reaches first-word waits of 2 to 17
@@ -140,13 +141,13 @@ Open, each in `signoff/pending` with its figure and cause where it is a check's 
   `write_timing_model` picks its pin (by the sum with a block's own tree, writing the top's part alone), taken
   from trials on run 17's synthesized, placed and clock-tree tops; on run 18's trial top, closed, the check passed
   at all three corners.
-- Flat clock skew at FF: 120.3 ps over all 44,566 core clock pins in runs 15 and 16 (ECO revision 122.3 ps over
-  44,582; limit 100 ps; best 110.7 ps in T11g, T9 115.8 ps), with 82.2 ps at SS. Three attempts have been made: chains
-  balanced at SS (T9), 75 um repeaters judged at global route (4 ps gained for 8 ps more insertion, not taken) and
-  the two-corner register shift on global routes (T11). After detailed routing the registers come 50 to 85 ps
-  earlier than on global routes, and the closure's balance, which works at SS only, slows the register tree back;
-  the earliest FF sink is a top register (`g_slice[1].tap_word[13]`, 290.9 ps) and the latest is in slice 7
-  (411.2 ps). This is the one own check that fails, and the reason `make signoff` exits with a failure.
+- Flat clock skew at FF: 106.6 ps over all 44,566 core clock pins on run 18's closed top (runs 15 and 16: 120.3
+  ps, ECO revision 122.3 ps; limit 100 ps), with 79.7 ps at SS. Three attempts have been made: chains balanced at
+  SS (T9), 75 um repeaters judged at global route (4 ps gained for 8 ps more insertion, not taken) and the
+  two-corner register shift on global routes (T11). After detailed routing the registers come 50 to 85 ps earlier
+  than on global routes, and the closure's balance, which works at SS only, slows the register tree back; the
+  earliest FF sink is a top register (`g_slice[1].u_config.divisor[2]`, 294.4 ps) and the latest is in slice 7
+  (401.0 ps). This is the one own check that fails, and the reason `make signoff` exits with a failure.
 - The slices' inputs reach up to 510 ps of slew at SS (`scan_in`, `test_mode`, `ctx_req_wdata` of slices 0 and 4)
   while the slice views tabulate their check arcs only up to 200 ps of input slew, so the top extrapolates there;
   flat timing times those pins at their real slews.
