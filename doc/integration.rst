@@ -416,8 +416,9 @@ Open items
 
 - The hand-off folders that exist are release 1.0's (run 16). They carry the context port fault that the current RTL
   mends (a save or restore of a context held off by its samples at interval 4) and top views without OCV and with
-  the port driver counted in. The current commit's layout has no signed-off ECO revision and no hand-off folders
-  yet (run 18), and the notes on views above describe what ``make handoff`` writes from it.
+  the port driver counted in. The current commit's base revision passes sign-off at both levels (run 18: top setup
+  +15.8 ps at SS, hold +24.8 ps at FF), but it has no signed-off ECO revision and no hand-off folders yet, and the
+  notes on views above describe what ``make handoff`` writes from it.
 - On run 18's closed top, the fast view's clock-to-output arcs lie 7.9 to 9.8 ps later than flat timing at FF
   (``tap_data[0]`` 346.0 against 336.2 ps, ``ctx_out_data[0]`` 239.6 against 231.8 ps), which is optimistic for
   hold at the receiver by as much; the slow view's lie 1.9 to 3.5 ps earlier at SS. The check arcs agree with flat

@@ -571,10 +571,10 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 63.0 routed
    * - run 18
      - run 18's, in the same make run; its closure again at f3f3d0f on a copy of the routed top
-     - closure at 6d37eaf (no slew repeater or hold buffer after routing); sign-off stopped after its slack check
-       failed by 3.0 ps at one slice input (flow: +4.9 ps)
-     - 30,226
-     - +4.9
+     - closure at 6d37eaf: sign-off's slack failed by 3.0 ps at one slice input (flow: +4.9 ps); closure at
+       f3f3d0f (no slew repeater or hold buffer after routing): SIGNOFF PASS (29 checks), sign-off setup +15.8 ps
+     - 30,218
+     - +21.7
      - 0
      - +24.8
      - 0
@@ -615,5 +615,5 @@ Records
 - ``run17.rst``: run 17, the context port's claim and the top's views with OCV: the slice passes sign-off, the top
   stops in its hold stage's routing and the ECO slice in its route.
 - ``run18.rst``: run 18, the same RTL after the causes of run 17's stops were found: the slice passes sign-off,
-  the top routes with no repair after routing and misses sign-off's setup by 3.0 ps at one slice input, and the
-  ECO slice's router repeats its first violations within one session.
+  the top routes with no repair after routing and passes sign-off with 15 ps of closure margin, and the ECO
+  slice's router repeats its first violations within one session.

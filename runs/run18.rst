@@ -2,7 +2,7 @@
 Run 18: the context port's claim and the top's views with OCV, laid out
 =====================================================================
 
-Run 18 lays out the RTL and views of run 17 again, after four changes to the flow that run 17's stops called for.
+Run 18 lays out the RTL and views of run 17 again; its base revision passes sign-off at both levels, after four changes to the flow that run 17's stops called for.
 Its base revision comes from one ``make signoff``; its ECO revision was built again beside it on a copy of run 18's
 base slice, at a later commit that changes the ECO slice's stage only.
 
@@ -177,9 +177,13 @@ The own checks (``make check-own``, started at 01:59 beside the sign-off) pass b
 
 The flat skew at FF is 106.6 ps against release 1.0's 120.3 ps, still over its 100 ps limit (``signoff/pending``).
 
-The top's sign-off on this closed top (``signoff run signoff/npa_top.toml -j 9 --record``, started at 01:59) had
-passed size, design, structure, equiv, bench, coverage, gatesim, grid, crossings, mutants, lvs, placement and
-macros when this record was written; its verdict follows in a later commit if it ended in the session.
+The top's sign-off on this closed top (``signoff run signoff/npa_top.toml -j 9 --record``, started at 01:59,
+ended at 03:15)::
+
+    SIGNOFF PASS npa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+      power_mw=201.55 setup_slack_ns=0.015764 hold_slack_ns=0.024843 synth_cells=30218
+
+``runs/signoff.csv`` holds run 18's rows of the base slice and the base top; its ECO rows are release 1.0's.
 
 Views against the flat layout
 =============================

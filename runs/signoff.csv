@@ -1,17 +1,17 @@
 name,figure,value
 npa_slice,bench_updates_per_kcycle,250
-npa_slice,cell_area_um2,5782.3
-npa_slice,core_area_um2,12321
-npa_slice,die_area_um2,12834.1
+npa_slice,cell_area_um2,5779.89
+npa_slice,core_area_um2,12325.3
+npa_slice,die_area_um2,12838.5
 npa_slice,excepted_endpoints,0
 npa_slice,exceptions,2
-npa_slice,hold_slack_ns,0.010803
+npa_slice,hold_slack_ns,0.003821
 npa_slice,period_ns,1
-npa_slice,power_mw,23.9384
-npa_slice,setup_slack_ns,0.010322
-npa_slice,synth_cells,36403
+npa_slice,power_mw,23.922
+npa_slice,setup_slack_ns,0.006294
+npa_slice,synth_cells,36472
 npa_slice,timed_endpoints,20140
-npa_slice,wire_length_um,230537
+npa_slice,wire_length_um,230433
 npa_slice_eco,bench_updates_per_kcycle,250
 npa_slice_eco,cell_area_um2,5785.3
 npa_slice_eco,core_area_um2,12321
@@ -26,19 +26,19 @@ npa_slice_eco,synth_cells,36572
 npa_slice_eco,timed_endpoints,20150
 npa_slice_eco,wire_length_um,231037
 npa_top,bench_updates_per_kcycle,250
-npa_top,cell_area_um2,6973.91
+npa_top,cell_area_um2,6975.48
 npa_top,core_area_um2,174441
 npa_top,die_area_um2,178143
 npa_top,excepted_endpoints,1412
 npa_top,exceptions,8
-npa_top,hold_slack_ns,0.026337
+npa_top,hold_slack_ns,0.024843
 npa_top,max_delays_ns,1
 npa_top,period_ns,1
-npa_top,power_mw,201.74
-npa_top,setup_slack_ns,0.005485
+npa_top,power_mw,201.554
+npa_top,setup_slack_ns,0.015764
 npa_top,synth_cells,30218
 npa_top,timed_endpoints,27442
-npa_top,wire_length_um,489002
+npa_top,wire_length_um,485904
 npa_top_eco,bench_updates_per_kcycle,250
 npa_top_eco,cell_area_um2,6973.91
 npa_top_eco,core_area_um2,174441

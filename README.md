@@ -9,7 +9,7 @@ is ASAP7 at 1.0 GHz.
 
 ![Routed top](runs/npa_top_closed.png)
 
-The picture is the closed top of run 18 (invocation 3, not yet signed off): two columns of four slices facing the spine, which holds the top's own
+The picture is the closed top of run 18 (invocation 3, signed off): two columns of four slices facing the spine, which holds the top's own
 logic, with the sample and tap pins on the north edge. `runs/npa_top_place_cells.png` shows the spine's own cells
 at placement (registers red, logic blue, hold buffers yellow; T10d's placement, which runs 12 to 16 repeat byte for
 byte), and the routed slice of run 16 is in `runs/npa_slice_closed.png`.
@@ -35,7 +35,7 @@ check that misses, the flat clock skew at FF (Open, below).
 
 ## Since release 1.0
 
-The current commit differs from release 1.0 in three ways, and its layout is not signed off:
+The current commit differs from release 1.0 in three ways. Its base revision passes sign-off at both levels (run 18); its ECO revision is not laid out:
 
 - The slice's context port claims the context of a first request word that waits, as it does for an open
   operation (design specification, Context port). At `UPDATE_INTERVAL` 4, samples of one context 17 cycles apart
@@ -63,7 +63,7 @@ and in the ECO slice's route. The flow changes after it (6d37eaf to f3f3d0f, `ru
 | level | revision | run 18 |
 |---|---|---|
 | `npa_slice` | base | SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells (run 17's database) |
-| `npa_top` | base | routed clean, no slew repeater and no hold buffer after routing; the closure at f3f3d0f: setup +21.7 ps at SS, hold +24.8 ps at FF in the flow; flat timing met in both modes at SS and FF (func SS setup +6.1 ps, FF hold +3.8 ps); flat FF skew 106.6 ps (miss, limit 100 ps); sign-off running (at 6d37eaf's closure it failed setup by 3.0 ps at one slice input) |
+| `npa_top` | base | SIGNOFF PASS, 29 checks: setup +15.8 ps at SS, hold +24.8 ps at FF, 201.6 mW (closure at f3f3d0f, invocation 3); no slew repeater and no hold buffer after routing; flat timing met in both modes at SS and FF (func SS setup +6.1 ps, FF hold +3.8 ps); flat FF skew 106.6 ps (miss, limit 100 ps) |
 | `npa_slice` | ECO | stopped: the full route left 116 violations, the same 98 marker boxes as its first round in the same session |
 | `npa_top` | ECO | not run |
 
@@ -125,8 +125,8 @@ compare a database with a copy of itself.
 Open, each in `signoff/pending` with its figure and cause where it is a check's miss:
 
 - The layout of the current RTL and views (Since release 1.0, above): run 18's ECO slice stopped in its full route,
-  the base top's sign-off on its closure at f3f3d0f had not ended when this was written, neither revision has
-  hand-off views, and no `make signoff` from a clean checkout of the current commit has run to its end.
+  so the current commit has no signed-off ECO revision and no hand-off folders (`make handoff` was not run on run
+  18), and no `make signoff` from a clean checkout of it has run to its end: run 18 took three invocations.
 - The top's fast view gives clock-to-output arcs 7.9 to 9.8 ps later than flat timing of the same layout at FF
   (`tap_data[0]`, `ctx_out_data[0]`), which is optimistic for hold at the receiver; its check arcs agree with flat
   timing to 0.01 ps (`make view-flat` on run 18's closed top, `runs/run18.rst`). The cause has not been examined.
