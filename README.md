@@ -35,7 +35,7 @@ check that misses, the flat clock skew at FF (Open, below).
 
 ## Since release 1.0
 
-The current commit differs from release 1.0 in three ways. Its base revision passes sign-off at both levels (run 18); its ECO revision is not laid out:
+The current commit differs from release 1.0 in three ways. Its base revision passes sign-off at both levels (run 18); its ECO revision has no closed layout:
 
 - The slice's context port claims the context of a first request word that waits, as it does for an open
   operation (design specification, Context port). At `UPDATE_INTERVAL` 4, samples of one context 17 cycles apart
@@ -70,8 +70,9 @@ and in the ECO slice's route. The flow changes after it (6d37eaf to f3f3d0f, `ru
 At the ECO slice, every detailed route in one session after the first reproduced the first one's violations
 box for box, while a full route of run 17's ECO in a session of its own routed clean (1,552 s, 0 violations).
 The detailed router evidently keeps its view of the design between calls; routing the ECO's last resort in a
-session of its own is the next step, and has not been done. Release 1.0 (8be0e9d, below) remains the signed-off
-design, with the context port fault and views without OCV.
+session of its own is the next step, and has not been done. Release 1.0 (8be0e9d, below) remains the last release
+with all four configurations signed off, and with the context port fault and views without OCV; the figures in
+Targets and results below are its own.
 
 ## Targets and results
 
