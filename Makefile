@@ -88,12 +88,15 @@ $(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/final.spef: $(SLICE)/final.odb
 # clock sinks far from their leaf move to a nearer leaf of their tree, with only those leaves routed
 # again.
 $(SLICE)/closure.stamp: $(SLICE)/final.odb $(SLICE)/final.spef flow/closure.tcl flow/closure_write.tcl flow/closure_clock.tcl \
-		flow/eco_route.tcl flow/stream.tcl flow/scan_enable.tcl \
+		flow/eco_route.tcl flow/route_full.tcl flow/stream.tcl flow/scan_enable.tcl \
 		flow/settings/npa_slice.tcl constraints/npa_slice.sdc $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(SLICE)/closed.odb: $(SLICE)/closure.stamp
 	$(call run_stage,npa_slice,closure,$(SLICE),$(OPENROAD) flow/closure.tcl)
+	@rm -f $(SLICE)/closure_clock_route.full_request
 	$(call run_stage,npa_slice,closure_clock,$(SLICE),$(OPENROAD) flow/closure_clock.tcl)
+	$(call run_stage,npa_slice,closure_clock_full,$(SLICE),ROUTE_PREFIX=closure_clock_route ROUTE_NAME=closed \
+		ROUTE_REPORT=closure_clock ROUTE_GDS=1 $(OPENROAD) flow/route_full.tcl)
 
 $(SLICE)/closed.gds $(SLICE)/closed.def $(SLICE)/closed.spef $(SLICE)/closed.v: $(SLICE)/closed.odb
 	@test -f $@
@@ -167,12 +170,15 @@ $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v: $(TOP)/final
 
 # Hold misses that the swaps leave get buffers on the routed database, with incremental routing.
 $(TOP)/closure.stamp: $(TOP)/final.odb $(TOP)/final.spef flow/closure.tcl flow/closure_write.tcl flow/closure_hold.tcl flow/closure_ports.tcl \
-		flow/eco_route.tcl flow/stream.tcl flow/scan_enable.tcl flow/block_clock.tcl \
+		flow/eco_route.tcl flow/route_full.tcl flow/stream.tcl flow/scan_enable.tcl flow/block_clock.tcl \
 		flow/settings/npa_top.tcl constraints/npa_top.sdc $(TOP_VIEWS) $(SLICE)/closed.gds $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(TOP)/closed.odb: $(TOP)/closure.stamp
 	$(call run_stage,npa_top,closure,$(TOP),$(OPENROAD) flow/closure.tcl)
+	@rm -f $(TOP)/closure_hold_route.full_request
 	$(call run_stage,npa_top,closure_hold,$(TOP),$(OPENROAD) flow/closure_hold.tcl)
+	$(call run_stage,npa_top,closure_hold_full,$(TOP),ROUTE_PREFIX=closure_hold_route ROUTE_NAME=closed \
+		ROUTE_REPORT=closure_hold ROUTE_GDS=1 $(OPENROAD) flow/route_full.tcl)
 
 $(TOP)/closed.gds $(TOP)/closed.def $(TOP)/closed.spef $(TOP)/closed.v: $(TOP)/closed.odb
 	@test -f $@

@@ -67,13 +67,16 @@ $(ECO_SLICE)/patch.tcl: $(ECO_SLICE)/synth.v $(ECO_SLICE_START)/closed.odb scrip
 
 # ECO STAGE
 # The routed ECO then takes the base's closure, threshold swaps only on extracted parasitics.
-$(ECO_SLICE)/eco.stamp: $(ECO_SLICE)/patch.tcl $(ECO_SLICE_START)/closed.odb flow/eco_slice.tcl flow/eco_crossing.tcl flow/eco_route.tcl flow/scan_chains.tcl \
+$(ECO_SLICE)/eco.stamp: $(ECO_SLICE)/patch.tcl $(ECO_SLICE_START)/closed.odb flow/eco_slice.tcl flow/eco_crossing.tcl flow/eco_route.tcl \
+		flow/route_full.tcl flow/scan_chains.tcl \
 		flow/scan_enable.tcl flow/stream.tcl flow/closure.tcl flow/closure_write.tcl flow/checks.tcl \
 		flow/settings/npa_slice.tcl constraints/npa_slice.sdc $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(ECO_SLICE)/closed.odb: $(ECO_SLICE)/eco.stamp
 	$(call run_stage,npa_slice,eco,$(ECO_SLICE),ECO_START=$(ECO_SLICE_START)/closed.odb ECO_PATCH=$(ECO_SLICE)/patch.tcl \
 		ECO_THREADS=$(ECO_THREADS) $(ECO_LAUNCH) $(OPENROAD) flow/eco_slice.tcl)
+	$(call run_stage,npa_slice,eco_full,$(ECO_SLICE),ROUTE_PREFIX=eco_route ROUTE_NAME=final ROUTE_REPORT=final ROUTE_GDS=0 \
+		ROUTE_THREADS=$(ECO_THREADS) $(ECO_LAUNCH) $(OPENROAD) flow/route_full.tcl)
 	$(call run_stage,npa_slice,eco_closure,$(ECO_SLICE),ECO_REVISION=1 $(ECO_LAUNCH) $(OPENROAD) flow/closure.tcl)
 $(ECO_SLICE)/closed.gds $(ECO_SLICE)/closed.def $(ECO_SLICE)/closed.spef $(ECO_SLICE)/closed.v: $(ECO_SLICE)/closed.odb
 	@test -f $@
@@ -180,12 +183,14 @@ $(ECO_TOP_START)/closed.odb: $(ECO_TOP_START)/start.stamp
 
 $(ECO_TOP)/eco.stamp: $(ECO_TOP_START)/closed.odb $(ECO_SLICE)/closed.gds $(ECO_SLICE)/views/npa_slice.lef \
 		$(ECO_SLICE)/views/npa_slice_slow.lib $(ECO_SLICE)/views/npa_slice_fast.lib flow/eco_top.tcl flow/eco_route.tcl \
-		flow/scan_enable.tcl flow/stream.tcl flow/settings/npa_top.tcl constraints/npa_top.sdc FORCE
+		flow/route_full.tcl flow/scan_enable.tcl flow/stream.tcl flow/settings/npa_top.tcl constraints/npa_top.sdc FORCE
 	$(stamp)
 $(ECO_TOP)/closed.odb: $(ECO_TOP)/eco.stamp
 	$(call run_stage,npa_top,eco,$(ECO_TOP),ECO_START=$(ECO_TOP_START)/closed.odb ECO_SPEF=$(ECO_TOP_START)/closed.spef \
 		ECO_BASE_LEF=$(ECO_TOP_START)/npa_slice.lef ECO_SLICE=$(ECO_SLICE) ECO_THREADS=$(ECO_THREADS) \
 		$(ECO_LAUNCH) $(OPENROAD) flow/eco_top.tcl)
+	$(call run_stage,npa_top,eco_full,$(ECO_TOP),ROUTE_PREFIX=eco_route ROUTE_NAME=closed ROUTE_REPORT=closed ROUTE_GDS=1 \
+		BLOCK_VIEWS_DIR=$(ECO_SLICE) ROUTE_THREADS=$(ECO_THREADS) $(ECO_LAUNCH) $(OPENROAD) flow/route_full.tcl)
 $(ECO_TOP)/closed.gds $(ECO_TOP)/closed.def $(ECO_TOP)/closed.spef $(ECO_TOP)/closed.v: $(ECO_TOP)/closed.odb
 	@test -f $@
 

@@ -202,6 +202,8 @@ save_layout_image $out/closed.png
 # GDS
 write_stream $out/closed.def $out/closed.gds
 
-if {$violations > 0} {
-  error "$violations routing violations remain after the clock leaves' route, see $out/closure_clock_route.drc.rpt"
+# A stage that leaves routing violations has asked for a full route in a session of its own
+# (flow/route_full.tcl), which its make recipe runs next and which writes these results again.
+if {$violations > 0 && ![file exists $out/closure_clock_route.full_request]} {
+  error "$violations routing violations remain and no full route was requested"
 }

@@ -326,8 +326,8 @@ proc eco_detailed_route_once {prefix} {
 # most eco_ripup_span um whose pins lie within eco_ripup_halo um of a violation (1 um, then 3 um),
 # so that the router finds free tracks around it. Naming alone left run 17's ECO slice and closed
 # top with the same violations on the same nets after two rounds (113 and 111). Where violations
-# remain after the last round, every signal wire is destroyed and the whole block is routed again,
-# globally and in detail.
+# remain after the last round, the stage writes its results as they are and asks for a full route
+# of the block, globally and in detail, in a session of its own (flow/route_full.tcl).
 set eco_route_iterations 8
 set eco_ripup_halo {0 1.0 3.0}
 set eco_ripup_span 40.0
@@ -384,6 +384,7 @@ proc nets_near {boxes halo span} {
 }
 proc eco_detailed_route {prefix} {
   global rerouted eco_ripup_halo eco_ripup_span
+  file delete $prefix.full_request $prefix.full_done
   for {set round 1} {1} {incr round} {
     set violations [eco_detailed_route_once $prefix]
     if {$violations == 0 || $round > [llength $eco_ripup_halo]} break
@@ -412,22 +413,13 @@ proc eco_detailed_route {prefix} {
     # router would leave it open once its wires are gone.
     global_route -congestion_report_file ${prefix}_round${round}_congestion.rpt
   }
+  # The full route of the last resort runs in a session of its own (flow/route_full.tcl), since
+  # the detailed router called again in this session would keep the view of its first call.
   if {$violations > 0} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      lappend rerouted [$net getName]
-      incr count
-    }
-    # The detailed router routes only nets that have a guide, and the incremental global route
-    # gives guides only to the nets that it routed again: run 17's full routes after destroying
-    # every wire read 12,640 guides on the ECO slice and routed 9.7 mm of its 232 mm. Every net
-    # is therefore routed globally again first (395,111 guides on the same database).
-    global_route -congestion_report_file ${prefix}_full_congestion.rpt
-    puts "eco: $violations violations left, wires of all $count routed signal nets destroyed, full global and detailed route"
-    set ::eco_route_iterations 64
-    set violations [eco_detailed_route_once ${prefix}_full]
+    set handle [open $prefix.full_request w]
+    puts $handle $violations
+    close $handle
+    puts "eco: $violations violations left after round $round, full route requested in $prefix.full_request"
   }
   return $violations
 }

@@ -8,7 +8,7 @@ source flow/eco_crossing.tcl
 # Rounds that route the named nets again left the ECO slice's violations as they were: run 17's 113
 # through two rounds, and a trial at 11583de 113 twice. A full route of the same ECO routed clean
 # in 1,552 s, and the closure then met timing (flow/closure.tcl). So where the first round leaves
-# violations, the slice is routed in full at once.
+# violations, the slice is routed in full at once, in a session of its own (flow/route_full.tcl).
 set eco_ripup_halo {}
 set_thread_count $::env(ECO_THREADS)
 read_db $::env(ECO_START)
@@ -246,6 +246,8 @@ tee -quiet -file $out/final_slew.rpt {report_check_types -max_slew -max_capacita
 eco_figures $out/eco_summary.rpt [dict create router_violations $violations]
 save_layout_image $out/final.png
 
-if {$violations > 0} {
-  error "$violations routing violations remain, see $out/eco_route.drc.rpt"
+# A stage that leaves routing violations has asked for a full route in a session of its own
+# (flow/route_full.tcl), which its make recipe runs next and which writes these results again.
+if {$violations > 0 && ![file exists $out/eco_route.full_request]} {
+  error "$violations routing violations remain and no full route was requested"
 }

@@ -95,6 +95,7 @@ if {$setup < 0} {
 set ::eco_new_cells {}
 set rerouted {}
 set violations 0
+file delete $out/eco_route.full_request $out/eco_route.full_done
 if {$hold < $route_hold_margin_ps} {
   set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
   global_route -congestion_report_file $out/eco_congestion.rpt
@@ -159,6 +160,8 @@ eco_figures $out/eco_summary.rpt [dict create router_violations $violations]
 # GDS
 write_stream $out/closed.def $out/closed.gds
 
-if {$violations > 0} {
-  error "$violations routing violations remain, see $out/eco_route.drc.rpt"
+# A stage that leaves routing violations has asked for a full route in a session of its own
+# (flow/route_full.tcl), which its make recipe runs next and which writes these results again.
+if {$violations > 0 && ![file exists $out/eco_route.full_request]} {
+  error "$violations routing violations remain and no full route was requested"
 }

@@ -4,6 +4,22 @@ set out $::env(BUILD_DIR)
 source flow/settings/$design.tcl
 set_thread_count $thread_count
 
+# BLOCK VIEWS
+# A session on the ECO top (flow/route_full.tcl after flow/eco_top.tcl) reads the views and layout
+# of the block in BLOCK_VIEWS_DIR, the ECO slice, in place of those that the settings name.
+if {[info exists ::env(BLOCK_VIEWS_DIR)]} {
+  if {![info exists extra_lefs]} {
+    error "BLOCK_VIEWS_DIR is set, but $design has no block views"
+  }
+  set block_dir $::env(BLOCK_VIEWS_DIR)
+  set extra_lefs [list $block_dir/views/npa_slice.lef]
+  set extra_libs [list ss $block_dir/views/npa_slice_slow.lib tt $block_dir/views/npa_slice_typical.lib \
+    ff $block_dir/views/npa_slice_fast.lib]
+  set extra_gds [list $block_dir/closed.gds]
+  set block_view_slow $block_dir/views/npa_slice_slow.lib
+  set block_view_fast $block_dir/views/npa_slice_fast.lib
+}
+
 # CORNERS
 source $platform_dir/liberty_suppressions.tcl
 # The fast RVT library has arcs that the slow one lacks on a few XOR and half-adder cells.

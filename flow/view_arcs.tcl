@@ -3,10 +3,15 @@
 # kinder than the layout at ctx_req_addr[0] and about 20 ps on hold and clock to output. Each arc
 # of the model in $view.model is measured again from its port with the SDC's derates, at zero
 # uncertainty, since the reader applies its own, and written to $view. Check arcs take the
-# derated value. Delay arcs take the derated change at the SDC's load, late in the slow and
-# typical views and early in the fast one, where they serve hold. A measurement without derates
-# must give back the model's own value first, so an arc that this script times otherwise than
-# write_timing_model stops the view.
+# derated value. A check arc measured without derates must give back the model's own value first,
+# so an arc that this script times otherwise than write_timing_model stops the view.
+#
+# Delay arcs are late in the slow and typical views and early in the fast one, where they serve
+# hold. write_timing_model writes the latest path of each output in every view: on run 18's top
+# the fast model's clock to output at the SDC's load lay 6.3 to 17.2 ps above the earliest path of
+# the same arc measured without derates. So each delay table keeps the model's slope over the load
+# and is moved to give the derated measurement at the SDC's load of its port. A measurement
+# without derates later than the model's value there by more than 1 ps stops the view.
 set delay_kind [expr {$corner eq "ff" ? "min" : "max"}]
 
 # MODEL ARCS
@@ -224,6 +229,10 @@ proc measure_arcs {groups delay_kind slews} {
         }
         dict set arcs $pin $related $type $edge $value
       }
+      # The SDC's load of the port, in the model's unit of fF.
+      set port [lindex [get_ports $pin] 0]
+      dict set ::view_output_loads $pin [expr {([sta::port_ext_pin_cap $port $delay_kind] + \
+        [sta::port_ext_wire_cap $port $delay_kind]) * 1e15}]
     }
 
     # CLOCK TREE PATHS
@@ -279,6 +288,7 @@ proc measure_arcs {groups delay_kind slews} {
   }
   return $arcs
 }
+set view_output_loads [dict create]
 set derated [measure_arcs $model_arcs $delay_kind $view_input_slews]
 foreach type {-cell_delay -net_delay} {
   set_timing_derate -early 1.0 $type
@@ -290,6 +300,17 @@ if {[llength $derated_macros]} {
   set_timing_derate -late 1.0 -cell_delay $derated_macros
 }
 set plain [measure_arcs $model_arcs $delay_kind {0}]
+
+# A table's value at a load, linear between its points and beyond its ends.
+proc table_value {index values load} {
+  set last [expr {[llength $index] - 1}]
+  for {set point 0} {$point < $last - 1 && $load > [lindex $index [expr {$point + 1}]]} {incr point} {}
+  set x0 [lindex $index $point]
+  set x1 [lindex $index [expr {$point + 1}]]
+  set y0 [lindex $values $point]
+  set y1 [lindex $values [expr {$point + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
 
 # VIEW
 # The model is rewritten line by line: a pin opens, a timing group names its clock and type, and
@@ -321,11 +342,14 @@ while {[gets $input line] >= 0} {
     }
   } elseif {[regexp {^\s*(cell|rise|fall)_(rise|fall|constraint)\(} $line -> first second]} {
     set edge [expr {$second eq "constraint" ? $first : $second}]
+    set index {}
     if {$type in $check_types} {
       if {![regsub {\(scalar\)} $line {(view_input_slew)} line]} {
         error "$pin $type: the model's check arc is not scalar: $line"
       }
     }
+  } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> numbers] && $edge ne ""} {
+    set index [lmap value [split $numbers ,] {string trim $value}]
   } elseif {[regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head numbers tail] && $edge ne ""} {
     if {![dict exists $plain $pin $related $type $edge] || ![dict exists $derated $pin $related $type $edge]} {
       error "no measured arc for $pin $related $type $edge in $view.model"
@@ -344,7 +368,17 @@ while {[gets $input line] >= 0} {
       }
       set values $after
     } else {
-      set values [lmap value $values {expr {[string trim $value] + $after - $before}}]
+      set values [lmap value $values {string trim $value}]
+      if {[llength $index] != [llength $values] || [llength $values] < 2} {
+        error "$pin $related $type $edge: the model's delay table has [llength $values] values over [llength $index] loads"
+      }
+      set load [dict get $view_output_loads $pin]
+      set model_value [table_value $index $values $load]
+      if {$before > $model_value + 1.0} {
+        error [format "%s %s %s %s: measured without derates %.2f ps, later than the model's %.2f ps at %.2f fF" \
+          $pin $related $type $edge $before $model_value $load]
+      }
+      set values [lmap value $values {expr {$value + $after - $model_value}}]
     }
     set line "$head[join [lmap value $values {format %.5f $value}] ,]$tail"
     set edge ""
