@@ -170,11 +170,14 @@ $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v: $(TOP)/final
 
 # Hold misses that the swaps leave get buffers on the routed database, with incremental routing.
 $(TOP)/closure.stamp: $(TOP)/final.odb $(TOP)/final.spef flow/closure.tcl flow/closure_write.tcl flow/closure_hold.tcl flow/closure_ports.tcl \
-		flow/eco_route.tcl flow/route_full.tcl flow/stream.tcl flow/scan_enable.tcl flow/block_clock.tcl \
+		flow/scan_ends.tcl flow/scan_chains.tcl flow/eco_route.tcl flow/route_full.tcl flow/stream.tcl flow/scan_enable.tcl flow/block_clock.tcl \
 		flow/settings/npa_top.tcl constraints/npa_top.sdc $(TOP_VIEWS) $(SLICE)/closed.gds $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(TOP)/closed.odb: $(TOP)/closure.stamp
 	$(call run_stage,npa_top,closure,$(TOP),$(OPENROAD) flow/closure.tcl)
+	$(call run_stage,npa_top,scan_ends,$(TOP),$(OPENROAD) flow/scan_ends.tcl)
+	$(call run_stage,npa_top,scan_ends_full,$(TOP),ROUTE_PREFIX=scan_ends_route ROUTE_NAME=closed \
+		ROUTE_REPORT=scan_ends ROUTE_GDS=1 $(OPENROAD) flow/route_full.tcl)
 	@rm -f $(TOP)/closure_hold_route.full_request
 	$(call run_stage,npa_top,closure_hold,$(TOP),$(OPENROAD) flow/closure_hold.tcl)
 	$(call run_stage,npa_top,closure_hold_full,$(TOP),ROUTE_PREFIX=closure_hold_route ROUTE_NAME=closed \
