@@ -29,6 +29,33 @@ read_db $out/closed.odb
 set block [ord::get_db_block]
 file delete $out/scan_ends_route.full_request $out/scan_ends_route.full_done
 
+# PORT NET NAMES
+# A port's net carries the port's name. A net that keeps a port's name once the port has left it
+# (the port's buffer output after a chain end moves) reads in the written netlist as a second
+# driver of the port: run 19's first top with this stage failed sign-off's structure check on
+# scan_out[18] ("drivers that can fight"). Such a net takes a name of its own.
+proc free_port_name {net} {
+  set block [ord::get_db_block]
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {$port eq "NULL" || [$port getNet] eq $net} {
+    return ""
+  }
+  set new_name "scan_ends_[string map {[ _ ] {}} $name]"
+  if {[$block findNet $new_name] ne "NULL" || ![$net rename $new_name]} {
+    error "scan ends: net $name cannot take the name $new_name"
+  }
+  puts "scan ends: net $name, which no longer carries port $name, is named $new_name"
+  return $new_name
+}
+set renamed {}
+foreach net [$block getNets] {
+  set new_name [free_port_name $net]
+  if {$new_name ne ""} {
+    lappend renamed $new_name
+  }
+}
+
 # CHAINS
 # A chain ... P, A, S1 ... Sn with every S barred becomes ... P, S1 ... Sn, A: S1's SI takes the
 # net that reached A's SI, the port takes the net that reached S1's SI from A, and A's SI takes
@@ -46,7 +73,7 @@ foreach chain [concat {*}[dict values $scan_chains]] {
   }
   lappend moves [list $chain [lindex $flops $index] [lindex $flops [expr {$index + 1}]] [lindex $flops end]]
 }
-if {![llength $moves]} {
+if {![llength $moves] && ![llength $renamed]} {
   puts "scan ends: no chain ends on a synchronizer's first stage, closed.odb is kept as it is"
   exit 0
 }
@@ -62,6 +89,9 @@ set_dont_use $dont_use_cells
 set_thread_count $route_threads
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 eco_start_state
+set rerouted {}
+set violations 0
+if {[llength $moves]} {
 set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
 global_route -congestion_report_file $out/scan_ends_congestion.rpt
 global_route -start_incremental
@@ -80,6 +110,7 @@ foreach move $moves {
   [$moved findITerm SI] disconnect
   [$first_barred findITerm SI] disconnect
   $port disconnect
+  free_port_name $into_port
   [$first_barred findITerm SI] connect $into_moved
   $port connect $into_barred
   [$moved findITerm SI] connect $into_port
@@ -107,6 +138,7 @@ if {[check_antennas -report_file $out/scan_ends_antenna.rpt]} {
   error "antenna violations after the scan ends' route, see $out/scan_ends_antenna.rpt"
 }
 check_placement
+}
 
 # DATABASE, NETLIST, DEF AND CHAINS
 # All three are written before extraction, which drops the router's patches.
