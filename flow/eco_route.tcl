@@ -382,6 +382,36 @@ proc nets_near {boxes halo span} {
   }
   return $nets
 }
+# Signal nets with a driver and a load but no wire. The detailed router routes only nets that have
+# a guide and reports no violation for a net that it left open: run 19's hold stage on the top left
+# _00068_ (g_slice[1].u_counters.event_track[0] QN, five pins) without a wire after its slew buffers,
+# with 0 violations reported.
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        incr drivers
+      } else {
+        incr loads
+      }
+    }
+    if {$drivers && $loads} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
 proc eco_detailed_route {prefix} {
   global rerouted eco_ripup_halo eco_ripup_span
   file delete $prefix.full_request $prefix.full_done
@@ -412,6 +442,12 @@ proc eco_detailed_route {prefix} {
     # A net that the incremental global route did not route again has no guide, and the detailed
     # router would leave it open once its wires are gone.
     global_route -congestion_report_file ${prefix}_round${round}_congestion.rpt
+  }
+  # A net left open counts as a violation.
+  set open_nets [unrouted_nets]
+  if {[llength $open_nets]} {
+    puts "eco: [llength $open_nets] signal nets left without a wire: [lrange $open_nets 0 9]"
+    incr violations [llength $open_nets]
   }
   # The full route of the last resort runs in a session of its own (flow/route_full.tcl), since
   # the detailed router called again in this session would keep the view of its first call.

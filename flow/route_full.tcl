@@ -64,6 +64,11 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustm
 global_route -congestion_report_file ${prefix}_full_congestion.rpt
 set eco_route_iterations 64
 set violations [eco_detailed_route_once ${prefix}_full]
+set open_nets [unrouted_nets]
+if {[llength $open_nets]} {
+  puts "route full: [llength $open_nets] signal nets left without a wire: [lrange $open_nets 0 9]"
+  incr violations [llength $open_nets]
+}
 if {[check_antennas -report_file ${prefix}_full_antenna.rpt]} {
   error "antenna violations after the full route, see ${prefix}_full_antenna.rpt"
 }
