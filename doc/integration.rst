@@ -58,8 +58,10 @@ Note the following about these files:
   belongs to the netlist in its own folder. Its header gives the mean register arrival that it was resolved against.
 - Every arc of the Liberty views carries the SDC's 5% OCV. ``write_timing_model`` leaves the derates out, so the
   view session measures each arc of its model again from the port with the derates and at zero clock uncertainty,
-  since the reader applies its own. Check arcs take the derated value, and delay arcs the derated change at the
-  SDC's 4 fF load, late in the slow and typical views and early in the fast one. The clock tree paths give the
+  since the reader applies its own. Check arcs take the derated value. A delay arc keeps the model's slope over
+  the load and gives the derated measurement at the SDC's 4 fF load, late (latest path) in the slow and typical
+  views and early (earliest path) in the fast one; ``write_timing_model`` itself writes the latest path in every
+  view. The clock tree paths give the
   earliest and latest clock arrival at that one corner, so their spread is the block's skew there. At the top they
   include the slices' own trees, which ``write_timing_model`` leaves out.
 - The views are written with no driving cell on any port, clock ports included, so an arc starts at the pin. Each
@@ -416,14 +418,15 @@ Open items
 
 - The hand-off folders that exist are release 1.0's (run 16). They carry the context port fault that the current RTL
   mends (a save or restore of a context held off by its samples at interval 4) and top views without OCV and with
-  the port driver counted in. The current commit's base revision passes sign-off at both levels (run 18: top setup
-  +15.8 ps at SS, hold +24.8 ps at FF), but it has no signed-off ECO revision and no hand-off folders yet, and the
-  notes on views above describe what ``make handoff`` writes from it.
-- On run 18's closed top, the fast view's clock-to-output arcs lie 7.9 to 9.8 ps later than flat timing at FF
-  (``tap_data[0]`` 346.0 against 336.2 ps, ``ctx_out_data[0]`` 239.6 against 231.8 ps), which is optimistic for
-  hold at the receiver by as much; the slow view's lie 1.9 to 3.5 ps earlier at SS. The check arcs agree with flat
-  timing. Until the cause is found, allow 10 ps of hold at the receivers of ``tap_*`` and ``ctx_out_*`` when
-  timing against the fast view.
+  the port driver counted in. The current commit has no signed-off ECO revision (run 19's ECO slice fails
+  sign-off's equiv, rtl and slack checks), and so no hand-off folders of its own; the notes on views above
+  describe what ``make handoff`` writes from it.
+- On run 19's tops, the slow and typical views' clock-to-output arcs lie 1.6 to 2.6 ps earlier than flat timing
+  (``tap_data[0]`` 656.9 against 659.1 ps at SS on the first, 664.9 against 667.4 ps on the last;
+  ``ctx_out_data[0]`` 386.0 against 388.3 ps and 390.5 against 393.0 ps), which is optimistic for setup at the
+  receiver by as much; allow 3 ps there when timing against the slow view. The fast view's lie 1.1 ps earlier
+  than flat timing, which is on the safe side for hold. The check arcs agree with flat timing to 0.01 ps at all
+  three corners. Neither top is a signed-off layout of the current commit (``runs/run19.rst``).
 - All four sign-offs of run 16 give SIGNOFF PASS: base slice and top (top setup +5.5 ps at SS, hold +26.3 ps at
   FF), ECO slice and ECO top (setup +5.4 ps, hold +26.3 ps). The ECO top's database is the base top's, since the
   flag paths from ``spare_out[0]`` meet hold with 86.8 ps at FF and setup with 396.2 ps at SS without a buffer.

@@ -307,6 +307,30 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 116
      - 156.87 x 78.57
      -
+   * - 19
+     - ``make signoff RECORD=--record`` from a clean checkout of 2c0b552 (``runs/run19.rst``); the same RTL as runs
+       17 and 18
+     - SIGNOFF PASS (28 checks); run 17's database
+     - 36,472
+     - +6.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 156.87 x 78.57
+     - 51.8 routed
+   * - 19 ECO
+     - run 19's base slice with both ECO patches, in the same make run
+     - routed clean by the full route in a session of its own (116 violations after the first round); sign-off
+       FAIL: equiv (``diagonal_fits_s16``), rtl (106 registers of ``u_mul_5``), slack (hold -0.3 ps at FF)
+     - 37,157
+     - +9.0
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 156.87 x 78.57
+     - routed
 
 .. list-table:: Top runs
    :header-rows: 1
@@ -581,6 +605,21 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 511.54 x 341.01
      - routed
+   * - run 19
+     - run 19's, in the same make run at 2c0b552; its closure again at af33fcd and 8286a24 in the same folder
+       (``runs/run19.rst``)
+     - 2c0b552: sign-off's crossings failed (scan_out[18] on a synchronizer's first stage); af33fcd (chain end
+       moved, 2 slew buffers after routing): structure failed (two drivers of scan_out[18] in the netlist);
+       8286a24: the port's old net renamed; structure and crossings pass, but the hold stage had left
+       ``_00068_`` without a wire (not a closed layout); sign-off not ended
+     - 30,218
+     - +13.2
+     - 0
+     - +32.5
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - routed
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
@@ -617,3 +656,6 @@ Records
 - ``run18.rst``: run 18, the same RTL after the causes of run 17's stops were found: the slice passes sign-off,
   the top routes with no repair after routing and passes sign-off with 15 ps of closure margin, and the ECO
   slice's router repeats its first violations within one session.
+- ``run19.rst``: run 19, the routing's last resort in a session of its own and views at the derated
+  measurement: the slice passes sign-off, the ECO slice routes clean but fails equivalence, the top's chain end
+  on a synchronizer's first stage and its mend after routing.

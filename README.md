@@ -35,44 +35,42 @@ check that misses, the flat clock skew at FF (Open, below).
 
 ## Since release 1.0
 
-The current commit differs from release 1.0 in three ways. Its base revision passes sign-off at both levels (run 18); its ECO revision has no closed layout:
+The current commit differs from release 1.0 in three ways:
 
 - The slice's context port claims the context of a first request word that waits, as it does for an open
   operation (design specification, Context port). At `UPDATE_INTERVAL` 4, samples of one context 17 cycles apart
   held a save or restore of that context off without bound in release 1.0, and every later context command with
   it. The bench's context run now has that case at both intervals (fails on release 1.0's RTL), and the model
   self-test has it too.
-- The Liberty views of the top, in both revisions, are measured again with the SDC's 5% OCV, as the slice's were,
-  and are written without a driving cell on any port (`flow/view_arcs.tcl`, `doc/integration.rst`, Hand-off views).
-  Their clock tree paths include the slices' own trees. Release 1.0's top views have neither.
+- The top's Liberty views are measured again with the SDC's 5% OCV, as the slice's were, and written without a
+  driving cell on any port (`flow/view_arcs.tcl`, `doc/integration.rst`, Hand-off views); their clock tree paths
+  include the slices' own trees. Release 1.0's top views have none of this. In the views of both levels a delay
+  arc now gives the derated measurement at the SDC's load, the latest path in the slow and typical views and the
+  earliest in the fast one: `write_timing_model` writes the latest path in every view, and the slice's fast view
+  had given `ctx_req_ready` up to 74.5 ps late at FF.
 - The specification, the interface and the integration notes state twelve more points of reset, event, framing
   and data-word behaviour that they left open or gave wrongly.
 
-Runs 17 and 18 laid this RTL out (`runs/run17.rst`, `runs/run18.rst`). Run 17 stopped in the top's hold stage
-and in the ECO slice's route. The flow changes after it (6d37eaf to f3f3d0f, `runs/run18.rst`, Changes):
+Runs 17, 18 and 19 laid this RTL out (`runs/run17.rst`, `runs/run18.rst`, `runs/run19.rst`). Run 19 began as one
+`make signoff` from a clean checkout of 2c0b552, whose flow routes the last resort of every routing round in a
+session of its own (`flow/route_full.tcl`) and writes the views above. Its top failed sign-off's crossings check,
+because a scan chain ended on a synchronizer's first stage. The top's closure then ran again at af33fcd, which
+adds the stage that moves such a chain end (`flow/scan_ends.tcl`), in the same build folder; that top failed the
+structure check, since the port's old net kept the port's name. 8286a24 renames that net, and the stage ran once
+more on that top, followed by the recipe commands of the hold stage and the views and by the top's sign-off.
 
-- The top's repair on global routes reads 1.35 times the platform's layer capacitance for slew, the ratio that
-  run 17's extraction gave on long nets, so that no slew repeater is needed on the routed top.
-- The hold stage tries a stronger driver before a repeater.
-- Each ECO routing round routes globally again, later rounds also route the short nets near each remaining
-  violation again, and the last resort is a real full route (run 17's routed only the nets that the ECO had
-  touched). The ECO slice goes to that full route after its first round, and then takes the base's closure.
-- The top's closure keeps 15 ps of setup margin and leaves the hold buffers out of its threshold swaps.
-- The view-against-flat report runs (it stopped at its first arc before).
-
-| level | revision | run 18 |
+| level | revision | run 19 |
 |---|---|---|
-| `npa_slice` | base | SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells (run 17's database) |
-| `npa_top` | base | SIGNOFF PASS, 29 checks: setup +15.8 ps at SS, hold +24.8 ps at FF, 201.6 mW (closure at f3f3d0f, invocation 3); no slew repeater and no hold buffer after routing; flat timing met in both modes at SS and FF (func SS setup +6.1 ps, FF hold +3.8 ps); flat FF skew 106.6 ps (miss, limit 100 ps) |
-| `npa_slice` | ECO | stopped: the full route left 116 violations, the same 98 marker boxes as its first round in the same session |
-| `npa_top` | ECO | not run |
+| `npa_slice` | base | SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells (the database of runs 17 and 18) |
+| `npa_top` | base | not signed off. Invocation 1 (2c0b552): crossings failed (scan_out[18] on a synchronizer's first stage); slack, electrical, power, IR, LVS and the rest passed, DRC was not reached. Invocation 2 (af33fcd): structure failed (two drivers of scan_out[18] in the written netlist). Invocation 3 (8286a24): structure and crossings pass, but the hold stage of invocation 2 had left one net (`_00068_`) without a wire; its sign-off had not ended when the session did |
+| `npa_slice` | ECO | SIGNOFF FAIL: equiv (`diagonal_fits_s16` differs from the ECO synthesis: the patch reuses nets matched on simulation words), rtl (106 registers of `u_mul_5`, cause not found) and slack (hold -0.3 ps at FF on a shift link); the route itself is clean after the full route in a session of its own |
+| `npa_top` | ECO | built on that slice; sign-off stopped after the base top's crossings failure; not rebuilt on the closure at af33fcd |
 
-At the ECO slice, every detailed route in one session after the first reproduced the first one's violations
-box for box, while a full route of run 17's ECO in a session of its own routed clean (1,552 s, 0 violations).
-The detailed router evidently keeps its view of the design between calls; routing the ECO's last resort in a
-session of its own is the next step, and has not been done. Release 1.0 (8be0e9d, below) remains the last release
-with all four configurations signed off, and with the context port fault and views without OCV; the figures in
-Targets and results below are its own.
+The base top of this RTL last passed sign-off in run 18 (closure at f3f3d0f, with the views of the older rule:
+setup +15.8 ps at SS, hold +24.8 ps at FF). 5a7f699 makes a net that a routing round leaves without a wire count
+as a violation; no top has been laid out with it. Release 1.0 (8be0e9d, below) remains the last release with all
+four configurations signed off, and with the context port fault and views without OCV; the figures in Targets and
+results below are its own.
 
 ## Targets and results
 
@@ -125,14 +123,33 @@ compare a database with a copy of itself.
 
 Open, each in `signoff/pending` with its figure and cause where it is a check's miss:
 
-- The layout of the current RTL and views (Since release 1.0, above): run 18's ECO slice stopped in its full route,
-  so the current commit has no signed-off ECO revision and no hand-off folders (`make handoff` was not run on run
-  18), and no `make signoff` from a clean checkout of it has run to its end: run 18 took three invocations.
-- The top's fast view gives clock-to-output arcs 7.9 to 9.8 ps later than flat timing of the same layout at FF
-  (`tap_data[0]`, `ctx_out_data[0]`), which is optimistic for hold at the receiver; its check arcs agree with flat
-  timing to 0.01 ps (`make view-flat` on run 18's closed top, `runs/run18.rst`). The cause has not been examined.
-- The ECO's routing rounds, and the top's hold stage, route in the session that routed before them, whose router
-  repeats its first violations (run 18's ECO slice).
+- The ECO revision of the current RTL (Since release 1.0, above): run 19's ECO slice fails sign-off's equiv, rtl
+  and slack checks. Its patch reuses 15 existing nets that it matched on equal simulation words only, and the
+  equivalence proof finds `u_datapath.diagonal_fits_s16` different, so one of them is a wrong match; with
+  structural matches only the patch needs 378 cells, over the goal of 300. The RTL check's 106 differing
+  registers of `u_mul_5` lie outside the patch's changed endpoints, and their cause is not found. A shift link
+  of the base misses hold by 0.3 ps at FF after the ECO's full route. So the current commit has no signed-off
+  ECO revision and no hand-off folders of its own.
+- The base top at the current commit (run 19): the hold stage's slew buffers left `_00068_` open, so invocation
+  3's top is not a closed layout, and the flat timing and flat clock checks did not run to a figure on it. The
+  top needs its closure again from the route (about 1.5 hours with the sign-off) with 5a7f699.
+- Run 19's hold stage read other clock arrivals and slews from the scan-ends stage's extraction of the top than
+  from the closure's extraction of the same wires (the design's mean arrival at FF 311.9 against 304.1 ps, and
+  two nets over the slew target that the closure's extraction did not show). Why is not examined.
+- The flat hold of the core outputs at FF: the ECO revision's own checks on run 19's first top found -2.8 ps at
+  `tap_data[15]` (run 18: +3.8 ps); the hold stage's estimate of the design's mean clock arrival at FF was 304.1
+  ps against a flat mean of the early arrivals of 309.0 ps.
+- No `make signoff` of one commit has run to its end with every configuration passing: run 19's invocation 1 at
+  2c0b552 ran to the top's sign-off, and the top's closure ran again at af33fcd and, in part, at 8286a24 in the
+  same folder.
+- The top's chain ends are mended after routing (`flow/scan_ends.tcl`), not at the stitching after global
+  placement, where a chain that ends on a synchronizer's first stage begins; changing the stitching would change
+  the slice's stages' inputs too.
+- The slow and typical views' clock-to-output arcs lie 1.6 to 2.6 ps earlier than flat timing of run 19's tops
+  (`tap_data[0]`, `ctx_out_data[0]`), which is optimistic for setup at the receiver by as much; the fast view's
+  lie 1.1 ps earlier on invocation 1's top, on the safe side for hold (run 18's fast view: 7.9 to 9.8 ps late).
+  Each delay table keeps the model's slope over the load, which carries no derate. The check arcs agree with
+  flat timing to 0.01 ps at all three corners.
 - The bench's case of a save and a restore against samples every 17 cycles reaches first-word waits of 2 to 17
   cycles at the slice port, not the 19 that the specification allows at interval 4, and the restore's first word
   is never held off in it.
