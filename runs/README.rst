@@ -610,8 +610,8 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
        (``runs/run19.rst``)
      - 2c0b552: sign-off's crossings failed (scan_out[18] on a synchronizer's first stage); af33fcd (chain end
        moved, 2 slew buffers after routing): structure failed (two drivers of scan_out[18] in the netlist);
-       8286a24: the port's old net renamed; structure and crossings pass, but the hold stage had left
-       ``_00068_`` without a wire (not a closed layout); sign-off not ended
+       8286a24: the port's old net renamed; structure and crossings pass, lvs fails on ``_00068_``, which
+       the hold stage had left without a wire
      - 30,218
      - +13.2
      - 0

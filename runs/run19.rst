@@ -209,8 +209,14 @@ again::
     views:  fast: 1084 delay tables; the model lies -6.15 to 17.83 ps from the measurement, tables move -45.29 to -5.55 ps
             slow: the model lies -29.69 to 0.25 ps from it, tables move 17.22 to 49.21 ps
 
-The top's sign-off at 8286a24 passed, among others, structure and crossings (10 of 10 items) before the session
-ended; its record is not complete, and no figure of it is taken here. The flat timing check (``make check-own``
+The top's sign-off at 8286a24 passed lock, size, design, structure, equiv, bench, coverage, gatesim, crossings
+(10 of 10 items), mutants, grid and macros, and failed lvs::
+
+    FAIL  lvs          6 of 7 items passed, 1390 s
+          fail opens: 1 of 61833 nets open: _00068_ (g_slice[1].u_counters.event_track[0]$_DFF_P_/QN on M1 at
+          165.629 189.306 um does not reach hold30826/A)
+
+Its remaining groups had not ended at the end of the session, and no figure of it is taken here. The flat timing check (``make check-own``
 beside it) stopped on one net without parasitics, ``_00068_`` (``g_slice[1].u_counters.event_track[0]`` QN, five
 pins): it has no wire in the closed database. Invocation 2's hold stage had routed the nets of its two slew
 buffers with 0 violations reported and left that net open; the scan-ends trial's database, the same top before the

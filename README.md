@@ -62,7 +62,7 @@ more on that top, followed by the recipe commands of the hold stage and the view
 | level | revision | run 19 |
 |---|---|---|
 | `npa_slice` | base | SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells (the database of runs 17 and 18) |
-| `npa_top` | base | not signed off. Invocation 1 (2c0b552): crossings failed (scan_out[18] on a synchronizer's first stage); slack, electrical, power, IR, LVS and the rest passed, DRC was not reached. Invocation 2 (af33fcd): structure failed (two drivers of scan_out[18] in the written netlist). Invocation 3 (8286a24): structure and crossings pass, but the hold stage of invocation 2 had left one net (`_00068_`) without a wire; its sign-off had not ended when the session did |
+| `npa_top` | base | not signed off. Invocation 1 (2c0b552): crossings failed (scan_out[18] on a synchronizer's first stage); slack, electrical, power, IR, LVS and the rest passed, DRC was not reached. Invocation 2 (af33fcd): structure failed (two drivers of scan_out[18] in the written netlist). Invocation 3 (8286a24): structure and crossings pass, and lvs fails on one open net (`_00068_`), which the hold stage of invocation 2 had left without a wire |
 | `npa_slice` | ECO | SIGNOFF FAIL: equiv (`diagonal_fits_s16` differs from the ECO synthesis: the patch reuses nets matched on simulation words), rtl (106 registers of `u_mul_5`, cause not found) and slack (hold -0.3 ps at FF on a shift link); the route itself is clean after the full route in a session of its own |
 | `npa_top` | ECO | built on that slice; sign-off stopped after the base top's crossings failure; not rebuilt on the closure at af33fcd |
 
