@@ -20,6 +20,25 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 if {![info exists closure_setup_margin_ps]} {
   set closure_setup_margin_ps 5
 }
+# The hold stage below slows cells on paths whose hold slack at FF lies under closure_hold_margin_ps
+# (0 unless set). The ECO revision's last routing resort routes every net again, so the base's hold
+# margin does not carry over to it: run 19's ECO slice left a shift link 0.3 ps short at FF. Its
+# closure therefore always takes the hold stage, with a margin of 5 ps for the difference between
+# this extraction and sign-off's.
+if {[info exists ::env(ECO_REVISION)]} {
+  if {![info exists closure_hold_rounds]} {
+    set closure_hold_rounds 3
+  }
+  if {![info exists closure_hold_setup_margin_ps]} {
+    set closure_hold_setup_margin_ps 30
+  }
+  if {![info exists closure_hold_margin_ps]} {
+    set closure_hold_margin_ps 5
+  }
+}
+if {![info exists closure_hold_margin_ps]} {
+  set closure_hold_margin_ps 0
+}
 
 # EXTRACTED PARASITICS
 foreach corner {ss ff} {
@@ -152,7 +171,7 @@ if {[info exists closure_hold_rounds]} {
   set slowed {}
   for {set round 0} {$round < $closure_hold_rounds} {incr round} {
     set paths [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max 0]
+      -slack_max $closure_hold_margin_ps]
     set count 0
     foreach path $paths {
       foreach point [get_property $path points] {

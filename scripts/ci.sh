@@ -41,6 +41,7 @@ step vectors python3 tests/cases/gen_vectors.py --check
 signoff_step top_function signoff/npa_top.toml --only lock,design,bench,mutants -j "$JOBS" --out "$OUT/top_function"
 signoff_step slice_function signoff/npa_slice.toml --only lock,design,bench -j "$JOBS" --out "$OUT/slice_function"
 step other_interval sh tests/other_interval/run.sh
+step eco_patch_proofs sh tests/eco_patch/run.sh
 
 # COVERAGE
 signoff_step top_coverage signoff/npa_top.toml --only coverage -j "$JOBS" --out "$OUT/top_coverage"

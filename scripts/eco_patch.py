@@ -8,7 +8,9 @@ import hashlib
 import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 SIGNATURE_SEGMENT = 512
@@ -453,6 +455,8 @@ class Space:
         self.leaves = {}
         self.leaf_names = {0: "<const0>"}
         self.table = {}
+        # node -> (truth table, input nodes), for the proofs
+        self.definition = {}
         self.projections = {count: [projection(index, count) for index in range(count)] for count in range(9)}
 
     def value(self, literal):
@@ -504,9 +508,102 @@ class Space:
         if node is None:
             node = len(self.values)
             self.table[key] = node
+            self.definition[node] = key
             value = function(*[self.value(literal) for literal in literals], FULL)
             self.values.append(value ^ FULL if polarity else value)
         return node << 1 | polarity
+
+
+# PROOFS
+# Equal simulation words are only a hint. Two literals of the space count as equal only when a SAT
+# solver finds no input, over the shared leaves (register outputs and ports), on which they differ.
+# The miter goes to z3 in DIMACS form. An undecided or failed solver run proves nothing.
+class Prover:
+    def __init__(self, space, solver="z3", seconds=120):
+        self.space = space
+        self.solver = solver
+        self.seconds = seconds
+        self.cache = {}
+        self.counts = defaultdict(int)
+        self.log = []
+
+    def cone(self, literals):
+        definition = self.space.definition
+        order = []
+        seen = set()
+        for literal in literals:
+            stack = [(literal >> 1, False)]
+            while stack:
+                node, expanded = stack.pop()
+                if expanded:
+                    order.append(node)
+                    continue
+                if node in seen:
+                    continue
+                seen.add(node)
+                stack.append((node, True))
+                if node in definition:
+                    stack.extend((child, False) for child in definition[node][1] if child not in seen)
+        return order
+
+    def clauses(self, first, second):
+        definition = self.space.definition
+        nodes = self.cone((first, second))
+        variable = {node: index + 1 for index, node in enumerate(nodes)}
+
+        def literal(value):
+            return -variable[value >> 1] if value & 1 else variable[value >> 1]
+
+        clauses = []
+        if 0 in variable:
+            clauses.append([-variable[0]])
+        for node in nodes:
+            if node not in definition:
+                continue
+            table, inputs = definition[node]
+            output = variable[node]
+            for row in range(1 << len(inputs)):
+                clause = [-variable[child] if row >> index & 1 else variable[child] for index, child in enumerate(inputs)]
+                clause.append(output if table >> row & 1 else -output)
+                clauses.append(clause)
+        clauses.append([literal(first), literal(second)])
+        clauses.append([-literal(first), -literal(second)])
+        return len(variable), clauses
+
+    # True when proved equal, False when a difference exists, None when undecided.
+    def decide(self, first, second):
+        if first == second:
+            return True
+        if first == second ^ 1 or self.space.value(first) != self.space.value(second):
+            return False
+        key = (min(first, second), max(first, second))
+        if key in self.cache:
+            return self.cache[key]
+        count, clauses = self.clauses(first, second)
+        text = [f"p cnf {count} {len(clauses)}"] + [" ".join(map(str, clause)) + " 0" for clause in clauses]
+        with tempfile.NamedTemporaryFile("w", suffix=".cnf", delete=False) as handle:
+            handle.write("\n".join(text) + "\n")
+            path = handle.name
+        try:
+            result = subprocess.run([self.solver, "-dimacs", f"-T:{self.seconds}", path], capture_output=True,
+                                    text=True, timeout=self.seconds + 30)
+            words = result.stdout.split()
+        except (OSError, subprocess.TimeoutExpired) as error:
+            words = [f"error: {error}"]
+        finally:
+            os.unlink(path)
+        status = [line.split()[1] for line in result.stdout.splitlines() if line.startswith("s ")] \
+            if words and not words[0].startswith("error") else []
+        answer = status[0] if len(status) == 1 else (" ".join(words[:3]) or "no output")
+        verdict = {"UNSATISFIABLE": True, "SATISFIABLE": False}.get(answer)
+        self.counts[{True: "proved", False: "refuted", None: "undecided"}[verdict]] += 1
+        if verdict is None:
+            self.log.append(f"undecided ({answer}) over {count} variables")
+        self.cache[key] = verdict
+        return verdict
+
+    def equal(self, first, second):
+        return self.decide(first, second) is True
 
 
 def canonical(value):
@@ -682,10 +779,10 @@ class Routed:
             self.nets[value].append(net)
         for value in self.nets:
             self.nets[value].sort(key=lambda net: (self.buffer_depth(net), net))
-        self.by_value = defaultdict(dict)
+        self.by_value = defaultdict(lambda: defaultdict(list))
         for value in sorted(self.nets):
             signature, polarity = canonical(design.space.value(value))
-            self.by_value[signature].setdefault(polarity, value)
+            self.by_value[signature][polarity].append(value)
 
     def buffer_depth(self, net):
         depth = 0
@@ -720,6 +817,7 @@ class Planner:
         self.net_count = 0
         self.cell_count = 0
         self.new_by_literal = {}
+        self.prover = options.prover
         # A literal is built from the cell that makes it, never from a buffer, an inverter or a
         # gate that passes one of its inputs.
         for net, value in new.literal.items():
@@ -742,7 +840,8 @@ class Planner:
         self.cell_count += 1
         return f"{self.options.prefix}{self.cell_count}"
 
-    # An existing net for a literal, or None. Equal simulation words count only without --exact.
+    # An existing net for a literal, or None. A net of another structure with the same simulation
+    # words serves only once the prover shows it equal (never with --exact).
     def existing(self, value):
         if value in self.available:
             return ("built", value)
@@ -751,9 +850,9 @@ class Planner:
             return ("structural", value)
         if not self.options.exact:
             signature, polarity = canonical(self.space.value(value))
-            match = self.routed.by_value.get(signature, {}).get(polarity)
-            if match is not None:
-                return ("simulated", match)
+            for match in self.routed.by_value.get(signature, {}).get(polarity, [])[:MATCH_TRIES]:
+                if self.prover.equal(value, match):
+                    return ("proved", match)
         return None
 
     # The items needed to build a literal, in build order: ("cell", S1 net) or ("invert", literal).
@@ -842,7 +941,7 @@ class Planner:
         space = self.space
         target_word = space.value(target)
         old_word = space.value(old)
-        best = None
+        options = []
         for gate_name, function in TWO_INPUT_GATES:
             for old_inverted in (0, 1):
                 old_value = old_word ^ (FULL if old_inverted else 0)
@@ -875,10 +974,14 @@ class Planner:
                             continue
                         value = candidate ^ polarity
                         extra_cost, items = self.cost_pair(old ^ old_inverted, value)
-                        total = 1 + extra_cost
-                        if best is None or total < best[0]:
-                            best = (total, gate_name, old ^ old_inverted, value, items)
-        return best
+                        options.append((1 + extra_cost, gate_name, old ^ old_inverted, value, items))
+        # The care sets come from the simulation words, so each choice, cheapest first, must be proved.
+        options.sort(key=lambda option: option[:4])
+        for option in options[:RESUBSTITUTION_TRIES]:
+            _, gate_name, first, second, _ = option
+            if self.prover.equal(space.gate(TWO_INPUT_MASKED[gate_name], [first, second]), target):
+                return option
+        return None
 
     def cost_pair(self, first, second):
         items = []
@@ -903,6 +1006,20 @@ TWO_INPUT_GATES = [
     ("XOR2", lambda a, b: a ^ b),
     ("XNOR2", lambda a, b: 1 ^ a ^ b),
 ]
+
+
+# The same gates on whole truth tables, for the function space.
+TWO_INPUT_MASKED = {
+    "AND2": lambda a, b, M: a & b,
+    "OR2": lambda a, b, M: a | b,
+    "NAND2": lambda a, b, M: (a & b) ^ M,
+    "NOR2": lambda a, b, M: (a | b) ^ M,
+    "XOR2": lambda a, b, M: a ^ b,
+    "XNOR2": lambda a, b, M: a ^ b ^ M,
+}
+# Candidates that the prover is asked about before a literal is built or a cone copied instead.
+MATCH_TRIES = 4
+RESUBSTITUTION_TRIES = 16
 
 
 def fanin_cone(design, net, limit):
@@ -1283,14 +1400,19 @@ def write_report(path, plan, arguments):
     for name in plan["dead"]:
         lines.append(f"  {name}")
     lines.append("")
-    lines.append("Matches marked simulated rest on equal simulation words and need the equivalence proof.")
+    lines.append("Proofs (z3 on each miter whose literals differ in structure but not in simulation):")
+    for kind in ("proved", "refuted", "undecided"):
+        lines.append(f"  {plan['proofs'].get(kind, 0):>6} {kind}")
+    for text in plan["proof_notes"][:20]:
+        lines.append(f"  {text}")
+    lines.append("Nets marked proved have another structure than the new synthesis and were proved equal to it.")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return total
 
 
 # MAIN
-def compare_base(base, routed):
+def compare_base(base, routed, prover):
     structural = simulated = 0
     failures = []
     for key, (_, _, value) in base.endpoints.items():
@@ -1300,7 +1422,7 @@ def compare_base(base, routed):
         routed_value = routed.endpoints[key][2]
         if routed_value == value:
             structural += 1
-        elif base.space.value(routed_value) == base.space.value(value):
+        elif prover.equal(routed_value, value):
             simulated += 1
         else:
             failures.append(f"{endpoint_name(key)} differs")
@@ -1323,6 +1445,7 @@ def main():
     parser.add_argument("--vt", default="R", help="threshold voltage of added gates that synthesis did not give")
     parser.add_argument("--exact", action="store_true", help="reuse only nets that match structurally")
     parser.add_argument("--budget", type=int, default=300, help="cells that may be added")
+    parser.add_argument("--proof-seconds", type=int, default=120, help="time limit of each proof")
     arguments = parser.parse_args()
     arguments.inverter = f"INVx1_ASAP7_75t_{arguments.vt}"
     arguments.gates = {"AND2": f"AND2x2_ASAP7_75t_{arguments.vt}", "OR2": f"OR2x2_ASAP7_75t_{arguments.vt}",
@@ -1336,6 +1459,8 @@ def main():
     wanted |= {f"SDFHx{drive}_ASAP7_75t_{vt}" for drive in range(1, 5) for vt in ("L", "R", "SL")}
     library = read_liberty(arguments.liberty or default_liberty(), wanted)
     space = Space()
+    prover = Prover(space, seconds=arguments.proof_seconds)
+    arguments.prover = prover
     routed = Design("routed", netlists["routed"], library, space)
     base = Design("base", netlists["base"], library, space)
     new = Design("new", netlists["new"], library, space)
@@ -1353,7 +1478,7 @@ def main():
         found = 0
         for key in added:
             candidates = by_state.get((space.value(new.endpoints[key][2]), new.clocks.get((key[1], "CLK"))), [])
-            if len(candidates) == 1:
+            if len(candidates) == 1 and prover.equal(new.endpoints[key][2], base.endpoints[candidates[0]][2]):
                 renames[new.instance_of[key[1]]] = candidates[0][1]
                 by_state[(space.value(new.endpoints[key][2]), new.clocks.get((key[1], "CLK")))] = []
                 found += 1
@@ -1361,10 +1486,10 @@ def main():
             break
         new = Design("new", netlists["new"], library, space, renames)
 
-    structural, simulated, failures = compare_base(base, routed)
+    structural, proved, failures = compare_base(base, routed, prover)
     if failures:
         raise EcoError("the routed netlist does not implement the base synthesis: " + "; ".join(failures[:10]))
-    plan = {"base_check": [f"{structural} endpoints equal in structure, {simulated} in simulation, none differ"]}
+    plan = {"base_check": [f"{structural} endpoints equal in structure, {proved} proved equal by the solver, none differ"]}
     plan["renamed"] = sorted((REGISTER_TYPE.sub("", name), key) for name, key in renames.items())
 
     reusable = Routed(routed)
@@ -1423,7 +1548,7 @@ def main():
             changed.append(key)
             continue
         base_value = base.endpoints[key][2]
-        if value != base_value and space.value(value) != space.value(base_value):
+        if not prover.equal(value, base_value):
             changed.append(key)
     # An endpoint's value is what the register shows at its output, and every flop of this library
     # has only QN, so the D pin must carry the complement. The patch builds the literal of the D pin
@@ -1435,6 +1560,7 @@ def main():
         cell = library[design.netlist.instances[design.instance_of[key[1]]][0]]
         return value ^ cell.data_inverted[cell.outputs[0]]
 
+    built = []
     for key in sorted(changed, key=endpoint_name):
         target = data_literal(new, key, new.endpoints[key][2])
         net = new.endpoints[key][1]
@@ -1456,6 +1582,7 @@ def main():
         else:
             driver_net = planner.commit(target)
         plan["changed"].append((endpoint_name(key), method, cells))
+        built.append((key, target, driver_net))
         if key in added_registers:
             registers = {entry[0]: entry for entry in plan["new_registers"]}
             entry = registers[new.netlist.db_name(new.instance_of[key[1]])]
@@ -1468,6 +1595,29 @@ def main():
         holder_name = holder if holder[0] == "port" else (database(holder[0]), holder[1])
         plan["reconnect"].append((holder_name, database(old_net), driver_net if driver_net.startswith(arguments.prefix)
                                   else database(driver_net)))
+
+    # CHECK OF THE PATCH
+    # The patched functions, from the routed netlist's nets and the added cells, must equal the new
+    # synthesis at every changed endpoint, by structure or by proof.
+    # The outputs of new registers are leaves of the new synthesis; every other new net is driven
+    # by an added cell.
+    patched = dict(routed.literal)
+    cell_outputs = {pins[pin] for _, master, pins, _ in planner.cells for pin in library[master].outputs if pin in pins}
+    for value, net in planner.available.items():
+        if net.startswith(arguments.prefix) and net not in cell_outputs:
+            patched[net] = value
+    for _, master, pins, _ in planner.cells:
+        cell = library[master]
+        inputs = [patched[pins[pin]] for pin in cell.inputs]
+        for pin in cell.outputs:
+            if pin in pins:
+                patched[pins[pin]] = space.gate(cell.compiled[pin], inputs)
+    # The check asks the solver itself (decide), whatever rule the planning used to accept a match.
+    unproved = [endpoint_name(key) for key, target, net in built if prover.decide(patched[net], target) is not True]
+    if unproved:
+        raise EcoError(f"the patch is not proved at {len(unproved)} endpoints: {', '.join(unproved[:10])}")
+    plan["proofs"] = dict(prover.counts)
+    plan["proof_notes"] = list(prover.log)
 
     # The new cells read existing nets by their routed names.
     database = routed.netlist.db_name

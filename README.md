@@ -182,8 +182,8 @@ Open, each in `signoff/pending` with its figure and cause where it is a check's 
 ## Use
 
 Tools: the machine's `signoff` command (the project's sign-off, required), Yosys with `read_slang`, OpenROAD and
-OpenSTA, Verilator, Icarus Verilog, SymbiYosys, Python 3, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts
-under `$FLOW_HOME`. Make `build/` a link to a folder outside the checkout before long runs.
+OpenSTA, Verilator, Icarus Verilog, SymbiYosys, z3 (the ECO patch's proofs), Python 3, GNU make, and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Make `build/` a link to a folder outside the checkout before long runs.
 
 The test command, which CI runs:
 
@@ -191,7 +191,8 @@ The test command, which CI runs:
 
 It runs the model's self-test, checks that the generated vectors are current, runs `signoff run --only
 lock,design,bench,mutants` on the top, `--only lock,design,bench` on the slice and `--only coverage` on both,
-builds the bench at the other update interval, takes the slice through global placement, runs `signoff run
+builds the bench at the other update interval, runs the ECO patch's proofs on their aliasing case
+(`tests/eco_patch/run.sh`), takes the slice through global placement, runs `signoff run
 --early` on both levels and holds the placed slice to its floorplan and scan targets.
 
 The full build and sign-off, about five hours on 15 cores and 47 GB:
