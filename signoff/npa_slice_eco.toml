@@ -45,6 +45,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
 
+# REGISTERS OF THE RTL THAT THE LAYOUT DOES NOT KEEP
+# Synthesis replaces these registers of the RTL by constants or drops them, so the layout has no
+# partner for them, and the rtl check left them free at the start: run 19's ECO slice failed it on
+# 106 registers of u_mul_5's product, all behind them. The base slice's check pairs the same
+# registers without an entry. What they feed rests on the check's random runs; equiv proves the
+# layout against the ECO synthesis in full.
+[[retimed]]
+registers = ["u_datapath.seed_s9[8]", "u_datapath.g_share_4.u_mul_5.operand_b[22]", "u_datapath.g_share_4.u_mul_7.operand_b[26]", "u_datapath.e3_rows[2]", "u_datapath.e3_rows[1]", "u_datapath.e3_rows[0]"]
+reason = "bit 8 of the reciprocal seed is 1 in every entry of the seed table (257 to 508), so seed_s8[8] (u_mul_5's operand_b[22]), seed_s9[8] and seed_s10[8] (u_mul_7's operand_b[26]) hold a constant 1, which synthesis folds into the multipliers; e3_rows[2:0] are bits 2 to 0 of u_mul_10's sum row, which feed only bits 2 to 0 of the n11 sum that nothing reads, so synthesis drops them"
+
 # PORT BUDGETS
 # The slice's own budgets, derived from the top in constraints/npa_slice.sdc: a top register drives each input
 # and captures each output across the spine, leaving 250 ps outside the slice in mode func. Shift mode adds
