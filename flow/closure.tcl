@@ -71,13 +71,19 @@ proc slower_master {name} {
   return ${base}_ASAP7_75t_R
 }
 
+# Scan flops are dont_use, so that no repair adds one, but a launching flop of a short path may
+# still move to RVT: run 20's ECO slice missed hold by 2.2 ps on a shift link driven straight from
+# an LVT flop's QN, with 425 ps of setup through it, and the swap gave +9.0 ps.
 proc slow_down {inst} {
   set master [slower_master [[$inst getMaster] getName]]
   if {$master eq ""} {
     return 0
   }
+  set lib_cells [get_lib_cells */$master]
+  unset_dont_use $lib_cells
   replace_cell [get_cells [$inst getName]] $master
-  return 1
+  set_dont_use $lib_cells
+  return [expr {[[$inst getMaster] getName] eq $master}]
 }
 
 # CLOCK BALANCE
@@ -172,14 +178,28 @@ if {[info exists closure_hold_rounds]} {
   for {set round 0} {$round < $closure_hold_rounds} {incr round} {
     set paths [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $closure_hold_margin_ps]
-    set count 0
+    # A swap makes the other paths' objects stale (run 20's ECO slice crashed in Path::prevArc
+    # reading a path after one), so every path's output pins are read before any swap. Pins stay
+    # valid across swaps, and their slack is read after the swaps before them.
+    set path_pins {}
     foreach path $paths {
+      set pins {}
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
+        if {[get_property $pin direction] eq "output"} {
+          lappend pins $pin
+        }
+      }
+      lappend path_pins $pins
+    }
+    set count 0
+    foreach pins $path_pins {
+      foreach pin $pins {
         set name [get_full_name [get_cells -of_objects $pin]]
         if {$name in $slowed || [regexp {^clk(buf|load)_} $name]} continue
-        set inst [[ord::get_db_block] findInst $name]
+        # The database names escape the brackets that STA's names show, so the instance is found
+        # from the STA cell (by name, run 20's ECO slice found none and slowed nothing).
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
         if {[get_property $pin slack_max] < $closure_hold_setup_margin_ps} continue
         if {[slow_down $inst]} {
