@@ -450,10 +450,13 @@ proc eco_detailed_route {prefix} {
     incr violations [llength $open_nets]
   }
   # The full route of the last resort runs in a session of its own (flow/route_full.tcl), since
-  # the detailed router called again in this session would keep the view of its first call.
+  # the detailed router called again in this session would keep the view of its first call. The
+  # request holds the count of violations and, on a line of its own, how many of them are open
+  # nets, which that session routes first with every other wire kept.
   if {$violations > 0} {
     set handle [open $prefix.full_request w]
     puts $handle $violations
+    puts $handle "open [llength $open_nets]"
     close $handle
     puts "eco: $violations violations left after round $round, full route requested in $prefix.full_request"
   }

@@ -6,7 +6,9 @@
 # clean in 2,689 s (runs/run18.rst). So where the rounds leave violations, the stage writes its
 # database as it is, with ${ROUTE_PREFIX}.full_request beside it, and this session destroys every
 # signal wire of that database, routes every net globally and in detail, and writes the stage's
-# database, netlist, DEF, parasitics, reports and GDS again under the same names.
+# database, netlist, DEF, parasitics, reports and GDS again under the same names. Where the only
+# violations are nets without a wire, a session of its own first tries to route just those (OPEN
+# NETS ONLY, below).
 #
 # ROUTE_PREFIX names the stage's routing reports (eco_route, closure_clock_route,
 # closure_hold_route), ROUTE_NAME the database it wrote (final or closed), ROUTE_REPORT the prefix
@@ -30,10 +32,32 @@ if {![file exists $request]} {
   exit 0
 }
 set handle [open $request]
-set requested [string trim [read $handle]]
+set lines [split [string trim [read $handle]] \n]
 close $handle
+set requested [string trim [lindex $lines 0]]
 if {![string is integer -strict $requested] || $requested <= 0} {
   error "route full: $request holds '$requested', not a violation count"
+}
+set requested_open 0
+if {[llength $lines] > 1 && ![regexp {^open ([0-9]+)$} [string trim [lindex $lines 1]] -> requested_open]} {
+  error "route full: $request holds '[lindex $lines 1]' on its second line, not a count of open nets"
+}
+
+# OPEN NETS ONLY
+# Where every violation that the stage counted is a net without a wire, a session of its own
+# routes those nets first with every other wire kept (ROUTE_OPEN=1): all nets are routed
+# globally, so that each has a guide, and the detailed router routes only the nets that have no
+# wire. Run 20's hold stage on the top left one such net (_00068_) and no other violation, and a
+# full route of the top takes over an hour. That session writes the stage's results only when it
+# ends clean; otherwise this session goes on to the full route.
+set open_only [expr {[info exists ::env(ROUTE_OPEN)] && $::env(ROUTE_OPEN)}]
+if {!$open_only && $requested_open == $requested} {
+  puts "route full: the stage's $requested violations are nets without a wire; they are routed first with every other wire kept"
+  if {![catch {exec env ROUTE_OPEN=1 openroad -no_init -exit flow/route_full.tcl > ${prefix}_open.log 2>@1}]} {
+    puts "route full: the open nets are routed, see ${prefix}_open.log"
+    exit 0
+  }
+  puts "route full: the open nets' route left violations (${prefix}_open.log); every net is routed again"
 }
 # The thread count is pinned, so that the route repeats: the stage's own (ECO_THREADS for the ECO
 # stages) or the settings' route_threads.
@@ -50,27 +74,39 @@ set block [ord::get_db_block]
 # ROUTE
 # The detailed router routes only nets that have a guide, so every net is routed globally once
 # its wires are gone (run 17's full routes after an incremental global route read 12,640 guides
-# on the ECO slice and routed 9.7 mm of its 232 mm).
+# on the ECO slice and routed 9.7 mm of its 232 mm). In the open nets' session no wire is
+# destroyed.
 set rerouted {}
 set count 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  lappend rerouted [$net getName]
-  incr count
+set report_prefix [expr {$open_only ? "${prefix}_open_route" : "${prefix}_full"}]
+if {$open_only} {
+  set rerouted [unrouted_nets]
+  set count [llength $rerouted]
+  puts "route full: $count nets without a wire to route: [lrange $rerouted 0 9]"
+} else {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted [$net getName]
+    incr count
+  }
+  puts "route full: $requested violations left by the stage, wires of all $count routed signal nets destroyed"
 }
-puts "route full: $requested violations left by the stage, wires of all $count routed signal nets destroyed"
 set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
-global_route -congestion_report_file ${prefix}_full_congestion.rpt
-set eco_route_iterations 64
-set violations [eco_detailed_route_once ${prefix}_full]
+global_route -congestion_report_file ${report_prefix}_congestion.rpt
+set eco_route_iterations [expr {$open_only ? 8 : 64}]
+set violations [eco_detailed_route_once $report_prefix]
 set open_nets [unrouted_nets]
 if {[llength $open_nets]} {
   puts "route full: [llength $open_nets] signal nets left without a wire: [lrange $open_nets 0 9]"
   incr violations [llength $open_nets]
 }
-if {[check_antennas -report_file ${prefix}_full_antenna.rpt]} {
-  error "antenna violations after the full route, see ${prefix}_full_antenna.rpt"
+# The open nets' session leaves the stage's results as they are unless it ends clean.
+if {$open_only && $violations > 0} {
+  error "route full: $violations violations after routing the open nets, see $report_prefix.drc.rpt"
+}
+if {[check_antennas -report_file ${report_prefix}_antenna.rpt]} {
+  error "antenna violations after the route, see ${report_prefix}_antenna.rpt"
 }
 check_placement
 
@@ -91,14 +127,14 @@ set report $out/$::env(ROUTE_REPORT)
 report_timing_summary $report
 report_clock_sinks $report
 tee -quiet -file ${report}_slew.rpt {report_check_types -max_slew -max_capacitance -violators}
-write_figures ${prefix}_full_summary.rpt [dict create stage_violations $requested nets_rerouted $count \
+write_figures ${report_prefix}_summary.rpt [dict create stage_violations $requested nets_rerouted $count \
   router_violations $violations]
 save_layout_image $out/$name.png
 if {$::env(ROUTE_GDS)} {
   write_stream $out/$name.def $out/$name.gds
 }
 if {$violations > 0} {
-  error "$violations routing violations remain after the full route, see ${prefix}_full.drc.rpt"
+  error "$violations routing violations remain after the full route, see ${report_prefix}.drc.rpt"
 }
 file rename -force $request $prefix.full_done
 puts "route full: $count nets routed, 0 violations"
