@@ -8,10 +8,11 @@ runs on two asynchronous clocks, routes its signals on M1 to M7 and takes its su
 the status map and the context words are given in *Errai-NPA interface*, and the arithmetic, resets and floorplan in
 *Errai-NPA design specification*. These notes cover what integration needs beyond them.
 
-Figures come from run 16 (release 1.0, commit 8be0e9d), one ``make signoff`` from a clean checkout and an empty
-folder that built both revisions of both levels, signed off all four with SIGNOFF PASS, ran the project's own
-checks on both revisions and wrote the hand-off views of both (see *Runs*). What is still open is listed under Open
-items.
+Clock, power and IR figures come from run 20 (commit 67e92ea), which signed off all four configurations of the
+current RTL with SIGNOFF PASS, ran the project's own checks on both revisions and wrote the hand-off views of both,
+from stages run by their recipe commands on one build folder (see *Runs*). The pin table is unchanged since T4.
+Release 1.0 (run 16, commit 8be0e9d) came from one ``make signoff`` from a clean checkout. What is still open is
+listed under Open items.
 
 Hand-off views
 ==============
@@ -104,7 +105,7 @@ holds for the fabric logic on ``clk_fab``. Any difference between the two is tak
 specification allows at most 595 ps of insertion delay to every flop and register-file clock pin, with at most
 100 ps of skew across both levels.
 
-.. list-table:: Clock latency of run 16 (base revision), in ps
+.. list-table:: Clock latency of run 20 (base revision), in ps
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -113,37 +114,37 @@ specification allows at most 595 ps of insertion delay to every flop and registe
      - TT
      - FF
    * - ``clk_core`` mean arrival at the top's port registers, sign-off
-     - 494.9
-     - 369.1
-     - 300.4
+     - 501.6
+     - 370.1
+     - 297.2
    * - ``clk_core`` mean register arrival, hand-off SDC on the handed-over parasitics
-     - 494.9
+     - 501.6
      -
-     - 300.4
+     - 297.2
    * - ``clk_core`` port register farthest from the mean, sign-off
-     - 45.7
+     - 35.4
      -
      -
    * - ``clk_core`` all 44,566 flop and register-file pins, flat check
-     - 483.8 to 566.0 (skew 82.2)
+     - 493.0 to 564.3 (skew 71.3)
      -
-     - 290.9 to 411.2 (skew 120.3)
+     - 289.3 to 406.9 (skew 117.6)
    * - ``clk_fab`` mean arrival at the top's port registers, sign-off
-     - 185.9
-     - 143.7
-     - 121.2
+     - 183.1
+     - 141.0
+     - 118.7
    * - ``clk_fab`` mean register arrival, hand-off SDC on the handed-over parasitics
-     - 185.9
+     - 183.1
      -
-     - 121.2
+     - 118.7
    * - ``clk_fab`` all 499 flop pins, flat check
-     - 162.6 to 178.4
+     - 163.1 to 174.8
      -
-     - 107.4 to 124.7
+     - 105.2 to 119.6
 
 Sign-off extracts its own parasitics and takes its means over the port registers, the hand-off SDC over every
 register of the top on the flow's extraction. The ECO revision has the same top database and clock tree; its flat
-check gives 483.8 to 566.4 ps at SS and 290.9 to 413.2 ps at FF over 44,582 pins. The detector is timed against
+check gives 497.9 to 573.4 ps at SS and 289.3 to 413.4 ps at FF over 44,582 pins. The detector is timed against
 the reference register that the hand-off SDC names, so the hand-off figures are the ones to match; they are taken
 again from each hand-off.
 
@@ -151,7 +152,10 @@ Both means count the slices as one clock pin each. Over every sink of both level
 lies later, 318.0 ps at FF in run 14 against 280.1 ps over the top's registers, since the slices' own trees add
 about 140 ps. The closure therefore holds the core outputs (``tap_*`` and the core scan outputs) against an
 estimate of that whole-design mean as well, so that a detector clocked at the mean over every sink also sees hold
-met (flat check of runs 15 and 16: +3.7 ps at FF, against -5.0 ps in run 14).
+met. In run 20 the estimate lay 2.8 ps before the flat mean (311.9 against 314.7 ps at FF), and the flat check
+missed hold by 0.6 ps at ``tap_data[15]`` (ECO revision: -3.1 ps, with the flat mean at 317.3 ps); every other
+core output meets it. A detector that takes ``tap_data`` at the mean over every sink should allow for that
+(Open items).
 
 Resets
 ======
@@ -351,20 +355,20 @@ on top of the block's 3%.
      - run
    * - power of ``npa_top``, slices included
      -
-     - 201.7 mW (ECO revision 201.8 mW)
-     - 15
+     - 201.4 mW (ECO revision 201.9 mW)
+     - 20
    * - power of one slice
      -
-     - 23.9 mW (ECO revision 23.9 mW)
-     - 15
+     - 23.9 mW (ECO revision 24.0 mW)
+     - 20
    * - IR drop in a slice, VDD and VSS
      - 1.0%
-     - 0.83% and 0.81%
-     - 15
+     - 0.78% and 0.77% (ECO revision 0.79% and 0.78%)
+     - 20
    * - IR drop at the top, VDD and VSS
      - 2.0%
-     - 1.93% and 1.89% (both revisions)
-     - 15
+     - 1.94% and 1.89% (both revisions)
+     - 20
 
 The top's figure counts each slice at the power of its own run, 191.5 mW for the eight. Each register file is taken
 at the power that its typical Liberty view gives on the workload plus the 1.2 mW that the specification assumes,
@@ -416,24 +420,20 @@ code, so it must be told which one the SoC carries.
 Open items
 ==========
 
-- The hand-off folders that exist are release 1.0's (run 16). They carry the context port fault that the current RTL
-  mends (a save or restore of a context held off by its samples at interval 4) and top views without OCV and with
-  the port driver counted in. The current commit has no signed-off ECO revision (run 19's ECO slice fails
-  sign-off's equiv, rtl and slack checks), and so no hand-off folders of its own; the notes on views above
-  describe what ``make handoff`` writes from it.
-- On run 19's tops, the slow and typical views' clock-to-output arcs lie 1.6 to 2.6 ps earlier than flat timing
-  (``tap_data[0]`` 656.9 against 659.1 ps at SS on the first, 664.9 against 667.4 ps on the last;
-  ``ctx_out_data[0]`` 386.0 against 388.3 ps and 390.5 against 393.0 ps), which is optimistic for setup at the
-  receiver by as much; allow 3 ps there when timing against the slow view. The fast view's lie 1.1 ps earlier
-  than flat timing, which is on the safe side for hold. The check arcs agree with flat timing to 0.01 ps at all
-  three corners. Neither top is a signed-off layout of the current commit (``runs/run19.rst``).
-- All four sign-offs of run 16 give SIGNOFF PASS: base slice and top (top setup +5.5 ps at SS, hold +26.3 ps at
-  FF), ECO slice and ECO top (setup +5.4 ps, hold +26.3 ps). The ECO top's database is the base top's, since the
-  flag paths from ``spare_out[0]`` meet hold with 86.8 ps at FF and setup with 396.2 ps at SS without a buffer.
-- At FF the ``clk_core`` sinks spread 120.3 ps across both levels (ECO revision 122.3 ps; limit 100 ps); at SS
-  82.2 ps. The slices' clock feeds are about half wire delay, which the fast corner does not shorten, and the top's
-  register tree is the early end. It stands in ``signoff/pending`` after three attempts. Flat setup and hold pass
-  in both modes at SS and FF in both revisions.
+- The hand-off folders of the current commit come from run 20 (``runs/run20.rst``), whose four configurations
+  pass sign-off: base slice and top (top setup +13.2 ps at SS, hold +32.5 ps at FF), ECO slice and ECO top. They
+  were written from stages run by their recipe commands on one build folder, not by one ``make signoff`` from a
+  clean checkout. Release 1.0's folders (run 16) carry the context port fault and top views without OCV.
+- On run 20's top, the slow and typical views' clock-to-output arcs lie 1.8 to 2.6 ps earlier than flat timing
+  (``tap_data[0]`` 664.9 against 667.4 ps at SS, ``ctx_out_data[0]`` 390.5 against 393.0 ps), which is
+  optimistic for setup at the receiver by as much; allow 3 ps there when timing against the slow view. The fast
+  view's lie 1.3 ps earlier than flat timing, which is on the safe side for hold. The check arcs agree with flat
+  timing to 0.01 ps at all three corners, in both revisions.
+- The core outputs' hold at FF against the whole design's mean clock arrival: -0.6 ps at ``tap_data[15]`` in the
+  base revision and -3.1 ps there (-1.1 ps at ``tap_data[35]``) in the ECO revision, in the flat check of run 20.
+- At FF the ``clk_core`` sinks spread 117.6 ps across both levels (ECO revision 124.1 ps; limit 100 ps); at SS
+  71.3 ps. The slices' clock feeds are about half wire delay, which the fast corner does not shorten, and the top's
+  register tree is the early end. It stands in ``signoff/pending`` after three attempts.
 - The slices' inputs reach up to 510 ps of slew at SS while the slice views are tabulated to 200 ps; flat timing
   covers those pins.
 - The register files' figures rest on a typical-only view (Register file model above).

@@ -331,6 +331,29 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 156.87 x 78.57
      - routed
+   * - 20
+     - run 19's slice, its sign-off again in run 19's folder (``runs/run20.rst``)
+     - SIGNOFF PASS (28 checks); run 17's database
+     - 36,472
+     - +6.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 156.87 x 78.57
+     - 51.8 routed
+   * - 20 ECO
+     - run 19's base slice with both ECO patches, the patch's matches proved (b8d1365), by the recipe commands
+     - 152-cell patch proved at all 21 changed endpoints; 100 violations after the first round, full route clean;
+       closure with 3 flops to RVT for hold (4d7ad1a); SIGNOFF PASS (29 checks)
+     - 37,157
+     - +6.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 156.87 x 78.57
+     - routed
 
 .. list-table:: Top runs
    :header-rows: 1
@@ -620,6 +643,31 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 511.54 x 341.01
      - routed
+   * - run 20
+     - run 19's, the closure again from run 19's route by the recipe commands (``runs/run20.rst``)
+     - closure, chain end moved, hold stage (2 slew buffers, ``_00068_`` left open and then routed alone in a
+       session of its own, 67e92ea): SIGNOFF PASS (29 checks), sign-off setup +13.2 ps, hold +32.5 ps; flat FF
+       hold -0.6 ps at ``tap_data[15]``
+     - 30,218
+     - +13.2
+     - 0
+     - +32.5
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - routed
+   * - run 20 ECO
+     - run 20's base top with run 20's ECO slice, by the recipe commands
+     - ECO stage (nothing added): SIGNOFF PASS (30 checks), sign-off setup +10.3 ps, hold +23.3 ps; flat FF hold
+       -3.1 ps at ``tap_data[15]``
+     - 30,218
+     - +13.2
+     - 0
+     - +32.5
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - routed
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
@@ -659,3 +707,6 @@ Records
 - ``run19.rst``: run 19, the routing's last resort in a session of its own and views at the derated
   measurement: the slice passes sign-off, the ECO slice routes clean but fails equivalence, the top's chain end
   on a synchronizer's first stage and its mend after routing.
+- ``run20.rst``: run 20, the top's closure again from run 19's route and the ECO revision on it, by the recipe
+  commands in run 19's folder: the ECO patch's matches proved, the ECO closure's hold, the top's open net routed
+  alone; all four configurations pass sign-off, the flat FF hold misses by 0.6 ps at ``tap_data[15]``.

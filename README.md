@@ -9,7 +9,7 @@ is ASAP7 at 1.0 GHz.
 
 ![Routed top](runs/npa_top_closed.png)
 
-The picture is the closed top of run 18 (invocation 3, signed off): two columns of four slices facing the spine, which holds the top's own
+The picture is the closed top of run 20 (signed off): two columns of four slices facing the spine, which holds the top's own
 logic, with the sample and tap pins on the north edge. `runs/npa_top_place_cells.png` shows the spine's own cells
 at placement (registers red, logic blue, hold buffers yellow; T10d's placement, which runs 12 to 16 repeat byte for
 byte), and the routed slice of run 16 is in `runs/npa_slice_closed.png`.
@@ -51,26 +51,24 @@ The current commit differs from release 1.0 in three ways:
 - The specification, the interface and the integration notes state twelve more points of reset, event, framing
   and data-word behaviour that they left open or gave wrongly.
 
-Runs 17, 18 and 19 laid this RTL out (`runs/run17.rst`, `runs/run18.rst`, `runs/run19.rst`). Run 19 began as one
-`make signoff` from a clean checkout of 2c0b552, whose flow routes the last resort of every routing round in a
-session of its own (`flow/route_full.tcl`) and writes the views above. Its top failed sign-off's crossings check,
-because a scan chain ended on a synchronizer's first stage. The top's closure then ran again at af33fcd, which
-adds the stage that moves such a chain end (`flow/scan_ends.tcl`), in the same build folder; that top failed the
-structure check, since the port's old net kept the port's name. 8286a24 renames that net, and the stage ran once
-more on that top, followed by the recipe commands of the hold stage and the views and by the top's sign-off.
+Runs 17 to 20 laid this RTL out (`runs/run17.rst` to `runs/run20.rst`). The figures below come from run 20 at
+67e92ea: on run 19's build folder, from run 19's base slice and top route, the top's closure ran again (threshold
+swaps, the chain-end move of `flow/scan_ends.tcl`, the hold stage) and the ECO revision was built again on it, each
+stage by its recipe commands, and the sign-off command then ran on all four configurations in that folder. No `make
+signoff` from a clean checkout has run at this commit (Open, below).
 
-| level | revision | run 19 |
+| level | revision | run 20 |
 |---|---|---|
-| `npa_slice` | base | SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells (the database of runs 17 and 18) |
-| `npa_top` | base | not signed off. Invocation 1 (2c0b552): crossings failed (scan_out[18] on a synchronizer's first stage); slack, electrical, power, IR, LVS and the rest passed, DRC was not reached. Invocation 2 (af33fcd): structure failed (two drivers of scan_out[18] in the written netlist). Invocation 3 (8286a24): structure and crossings pass, and lvs fails on one open net (`_00068_`), which the hold stage of invocation 2 had left without a wire |
-| `npa_slice` | ECO | SIGNOFF FAIL: equiv (`diagonal_fits_s16` differs from the ECO synthesis: the patch reuses nets matched on simulation words), rtl (106 registers of `u_mul_5`, cause not found) and slack (hold -0.3 ps at FF on a shift link); the route itself is clean after the full route in a session of its own |
-| `npa_top` | ECO | built on that slice; sign-off stopped after the base top's crossings failure; not rebuilt on the closure at af33fcd |
+| `npa_slice` | base | SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells (the database of runs 17 to 19) |
+| `npa_top` | base | SIGNOFF PASS, 29 checks: setup +13.2 ps at SS, hold +32.5 ps at FF, 201.4 mW, IR 1.94% (VDD) and 1.89% (VSS) |
+| `npa_slice` | ECO | SIGNOFF PASS, 29 checks: setup +6.3 ps at SS, hold +5.1 ps at FF, 24.0 mW; 159 cells added, 8 removed, 0 moved (sign-off goals: at most 300 and 1,000) |
+| `npa_top` | ECO | SIGNOFF PASS, 30 checks: setup +10.3 ps at SS, hold +23.3 ps at FF, 201.9 mW; the base top's database with the ECO slice, 0 cells added (frozen) |
 
-The base top of this RTL last passed sign-off in run 18 (closure at f3f3d0f, with the views of the older rule:
-setup +15.8 ps at SS, hold +24.8 ps at FF). 5a7f699 makes a net that a routing round leaves without a wire count
-as a violation; no top has been laid out with it. Release 1.0 (8be0e9d, below) remains the last release with all
-four configurations signed off, and with the context port fault and views without OCV; the figures in Targets and
-results below are its own.
+The ECO patch (`scripts/eco_patch.py`) now proves with z3 every net that it reuses from the routed slice where the
+net has another structure than the ECO synthesis; run 19's patch had matched 15 such nets on simulation words
+only, and one of them was wrong. The ECO slice's closure takes a hold stage with a 5 ps margin, since its last
+routing resort routes every net again. Release 1.0 (8be0e9d, above) remains the last release; the figures in
+Targets and results below are its own.
 
 ## Targets and results
 
@@ -123,33 +121,33 @@ compare a database with a copy of itself.
 
 Open, each in `signoff/pending` with its figure and cause where it is a check's miss:
 
-- The ECO revision of the current RTL (Since release 1.0, above): run 19's ECO slice fails sign-off's equiv, rtl
-  and slack checks. Its patch reuses 15 existing nets that it matched on equal simulation words only, and the
-  equivalence proof finds `u_datapath.diagonal_fits_s16` different, so one of them is a wrong match; with
-  structural matches only the patch needs 378 cells, over the goal of 300. The RTL check's 106 differing
-  registers of `u_mul_5` lie outside the patch's changed endpoints, and their cause is not found. A shift link
-  of the base misses hold by 0.3 ps at FF after the ECO's full route. So the current commit has no signed-off
-  ECO revision and no hand-off folders of its own.
-- The base top at the current commit (run 19): the hold stage's slew buffers left `_00068_` open, so invocation
-  3's top is not a closed layout, and the flat timing and flat clock checks did not run to a figure on it. The
-  top needs its closure again from the route (about 1.5 hours with the sign-off) with 5a7f699.
-- Run 19's hold stage read other clock arrivals and slews from the scan-ends stage's extraction of the top than
-  from the closure's extraction of the same wires (the design's mean arrival at FF 311.9 against 304.1 ps, and
-  two nets over the slew target that the closure's extraction did not show). Why is not examined.
-- The flat hold of the core outputs at FF: the ECO revision's own checks on run 19's first top found -2.8 ps at
-  `tap_data[15]` (run 18: +3.8 ps); the hold stage's estimate of the design's mean clock arrival at FF was 304.1
-  ps against a flat mean of the early arrivals of 309.0 ps.
-- No `make signoff` of one commit has run to its end with every configuration passing: run 19's invocation 1 at
-  2c0b552 ran to the top's sign-off, and the top's closure ran again at af33fcd and, in part, at 8286a24 in the
-  same folder.
+- Flat timing at FF in mode func (`signoff/pending`, flat_timing): run 20's flat check misses hold by 0.6 ps at
+  `tap_data[15]` (ECO revision: -3.1 ps there and -1.1 ps at `tap_data[35]`), against the flat reference at the
+  whole design's mean clock arrival (314.7 ps; ECO 317.3 ps). Every other corner and mode passes. The hold stage
+  holds the core outputs against its own estimate of that mean (311.9 ps), 2.8 ps early, and adds buffers only
+  where a path misses, so `tap_data[15]` kept +2.3 ps against the estimate; in the ECO revision the slice's tree,
+  routed again in full, moves the mean 2.6 ps later, and the ECO top's stage does not hold the core outputs again.
+- The closure's extraction of the top reads other figures than the scan-ends stage's extraction of the same wires
+  (with three nets changed): setup +21.0 against +13.2 ps at SS, the design's mean clock arrival at FF 304.1
+  against 311.9 ps, and two nets over the slew target that the closure's extraction did not show, in runs 19 and
+  20 alike. Sign-off's setup (+13.2 ps) agrees with the later one. Why is not examined.
+- No `make signoff` from a clean checkout has run at the current commit. Run 20's figures come from stages run by
+  their recipe commands on run 19's build folder, at the commits that its record names, and the top's hold stage
+  there wrote its routing request in the format of 67e92ea by hand (`runs/run20.rst`).
+- The ECO slice's rtl check rests on `[[retimed]]` for six registers of the ECO RTL that synthesis folds or drops
+  (`signoff/npa_slice_eco.toml`): 125 of its 15,110 points rest on the check's random runs, among them
+  `diagonal_fits_s16`, and in a trial those runs passed run 19's wrong patch. equiv proves the layout against the
+  ECO synthesis in full. Why the base slice's check pairs the same registers without an entry is not known.
+- The ECO slice's first routing round leaves about 100 violations (run 20: 100, run 19: 116), so its last resort
+  routes every net again, clock nets too, and the base's timing does not carry over to it; its closure then mends
+  hold by threshold swaps alone. Why the round leaves them is not examined.
 - The top's chain ends are mended after routing (`flow/scan_ends.tcl`), not at the stitching after global
   placement, where a chain that ends on a synchronizer's first stage begins; changing the stitching would change
   the slice's stages' inputs too.
-- The slow and typical views' clock-to-output arcs lie 1.6 to 2.6 ps earlier than flat timing of run 19's tops
-  (`tap_data[0]`, `ctx_out_data[0]`), which is optimistic for setup at the receiver by as much; the fast view's
-  lie 1.1 ps earlier on invocation 1's top, on the safe side for hold (run 18's fast view: 7.9 to 9.8 ps late).
-  Each delay table keeps the model's slope over the load, which carries no derate. The check arcs agree with
-  flat timing to 0.01 ps at all three corners.
+- The slow and typical views' clock-to-output arcs lie 1.8 to 2.6 ps earlier than flat timing of run 20's base
+  top (`tap_data[0]`, `ctx_out_data[0]`), which is optimistic for setup at the receiver by as much; the fast
+  view's lie 1.3 ps earlier, on the safe side for hold. Each delay table keeps the model's slope over the load,
+  which carries no derate. The check arcs agree with flat timing to 0.01 ps at all three corners.
 - The bench's case of a save and a restore against samples every 17 cycles reaches first-word waits of 2 to 17
   cycles at the slice port, not the 19 that the specification allows at interval 4, and the restore's first word
   is never held off in it.
@@ -159,19 +157,19 @@ Open, each in `signoff/pending` with its figure and cause where it is a check's 
   `write_timing_model` picks its pin (by the sum with a block's own tree, writing the top's part alone), taken
   from trials on run 17's synthesized, placed and clock-tree tops; on run 18's trial top, closed, the check passed
   at all three corners.
-- Flat clock skew at FF: 106.6 ps over all 44,566 core clock pins on run 18's closed top (runs 15 and 16: 120.3
-  ps, ECO revision 122.3 ps; limit 100 ps), with 79.7 ps at SS. Three attempts have been made: chains balanced at
-  SS (T9), 75 um repeaters judged at global route (4 ps gained for 8 ps more insertion, not taken) and the
-  two-corner register shift on global routes (T11). After detailed routing the registers come 50 to 85 ps earlier
-  than on global routes, and the closure's balance, which works at SS only, slows the register tree back; the
-  earliest FF sink is a top register (`g_slice[1].u_config.divisor[2]`, 294.4 ps) and the latest is in slice 7
-  (401.0 ps). This is the one own check that fails, and the reason `make signoff` exits with a failure.
+- Flat clock skew at FF: 117.6 ps over all 44,566 core clock pins on run 20's closed top (ECO revision 124.1 ps
+  over 44,582; best 106.6 ps in run 18; limit 100 ps), with 71.3 ps at SS. Three attempts have been made: chains
+  balanced at SS (T9), 75 um repeaters judged at global route (4 ps gained for 8 ps more insertion, not taken) and
+  the two-corner register shift on global routes (T11). After detailed routing the registers come 50 to 85 ps
+  earlier than on global routes, and the closure's balance, which works at SS only, slows the register tree back;
+  the earliest FF sink is a top register (`g_slice[0].tap_word[19]`, 289.3 ps) and the latest is in slice 3
+  (406.9 ps). With the flat hold above, it is why `make check-own` and `make eco-check` fail.
 - The slices' inputs reach up to 510 ps of slew at SS (`scan_in`, `test_mode`, `ctx_req_wdata` of slices 0 and 4)
   while the slice views tabulate their check arcs only up to 200 ps of input slew, so the top extrapolates there;
   flat timing times those pins at their real slews.
 - T13's estimate of the whole design's mean clock arrival is the flow's own: it weights each slice's view window by
-  the slice's sink count, and sat 0.1 ps from the flat mean on run 14's top. The flat check, not the estimate, is
-  what judges the outputs (+3.7 ps in runs 15 and 16).
+  the slice's sink count, and sat 0.1 ps from the flat mean on run 14's top and 2.8 ps early on run 20's. The
+  flat check, not the estimate, is what judges the outputs (+3.7 ps in runs 15 and 16, -0.6 ps in run 20).
 - The top's hold costs about 28,000 hold buffers (27,911 of 61,532 cells in runs 15 and 16): every scan shift link
   leaves the clock tree with 0 to 30 ps of hold at FF and the repair keeps a 55 ps margin.
 - Slice output load limits in the views (commit a0fd7db) are out again since ade786f; no top has been routed with
