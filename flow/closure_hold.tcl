@@ -86,9 +86,19 @@ foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
     [string toupper $corner] $mean [get_full_name $reference_pin] $reference]
   set flat_gap [expr {max($flat_gap, $mean - $reference)}]
 }
-if {$flat_gap > 0} {
-  puts [format "closure hold: core outputs' hold repaired %.1f ps after the SDC's reference" $flat_gap]
-  set_output_delay [expr {-$flat_gap}] {*}$core_reference -min $core_outputs
+# The estimate is not the flat mean: it lay 2.8 ps early on run 20's top, where the flat check then
+# missed hold at tap_data[15] by 0.6 ps, and the ECO revision's slice, routed again in full, moved
+# the flat mean 2.6 ps later still (-3.1 ps there). The core outputs are therefore held
+# closure_hold_core_margin_ps beyond the estimate (5 ps unless a design sets it), on top of the
+# repair's own margin.
+if {![info exists closure_hold_core_margin_ps]} {
+  set closure_hold_core_margin_ps 5.0
+}
+set core_shift [expr {$flat_gap + $closure_hold_core_margin_ps}]
+if {$core_shift > 0} {
+  puts [format "closure hold: core outputs' hold repaired %.1f ps after the SDC's reference (%.1f ps of estimate and %.1f ps of margin)" \
+    $core_shift $flat_gap $closure_hold_core_margin_ps]
+  set_output_delay [expr {-$core_shift}] {*}$core_reference -min $core_outputs
 }
 proc restore_core_outputs {} {
   global core_reference core_outputs
