@@ -64,6 +64,11 @@ signoff` from a clean checkout has run at this commit (Open, below).
 | `npa_slice` | ECO | SIGNOFF PASS, 29 checks: setup +6.3 ps at SS, hold +5.1 ps at FF, 24.0 mW; 159 cells added, 8 removed, 0 moved (sign-off goals: at most 300 and 1,000) |
 | `npa_top` | ECO | SIGNOFF PASS, 30 checks: setup +10.3 ps at SS, hold +23.3 ps at FF, 201.9 mW; the base top's database with the ECO slice, 0 cells added (frozen) |
 
+a11f2ac, after run 20, holds the core outputs 5 ps beyond the hold stage's estimate of the whole design's mean
+clock arrival, for run 20's flat hold miss at `tap_data[15]` (Open, below). Run 21 ran that hold stage again on a
+copy of run 20's closed top: 12 hold buffers, and flat timing then passes at every corner and mode (func FF hold
++3.8 ps). No sign-off of run 21's top is recorded here, so the table above stays run 20's.
+
 The ECO patch (`scripts/eco_patch.py`) now proves with z3 every net that it reuses from the routed slice where the
 net has another structure than the ECO synthesis; run 19's patch had matched 15 such nets on simulation words
 only, and one of them was wrong. The ECO slice's closure takes a hold stage with a 5 ps margin, since its last
