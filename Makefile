@@ -87,7 +87,7 @@ $(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/final.spef: $(SLICE)/final.odb
 # The last setup, slew and hold misses are repaired on the routed database by threshold swaps, and
 # clock sinks far from their leaf move to a nearer leaf of their tree, with only those leaves routed
 # again.
-$(SLICE)/closure.stamp: $(SLICE)/final.odb $(SLICE)/final.spef flow/closure.tcl flow/closure_write.tcl flow/closure_clock.tcl \
+$(SLICE)/closure.stamp: $(SLICE)/final.odb $(SLICE)/final.spef flow/closure.tcl flow/closure_write.tcl flow/closure_extract.tcl flow/closure_clock.tcl \
 		flow/eco_route.tcl flow/route_full.tcl flow/stream.tcl flow/scan_enable.tcl \
 		flow/settings/npa_slice.tcl constraints/npa_slice.sdc $(OPENROAD_TCL) FORCE
 	$(stamp)
@@ -169,7 +169,7 @@ $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v: $(TOP)/final
 	@test -f $@
 
 # Hold misses that the swaps leave get buffers on the routed database, with incremental routing.
-$(TOP)/closure.stamp: $(TOP)/final.odb $(TOP)/final.spef flow/closure.tcl flow/closure_write.tcl flow/closure_hold.tcl flow/closure_ports.tcl \
+$(TOP)/closure.stamp: $(TOP)/final.odb $(TOP)/final.spef flow/closure.tcl flow/closure_write.tcl flow/closure_extract.tcl flow/closure_hold.tcl flow/closure_ports.tcl \
 		flow/scan_ends.tcl flow/scan_chains.tcl flow/eco_route.tcl flow/route_full.tcl flow/stream.tcl flow/scan_enable.tcl flow/block_clock.tcl \
 		flow/settings/npa_top.tcl constraints/npa_top.sdc $(TOP_VIEWS) $(SLICE)/closed.gds $(OPENROAD_TCL) FORCE
 	$(stamp)

@@ -69,7 +69,7 @@ $(ECO_SLICE)/patch.tcl: $(ECO_SLICE)/synth.v $(ECO_SLICE_START)/closed.odb scrip
 # The routed ECO then takes the base's closure, threshold swaps only on extracted parasitics.
 $(ECO_SLICE)/eco.stamp: $(ECO_SLICE)/patch.tcl $(ECO_SLICE_START)/closed.odb flow/eco_slice.tcl flow/eco_crossing.tcl flow/eco_route.tcl \
 		flow/route_full.tcl flow/scan_chains.tcl \
-		flow/scan_enable.tcl flow/stream.tcl flow/closure.tcl flow/closure_write.tcl flow/checks.tcl \
+		flow/scan_enable.tcl flow/stream.tcl flow/closure.tcl flow/closure_write.tcl flow/closure_extract.tcl flow/checks.tcl \
 		flow/settings/npa_slice.tcl constraints/npa_slice.sdc $(OPENROAD_TCL) FORCE
 	$(stamp)
 $(ECO_SLICE)/closed.odb: $(ECO_SLICE)/eco.stamp

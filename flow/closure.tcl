@@ -276,3 +276,4 @@ puts -nonewline $handle $def
 close $handle
 
 exec openroad -no_init -exit flow/closure_write.tcl >@ stdout 2>@ stderr
+exec openroad -no_init -exit flow/closure_extract.tcl >@ stdout 2>@ stderr
