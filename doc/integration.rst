@@ -8,9 +8,10 @@ runs on two asynchronous clocks, routes its signals on M1 to M7 and takes its su
 the status map and the context words are given in *Errai-NPA interface*, and the arithmetic, resets and floorplan in
 *Errai-NPA design specification*. These notes cover what integration needs beyond them.
 
-Clock, power and IR figures come from run 20 (commit 67e92ea), which signed off all four configurations of the
-current RTL with SIGNOFF PASS, ran the project's own checks on both revisions and wrote the hand-off views of both,
-from stages run by their recipe commands on one build folder (see *Runs*). The pin table is unchanged since T4.
+Clock, power and IR figures come from runs 20 and 21, which signed off all four configurations of the current RTL
+with SIGNOFF PASS (the slices in run 20, the tops again in run 21 with a11f2ac's hold stage), ran the project's
+own checks on both revisions and wrote the hand-off views of both, from stages run by their recipe commands on
+run 19's build folder and a copy of it (see *Runs*). The pin table is unchanged since T4.
 Release 1.0 (run 16, commit 8be0e9d) came from one ``make signoff`` from a clean checkout. What is still open is
 listed under Open items.
 
@@ -128,7 +129,7 @@ specification allows at most 595 ps of insertion delay to every flop and registe
    * - ``clk_core`` all 44,566 flop and register-file pins, flat check
      - 493.0 to 564.3 (skew 71.3)
      -
-     - 289.3 to 406.9 (skew 117.6)
+     - 289.4 to 406.9 (skew 117.5)
    * - ``clk_fab`` mean arrival at the top's port registers, sign-off
      - 183.1
      - 141.0
@@ -144,7 +145,7 @@ specification allows at most 595 ps of insertion delay to every flop and registe
 
 Sign-off extracts its own parasitics and takes its means over the port registers, the hand-off SDC over every
 register of the top on the flow's extraction. The ECO revision has the same top database and clock tree; its flat
-check gives 497.9 to 573.4 ps at SS and 289.3 to 413.4 ps at FF over 44,582 pins. The detector is timed against
+check gives 497.9 to 573.4 ps at SS and 289.4 to 413.4 ps at FF over 44,582 pins. The detector is timed against
 the reference register that the hand-off SDC names, so the hand-off figures are the ones to match; they are taken
 again from each hand-off.
 
@@ -153,9 +154,9 @@ lies later, 318.0 ps at FF in run 14 against 280.1 ps over the top's registers, 
 about 140 ps. The closure therefore holds the core outputs (``tap_*`` and the core scan outputs) against an
 estimate of that whole-design mean as well, so that a detector clocked at the mean over every sink also sees hold
 met. In run 20 the estimate lay 2.8 ps before the flat mean (311.9 against 314.7 ps at FF), and the flat check
-missed hold by 0.6 ps at ``tap_data[15]`` (ECO revision: -3.1 ps, with the flat mean at 317.3 ps); every other
-core output meets it. A detector that takes ``tap_data`` at the mean over every sink should allow for that
-(Open items).
+missed hold by 0.6 ps at ``tap_data[15]`` (ECO revision -3.1 ps, with the flat mean at 317.3 ps). The core
+outputs are now held 5 ps beyond the estimate, and in run 21's flat check no core output is among the 20 worst
+hold endpoints at FF in either revision (base +3.8 ps, ECO +1.5 ps, both inside the slices).
 
 Resets
 ======
@@ -356,7 +357,7 @@ on top of the block's 3%.
    * - power of ``npa_top``, slices included
      -
      - 201.4 mW (ECO revision 201.9 mW)
-     - 20
+     - 21
    * - power of one slice
      -
      - 23.9 mW (ECO revision 24.0 mW)
@@ -368,7 +369,7 @@ on top of the block's 3%.
    * - IR drop at the top, VDD and VSS
      - 2.0%
      - 1.94% and 1.89% (both revisions)
-     - 20
+     - 21
 
 The top's figure counts each slice at the power of its own run, 191.5 mW for the eight. Each register file is taken
 at the power that its typical Liberty view gives on the workload plus the 1.2 mW that the specification assumes,
@@ -420,18 +421,16 @@ code, so it must be told which one the SoC carries.
 Open items
 ==========
 
-- The hand-off folders of the current commit come from run 20 (``runs/run20.rst``), whose four configurations
-  pass sign-off: base slice and top (top setup +13.2 ps at SS, hold +32.5 ps at FF), ECO slice and ECO top. They
-  were written from stages run by their recipe commands on one build folder, not by one ``make signoff`` from a
+- The hand-off folders of the current commit come from run 21 (``runs/run21.rst``): the tops of run 21 and the
+  slices of run 20, all four passing sign-off (top setup +13.2 ps at SS, hold +32.5 ps at FF; ECO top +10.3 and
+  +23.3 ps). They were written from stages run by their recipe commands, not by one ``make signoff`` from a
   clean checkout. Release 1.0's folders (run 16) carry the context port fault and top views without OCV.
-- On run 20's top, the slow and typical views' clock-to-output arcs lie 1.8 to 2.6 ps earlier than flat timing
-  (``tap_data[0]`` 664.9 against 667.4 ps at SS, ``ctx_out_data[0]`` 390.5 against 393.0 ps), which is
+- On run 21's top, the slow and typical views' clock-to-output arcs lie 1.8 to 2.6 ps earlier than flat timing
+  (``tap_data[0]`` 664.8 against 667.2 ps at SS, ``ctx_out_data[0]`` 390.5 against 393.0 ps), which is
   optimistic for setup at the receiver by as much; allow 3 ps there when timing against the slow view. The fast
   view's lie 1.3 ps earlier than flat timing, which is on the safe side for hold. The check arcs agree with flat
   timing to 0.01 ps at all three corners, in both revisions.
-- The core outputs' hold at FF against the whole design's mean clock arrival: -0.6 ps at ``tap_data[15]`` in the
-  base revision and -3.1 ps there (-1.1 ps at ``tap_data[35]``) in the ECO revision, in the flat check of run 20.
-- At FF the ``clk_core`` sinks spread 117.6 ps across both levels (ECO revision 124.1 ps; limit 100 ps); at SS
+- At FF the ``clk_core`` sinks spread 117.5 ps across both levels (ECO revision 124.0 ps; limit 100 ps); at SS
   71.3 ps. The slices' clock feeds are about half wire delay, which the fast corner does not shorten, and the top's
   register tree is the early end. It stands in ``signoff/pending`` after three attempts.
 - The slices' inputs reach up to 510 ps of slew at SS while the slice views are tabulated to 200 ps; flat timing

@@ -668,6 +668,30 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 511.54 x 341.01
      - routed
+   * - run 21
+     - run 20's, its hold stage again at a11f2ac on a copy of the folder (``runs/run21.rst``)
+     - core outputs held 5 ps beyond the estimate: 12 hold buffers, 24 nets routed, 0 violations; SIGNOFF PASS (29
+       checks), sign-off setup +13.2 ps, hold +32.5 ps; flat timing met in both modes (func FF hold +3.8 ps)
+     - 30,218
+     - +13.2
+     - 0
+     - +32.5
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - routed
+   * - run 21 ECO
+     - run 21's base top with run 20's ECO slice, by the recipe commands
+     - ECO stage (nothing added): SIGNOFF PASS (30 checks), sign-off setup +10.3 ps, hold +23.3 ps; flat timing
+       met in both modes (func FF hold +1.5 ps)
+     - 30,218
+     - +13.2
+     - 0
+     - +32.5
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - routed
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
@@ -710,3 +734,5 @@ Records
 - ``run20.rst``: run 20, the top's closure again from run 19's route and the ECO revision on it, by the recipe
   commands in run 19's folder: the ECO patch's matches proved, the ECO closure's hold, the top's open net routed
   alone; all four configurations pass sign-off, the flat FF hold misses by 0.6 ps at ``tap_data[15]``.
+- ``run21.rst``: run 21, the core outputs held 5 ps beyond the estimate of the mean clock: both tops pass sign-off
+  again and flat timing is met in both revisions.

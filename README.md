@@ -9,7 +9,7 @@ is ASAP7 at 1.0 GHz.
 
 ![Routed top](runs/npa_top_closed.png)
 
-The picture is the closed top of run 20 (signed off): two columns of four slices facing the spine, which holds the top's own
+The picture is the closed top of run 20 (signed off; run 21 adds 12 hold buffers to it): two columns of four slices facing the spine, which holds the top's own
 logic, with the sample and tap pins on the north edge. `runs/npa_top_place_cells.png` shows the spine's own cells
 at placement (registers red, logic blue, hold buffers yellow; T10d's placement, which runs 12 to 16 repeat byte for
 byte), and the routed slice of run 16 is in `runs/npa_slice_closed.png`.
@@ -51,23 +51,21 @@ The current commit differs from release 1.0 in three ways:
 - The specification, the interface and the integration notes state twelve more points of reset, event, framing
   and data-word behaviour that they left open or gave wrongly.
 
-Runs 17 to 20 laid this RTL out (`runs/run17.rst` to `runs/run20.rst`). The figures below come from run 20 at
-67e92ea: on run 19's build folder, from run 19's base slice and top route, the top's closure ran again (threshold
-swaps, the chain-end move of `flow/scan_ends.tcl`, the hold stage) and the ECO revision was built again on it, each
-stage by its recipe commands, and the sign-off command then ran on all four configurations in that folder. No `make
-signoff` from a clean checkout has run at this commit (Open, below).
+Runs 17 to 21 laid this RTL out (`runs/run17.rst` to `runs/run21.rst`). The figures below come from runs 20 and
+21, on run 19's build folder and a copy of it, each stage by its recipe commands. Run 20 (at 67e92ea) ran the top's
+closure again from run 19's route (threshold swaps, the chain-end move of `flow/scan_ends.tcl`, the hold stage),
+built the ECO revision on it and signed off all four configurations; its flat check missed hold at `tap_data[15]`
+by 0.6 ps. Run 21 ran the hold stage of a11f2ac, which holds the core outputs 5 ps beyond its estimate of the
+whole design's mean clock arrival, again on a copy of run 20's closed top (12 hold buffers), built the ECO top on
+it and signed off both tops; the slices are run 20's. No `make signoff` from a clean checkout has run at this
+commit (Open, below).
 
-| level | revision | run 20 |
+| level | revision | runs 20 and 21 |
 |---|---|---|
-| `npa_slice` | base | SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells (the database of runs 17 to 19) |
-| `npa_top` | base | SIGNOFF PASS, 29 checks: setup +13.2 ps at SS, hold +32.5 ps at FF, 201.4 mW, IR 1.94% (VDD) and 1.89% (VSS) |
-| `npa_slice` | ECO | SIGNOFF PASS, 29 checks: setup +6.3 ps at SS, hold +5.1 ps at FF, 24.0 mW; 159 cells added, 8 removed, 0 moved (sign-off goals: at most 300 and 1,000) |
-| `npa_top` | ECO | SIGNOFF PASS, 30 checks: setup +10.3 ps at SS, hold +23.3 ps at FF, 201.9 mW; the base top's database with the ECO slice, 0 cells added (frozen) |
-
-a11f2ac, after run 20, holds the core outputs 5 ps beyond the hold stage's estimate of the whole design's mean
-clock arrival, for run 20's flat hold miss at `tap_data[15]` (Open, below). Run 21 ran that hold stage again on a
-copy of run 20's closed top: 12 hold buffers, and flat timing then passes at every corner and mode (func FF hold
-+3.8 ps). No sign-off of run 21's top is recorded here, so the table above stays run 20's.
+| `npa_slice` | base | run 20: SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells (the database of runs 17 to 19) |
+| `npa_top` | base | run 21: SIGNOFF PASS, 29 checks: setup +13.2 ps at SS, hold +32.5 ps at FF, 201.4 mW, IR 1.94% (VDD) and 1.89% (VSS); flat timing met in both modes at SS and FF (func FF hold +3.8 ps) |
+| `npa_slice` | ECO | run 20: SIGNOFF PASS, 29 checks: setup +6.3 ps at SS, hold +5.1 ps at FF, 24.0 mW; 159 cells added, 8 removed, 0 moved (sign-off goals: at most 300 and 1,000) |
+| `npa_top` | ECO | run 21: SIGNOFF PASS, 30 checks: setup +10.3 ps at SS, hold +23.3 ps at FF, 201.9 mW; the base top's database with the ECO slice, 0 cells added (frozen); flat timing met in both modes at SS and FF (func FF hold +1.5 ps) |
 
 The ECO patch (`scripts/eco_patch.py`) now proves with z3 every net that it reuses from the routed slice where the
 net has another structure than the ECO synthesis; run 19's patch had matched 15 such nets on simulation words
@@ -126,19 +124,15 @@ compare a database with a copy of itself.
 
 Open, each in `signoff/pending` with its figure and cause where it is a check's miss:
 
-- Flat timing at FF in mode func (`signoff/pending`, flat_timing): run 20's flat check misses hold by 0.6 ps at
-  `tap_data[15]` (ECO revision: -3.1 ps there and -1.1 ps at `tap_data[35]`), against the flat reference at the
-  whole design's mean clock arrival (314.7 ps; ECO 317.3 ps). Every other corner and mode passes. The hold stage
-  holds the core outputs against its own estimate of that mean (311.9 ps), 2.8 ps early, and adds buffers only
-  where a path misses, so `tap_data[15]` kept +2.3 ps against the estimate; in the ECO revision the slice's tree,
-  routed again in full, moves the mean 2.6 ps later, and the ECO top's stage does not hold the core outputs again.
-- The closure's extraction of the top reads other figures than the scan-ends stage's extraction of the same wires
-  (with three nets changed): setup +21.0 against +13.2 ps at SS, the design's mean clock arrival at FF 304.1
-  against 311.9 ps, and two nets over the slew target that the closure's extraction did not show, in runs 19 and
-  20 alike. Sign-off's setup (+13.2 ps) agrees with the later one. Why is not examined.
-- No `make signoff` from a clean checkout has run at the current commit. Run 20's figures come from stages run by
-  their recipe commands on run 19's build folder, at the commits that its record names, and the top's hold stage
-  there wrote its routing request in the format of 67e92ea by hand (`runs/run20.rst`).
+- The closure's extraction read the top 7.8 ps kinder than sign-off: an extraction in the session that read the
+  routed DEF gave run 20's closed top setup +21.0 ps at SS, and the same database read by read_db +13.2 ps, as
+  sign-off. 383b989 extracts the closed database in a session of its own (`flow/closure_extract.tcl`); no top has
+  been closed with it. On run 19's slice both sessions give the same figures. Why the DEF session differs on the
+  top (its SPEF has 4% fewer resistors for the same capacitance) is not examined.
+- No `make signoff` from a clean checkout has run at the current commit. The figures of runs 20 and 21 come from
+  stages run by their recipe commands on run 19's build folder and a copy of it, at the commits that their
+  records name; run 20's hold stage wrote its routing request in the format of 67e92ea by hand, and no top has
+  been closed with 383b989's extraction (`runs/run20.rst`, `runs/run21.rst`).
 - The ECO slice's rtl check rests on `[[retimed]]` for six registers of the ECO RTL that synthesis folds or drops
   (`signoff/npa_slice_eco.toml`): 125 of its 15,110 points rest on the check's random runs, among them
   `diagonal_fits_s16`, and in a trial those runs passed run 19's wrong patch. equiv proves the layout against the
@@ -162,19 +156,20 @@ Open, each in `signoff/pending` with its figure and cause where it is a check's 
   `write_timing_model` picks its pin (by the sum with a block's own tree, writing the top's part alone), taken
   from trials on run 17's synthesized, placed and clock-tree tops; on run 18's trial top, closed, the check passed
   at all three corners.
-- Flat clock skew at FF: 117.6 ps over all 44,566 core clock pins on run 20's closed top (ECO revision 124.1 ps
+- Flat clock skew at FF: 117.5 ps over all 44,566 core clock pins on run 21's closed top (ECO revision 124.0 ps
   over 44,582; best 106.6 ps in run 18; limit 100 ps), with 71.3 ps at SS. Three attempts have been made: chains
   balanced at SS (T9), 75 um repeaters judged at global route (4 ps gained for 8 ps more insertion, not taken) and
   the two-corner register shift on global routes (T11). After detailed routing the registers come 50 to 85 ps
   earlier than on global routes, and the closure's balance, which works at SS only, slows the register tree back;
-  the earliest FF sink is a top register (`g_slice[0].tap_word[19]`, 289.3 ps) and the latest is in slice 3
-  (406.9 ps). With the flat hold above, it is why `make check-own` and `make eco-check` fail.
+  the earliest FF sink is a top register (`g_slice[0].tap_word[19]`, 289.4 ps) and the latest is in slice 3
+  (406.9 ps). It is the one own check that fails, and why `make check-own` and `make eco-check` fail.
 - The slices' inputs reach up to 510 ps of slew at SS (`scan_in`, `test_mode`, `ctx_req_wdata` of slices 0 and 4)
   while the slice views tabulate their check arcs only up to 200 ps of input slew, so the top extrapolates there;
   flat timing times those pins at their real slews.
 - T13's estimate of the whole design's mean clock arrival is the flow's own: it weights each slice's view window by
-  the slice's sink count, and sat 0.1 ps from the flat mean on run 14's top and 2.8 ps early on run 20's. The
-  flat check, not the estimate, is what judges the outputs (+3.7 ps in runs 15 and 16, -0.6 ps in run 20).
+  the slice's sink count, and sat 0.1 ps from the flat mean on run 14's top and 2.8 ps early on run 20's, which
+  a11f2ac's 5 ps margin covers. The flat check, not the estimate, is what judges the outputs (+3.7 ps in runs 15
+  and 16, -0.6 ps in run 20; in run 21 no core output is among the 20 worst hold endpoints at FF).
 - The top's hold costs about 28,000 hold buffers (27,911 of 61,532 cells in runs 15 and 16): every scan shift link
   leaves the clock tree with 0 to 30 ps of hold at FF and the repair keeps a 55 ps margin.
 - Slice output load limits in the views (commit a0fd7db) are out again since ade786f; no top has been routed with
