@@ -60,11 +60,12 @@ source flow/pdn_top.tcl
 check_supplies
 
 # PORT BUFFER TREES
-# The tree's buffers come after the grid, which checks only legal cells, and global placement
-# legalizes them from where the tree puts them.
+# The trees' buffers take free row sites between the taps and are held FIRM from here on
+# (flow/port_trees.tcl); port_trees.rpt lists each tree net's farthest load from its driver.
 source flow/port_trees.tcl
+file delete $out/port_trees.rpt
 foreach {port branch master} $port_trees {
-  build_port_tree $port $branch $master
+  build_port_tree $port $branch $master $port_tree_span $out/port_trees.rpt
 }
 global_connect
 

@@ -33,13 +33,18 @@ set pin_layer_vertical M5
 set slice_pattern {u_slice_[0-7]$|g_slice\\?\[[0-7]\\?\]\.u_slice$}
 set slice_channel 6.0
 set tap_distance 25
-# Port nets that cross the die get buffer trees at the floorplan: port, branch, buffer. Their
-# loads must be placed by then, which holds for the slice pins. test_mode is held by case
-# analysis in both modes, so the resizer never sees its slew; its eight slice pins take two
-# column buffers under one at the port.
+# Port nets that cross the die get buffer trees at the floorplan (flow/port_trees.tcl): port,
+# branch, buffer. Their loads must be placed by then, which holds for the slice pins. test_mode
+# is held by case analysis in both modes, so the resizer never sees its slew. Its eight slice
+# pins, on the spine edges of two columns 193 um apart, take branch 2: a buffer between each two
+# slices of a column, one in the spine's middle for each half of the die, and the root at the
+# centre, fed by a chain from the port. No tree net reaches farther than port_tree_span from its
+# driver. With BUFx4 the longest stage nets (96 um across the spine) read 161 ps of slew at SS on
+# placement estimates, driver-bound, and with BUFx8 109 ps.
 set port_trees {
-  test_mode 4 BUFx4_ASAP7_75t_R
+  test_mode 2 BUFx8_ASAP7_75t_R
 }
+set port_tree_span 100
 
 # PLACEMENT
 set place_density 0.55
