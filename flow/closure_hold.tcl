@@ -339,6 +339,13 @@ foreach net_name [lsort -unique $resized_nets] {
 }
 puts "closure hold: [llength $rerouted] nets to route"
 global_route -end_incremental -congestion_report_file $out/closure_hold_congestion_incremental.rpt
+# A driver swapped in place marks none of its nets for the incremental global route, so the
+# detailed router gets no guide for a resized net whose wires were destroyed above; with no new
+# cell beside it, it gets no guide at all and stops (DRT-0626). Every net is then routed globally
+# again, as between the routing rounds (flow/eco_route.tcl), so that each has a guide.
+if {[llength $resized_nets]} {
+  global_route -congestion_report_file $out/closure_hold_congestion_resized.rpt
+}
 
 # DETAILED ROUTE
 set violations [eco_detailed_route $out/closure_hold_route]
