@@ -692,6 +692,19 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      - 0
      - 511.54 x 341.01
      - routed
+   * - run 22
+     - 2d75c8e from an empty folder, slices at a2102c8 (same inputs); test_mode tree within 100 um a net
+       (``runs/run22.rst``)
+     - closure at SS setup +1.1 ps, hold +55.0 ps; the hold stage stopped in detailed routing (DRT-0626, no guide
+       after an upsized driver); the tree's slew at most 81.6 ps on the route stage's SPEF; no sign-off
+     - 30,218
+     - +1.1
+     - 0
+     - +55.0
+     -
+     -
+     - 511.54 x 341.01
+     - closure
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
@@ -736,3 +749,6 @@ Records
   alone; all four configurations pass sign-off, the flat FF hold misses by 0.6 ps at ``tap_data[15]``.
 - ``run21.rst``: run 21, the core outputs held 5 ps beyond the estimate of the mean clock: both tops pass sign-off
   again and flat timing is met in both revisions.
+- ``run22.rst``: run 22, the test_mode tree built again with every net within 100 um of its driver, from an empty
+  folder: both slices pass sign-off with run 20's figures; the top's hold stage stopped on an upsized driver's
+  nets without a guide, and no top was signed off.

@@ -57,8 +57,9 @@ closure again from run 19's route (threshold swaps, the chain-end move of `flow/
 built the ECO revision on it and signed off all four configurations; its flat check missed hold at `tap_data[15]`
 by 0.6 ps. Run 21 ran the hold stage of a11f2ac, which holds the core outputs 5 ps beyond its estimate of the
 whole design's mean clock arrival, again on a copy of run 20's closed top (12 hold buffers), built the ECO top on
-it and signed off both tops; the slices are run 20's. No `make signoff` from a clean checkout has run at this
-commit (Open, below).
+it and signed off both tops; the slices are run 20's. Both tops have the `test_mode` tree of before 2d75c8e,
+whose slew read 315 ps in run 20's sign-off. Run 22's slices, built again from an empty folder, gave the same
+sign-off figures as run 20's. No `make signoff` from a clean checkout has run at this commit (Open, below).
 
 | level | revision | runs 20 and 21 |
 |---|---|---|
@@ -66,6 +67,17 @@ commit (Open, below).
 | `npa_top` | base | run 21: SIGNOFF PASS, 29 checks: setup +13.2 ps at SS, hold +32.5 ps at FF, 201.4 mW, IR 1.94% (VDD) and 1.89% (VSS); flat timing met in both modes at SS and FF (func FF hold +3.8 ps) |
 | `npa_slice` | ECO | run 20: SIGNOFF PASS, 29 checks: setup +6.3 ps at SS, hold +5.1 ps at FF, 24.0 mW; 159 cells added, 8 removed, 0 moved (sign-off goals: at most 300 and 1,000) |
 | `npa_top` | ECO | run 21: SIGNOFF PASS, 30 checks: setup +10.3 ps at SS, hold +23.3 ps at FF, 201.9 mW; the base top's database with the ECO slice, 0 cells added (frozen); flat timing met in both modes at SS and FF (func FF hold +1.5 ps) |
+
+A `make signoff` of a2102c8 from a clean checkout failed sign-off of both tops on the SS slew limit at one pin of
+the `test_mode` tree, `porttree_test_mode_1_1/A`, 334.7 ps against 320 ps, in both modes. `test_mode` is held by
+case analysis in both sign-off modes, so no stage after the floorplan mends the slew of its nets. Since 2d75c8e the
+floorplan builds that tree with branch 2 and BUFx8 buffers, the root at the middle of its loads and a chain of
+repeaters from the port, every net within 100 um of its driver and every buffer FIRM on a row site
+(`flow/port_trees.tcl`). Run 22 built both levels from an empty folder with it (`runs/run22.rst`): both slices
+pass sign-off with run 20's figures, and the tree's worst slew at SS is 81.6 ps on the route stage's SPEF (slice
+pins 65.0 to 72.5 ps). The top's closure then stopped in its hold stage, whose incremental global route gave the
+detailed router no guide for the nets of a driver upsized in place (DRT-0626); db8ec5b routes every net globally
+again in that case. No top has been signed off with the new tree (Open, below).
 
 The ECO patch (`scripts/eco_patch.py`) now proves with z3 every net that it reuses from the routed slice where the
 net has another structure than the ECO synthesis; run 19's patch had matched 15 such nets on simulation words
@@ -124,6 +136,11 @@ compare a database with a copy of itself.
 
 Open, each in `signoff/pending` with its figure and cause where it is a check's miss:
 
+- Neither top has been signed off with the `test_mode` tree of 2d75c8e. The last sign-off of a top with the old
+  tree failed `electrical` (slew/func/SS and slew/shift/SS, 334.7 ps at `porttree_test_mode_1_1/A`, limit 320 ps)
+  in both revisions. Run 22 reached the top's closure (setup +1.1 ps at SS, hold +55.0 ps at FF) and stopped in
+  the hold stage; the change of db8ec5b that mends that stop has not been run through to a closed top. The ECO
+  top, the own checks and the hand-off have not run on the new tree either.
 - The closure's extraction read the top 7.8 ps kinder than sign-off: an extraction in the session that read the
   routed DEF gave run 20's closed top setup +21.0 ps at SS, and the same database read by read_db +13.2 ps, as
   sign-off. 383b989 extracts the closed database in a session of its own (`flow/closure_extract.tcl`); no top has
@@ -163,7 +180,7 @@ Open, each in `signoff/pending` with its figure and cause where it is a check's 
   earlier than on global routes, and the closure's balance, which works at SS only, slows the register tree back;
   the earliest FF sink is a top register (`g_slice[0].tap_word[19]`, 289.4 ps) and the latest is in slice 3
   (406.9 ps). It is the one own check that fails, and why `make check-own` and `make eco-check` fail.
-- The slices' inputs reach up to 510 ps of slew at SS (`scan_in`, `test_mode`, `ctx_req_wdata` of slices 0 and 4)
+- The slices' inputs reached up to 510 ps of slew at SS in runs before run 22 (`scan_in`, `test_mode`, `ctx_req_wdata` of slices 0 and 4; `test_mode` now 65.0 to 72.5 ps on run 22's route-stage SPEF)
   while the slice views tabulate their check arcs only up to 200 ps of input slew, so the top extrapolates there;
   flat timing times those pins at their real slews.
 - T13's estimate of the whole design's mean clock arrival is the flow's own: it weights each slice's view window by
