@@ -89,8 +89,14 @@ would have had no guide and been left open; run 20's hold stage left ``_00068_``
 it was not examined. db8ec5b routes every net globally again after the incremental route where a driver was
 upsized.
 
+The closure again at db8ec5b (invocation 3) repeated the closure's figures (closure 686 s, scan_ends 21,
+scan_ends_full 12) and the hold stage's upsize. The detailed router then had guides (28; 88 after a DRT-1231
+retry that destroyed the wires of ``net35301``). Its first round left 27 violations, with the wires of the 3
+nets they name destroyed, and the second round read 42 when the session ended at 15:50, before the stage
+finished; whether it ends clean or asks for the full route of ``flow/route_full.tcl`` is not known.
+
 Not run
 =======
 
-The session ended before the top's sign-off: no sign-off of either top has run with the new tree, and the ECO top,
-the own checks and ``make handoff`` have not run in run 22.
+No top was closed in run 22, so no sign-off of either top has run with the new tree, and the ECO top, the own
+checks and ``make handoff`` have not run in it.
