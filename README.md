@@ -77,7 +77,8 @@ repeaters from the port, every net within 100 um of its driver and every buffer 
 pass sign-off with run 20's figures, and the tree's worst slew at SS is 81.6 ps on the route stage's SPEF (slice
 pins 65.0 to 72.5 ps). The top's closure then stopped in its hold stage, whose incremental global route gave the
 detailed router no guide for the nets of a driver upsized in place (DRT-0626); db8ec5b routes every net globally
-again in that case. No top has been signed off with the new tree (Open, below).
+again in that case, and with it the router had guides again, but the stage had not finished when the run ended.
+No top has been signed off with the new tree (Open, below).
 
 The ECO patch (`scripts/eco_patch.py`) now proves with z3 every net that it reuses from the routed slice where the
 net has another structure than the ECO synthesis; run 19's patch had matched 15 such nets on simulation words
@@ -139,8 +140,9 @@ Open, each in `signoff/pending` with its figure and cause where it is a check's 
 - Neither top has been signed off with the `test_mode` tree of 2d75c8e. The last sign-off of a top with the old
   tree failed `electrical` (slew/func/SS and slew/shift/SS, 334.7 ps at `porttree_test_mode_1_1/A`, limit 320 ps)
   in both revisions. Run 22 reached the top's closure (setup +1.1 ps at SS, hold +55.0 ps at FF) and stopped in
-  the hold stage; the change of db8ec5b that mends that stop has not been run through to a closed top. The ECO
-  top, the own checks and the hand-off have not run on the new tree either.
+  the hold stage; with db8ec5b the stage's router had its guides again, and its second routing round was still
+  running (42 violations) when the run ended, so no closed top has come of it. The ECO top, the own checks and
+  the hand-off have not run on the new tree either.
 - The closure's extraction read the top 7.8 ps kinder than sign-off: an extraction in the session that read the
   routed DEF gave run 20's closed top setup +21.0 ps at SS, and the same database read by read_db +13.2 ps, as
   sign-off. 383b989 extracts the closed database in a session of its own (`flow/closure_extract.tcl`); no top has
