@@ -215,12 +215,30 @@ proc net_slew_worst {net} {
   }
   return $worst
 }
+# A net whose driver's own output slew is under a quarter of the slew at its worst load is bound
+# by its wire, and a stronger driver hardly changes it: on run 22's closed top, wire1283 (BUFx16f
+# in SLVT, 14 ps at its output) reached g_slice[7].u_decoder.word[8]$_DFF_P_/D over 155 um of M3 at
+# 350.8 ps, and BUFx24 in SLVT left it there; wire1290, sized from BUFx16f to BUFx24 in SLVT, took
+# word[1]/D from 292.4 to 283.7 ps only. Such a net gets repeaters on its wire below.
+proc wire_bound {net} {
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  set driver_slew [get_property $drivers slew_max]
+  return [expr {[string is double -strict $driver_slew] && $driver_slew < 0.25 * [net_slew_worst $net]}]
+}
 set resized_cells {}
 set resized_nets {}
 foreach net_name $slew_candidates {
   set net [get_nets $net_name]
   set drivers [get_pins -of_objects $net -filter "direction == output"]
   if {[llength $drivers] != 1} continue
+  if {[wire_bound $net]} {
+    puts [format "closure hold: %s is bound by its wire (driver %.1f ps, worst load %.1f ps), no driver size" \
+      $net_name [get_property $drivers slew_max] [net_slew_worst $net]]
+    continue
+  }
   set cell [get_cells -of_objects $drivers]
   set inst [sta::sta_to_db_inst $cell]
   set original [[$inst getMaster] getName]
@@ -298,9 +316,79 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+# REPEATERS ON LONG WIRES
+# The resizer's repair_design here has the extraction but no parasitic estimate (EST-0027), and on
+# run 22's closed top it found word[8]/D's net over the target and added nothing. Each net over the
+# target therefore gets repeaters of closure_slew_repeater by insert_buffer, evenly spaced on the
+# line from its driver to the middle of its loads over the target, which the repeater nearest them
+# drives. The wire's share of the slew (worst load less the driver's output) falls with the square
+# of a segment's length, so a net takes n segments for at most half the target on each.
+if {![info exists closure_slew_repeater]} {
+  set closure_slew_repeater BUFx8_ASAP7_75t_SL
+}
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc insert_slew_repeaters {net_name} {
+  global closure_slew_target_ps closure_slew_repeater
+  set net [get_nets $net_name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "net $net_name over the slew target has [llength $driver] drivers"
+  }
+  set driver_slew [get_property $driver slew_max]
+  set loads {}
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $closure_slew_target_ps} {
+      lappend loads $pin
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  if {![llength $loads]} {
+    return {}
+  }
+  set segments [expr {max(2, int(ceil(sqrt(($worst - $driver_slew) / (0.5 * $closure_slew_target_ps)))))}]
+  lassign [pin_location $driver] x0 y0
+  set xs {}
+  set ys {}
+  foreach pin $loads {
+    lassign [pin_location $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x1 [expr {[tcl::mathfunc::avg {*}$xs]}]
+  set y1 [expr {[tcl::mathfunc::avg {*}$ys]}]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set names {}
+  set driven $loads
+  for {set k [expr {$segments - 1}]} {$k >= 1} {incr k -1} {
+    set x [expr {($x0 + ($x1 - $x0) * $k / double($segments)) / $micron}]
+    set y [expr {($y0 + ($y1 - $y0) * $k / double($segments)) / $micron}]
+    set name [format "slew_repeater_%d" [incr ::slew_repeater_count]]
+    insert_buffer -buffer_cell $closure_slew_repeater -load_pins $driven -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    # insert_buffer appends a number to the names that it is given: the repeater is the new driver.
+    set new_net [get_nets -of_objects [lindex $driven 0]]
+    set repeater [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
+    lappend names [get_full_name $repeater]
+    set driven [get_pins -of_objects $repeater -filter "direction == input"]
+  }
+  puts [format "closure hold: %s (driver %.1f ps, worst load %.1f ps over %.0f um) takes %d repeaters: %s" \
+    $net_name $driver_slew $worst [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $micron}] [llength $names] $names]
+  return $names
+}
+proc tcl::mathfunc::avg {args} {
+  return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
+}
+set ::slew_repeater_count 0
 set slew_cells {}
 if {$slew_pins > 0} {
-  repair_design
+  foreach net_name $slew_nets {
+    insert_slew_repeaters $net_name
+  }
   foreach net_name [lsort -unique $keep_nets] {
     if {$net_name ni $slew_nets} {
       unset_dont_touch [get_nets $net_name]
