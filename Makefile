@@ -178,10 +178,11 @@ $(TOP)/closed.odb: $(TOP)/closure.stamp
 	$(call run_stage,npa_top,scan_ends,$(TOP),$(OPENROAD) flow/scan_ends.tcl)
 	$(call run_stage,npa_top,scan_ends_full,$(TOP),ROUTE_PREFIX=scan_ends_route ROUTE_NAME=closed \
 		ROUTE_REPORT=scan_ends ROUTE_GDS=1 $(OPENROAD) flow/route_full.tcl)
-	@rm -f $(TOP)/closure_hold_route.full_request
+	@rm -f $(TOP)/closure_hold_route.full_request $(TOP)/closure_hold_route.full_done
 	$(call run_stage,npa_top,closure_hold,$(TOP),$(OPENROAD) flow/closure_hold.tcl)
 	$(call run_stage,npa_top,closure_hold_full,$(TOP),ROUTE_PREFIX=closure_hold_route ROUTE_NAME=closed \
 		ROUTE_REPORT=closure_hold ROUTE_GDS=1 $(OPENROAD) flow/route_full.tcl)
+	$(call run_stage,npa_top,closure_after_full,$(TOP),CLOSURE_SOURCE=closed $(OPENROAD) flow/closure.tcl)
 
 $(TOP)/closed.gds $(TOP)/closed.def $(TOP)/closed.spef $(TOP)/closed.v: $(TOP)/closed.odb
 	@test -f $@

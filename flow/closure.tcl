@@ -2,7 +2,25 @@ source flow/load.tcl
 source flow/checks.tcl
 source flow/reports.tcl
 source flow/stream.tcl
-read_db $out/final.odb
+# CLOSURE AFTER A FULL ROUTE
+# The closure runs on the route stage's database (final), and once more on the closed database
+# (CLOSURE_SOURCE=closed) where the hold stage's routing ended in the full route of
+# flow/route_full.tcl, which routes every net again and leaves timing where the new wires put it:
+# run 23's closed top went from setup +0.3 ps at SS after the hold stage's rounds to -31.2 ps after
+# its full route, on five paths into slice pins. Without that full route the second run changes
+# nothing.
+set source final
+if {[info exists ::env(CLOSURE_SOURCE)]} {
+  set source $::env(CLOSURE_SOURCE)
+  if {$source ne "closed"} {
+    error "CLOSURE_SOURCE is '$source', not closed"
+  }
+  if {![file exists $out/closure_hold_route.full_done]} {
+    puts "closure: the hold stage routed no net again in full, closed.odb is kept as it is"
+    exit 0
+  }
+}
+read_db $out/$source.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 # The S7 reserve is a budget of the base revision; in the ECO revision the clamp's paths are timed
@@ -42,7 +60,7 @@ if {![info exists closure_hold_margin_ps]} {
 
 # EXTRACTED PARASITICS
 foreach corner {ss ff} {
-  read_spef -corner $corner $out/final.spef
+  read_spef -corner $corner $out/$source.spef
 }
 report_timing_summary $out/closure_start
 
@@ -261,13 +279,13 @@ foreach {name old new} $swaps {
 close $handle
 
 # ROUTED DEF WITH THE SWAPS
-set handle [open $out/final.def]
+set handle [open $out/$source.def]
 set def [read $handle]
 close $handle
 foreach {name old new} $swaps {
   set pattern "- $name $old "
   if {[set at [string first $pattern $def]] < 0 || [string first $pattern $def [expr {$at + 1}]] >= 0} {
-    error "component $name of $old is not in $out/final.def exactly once"
+    error "component $name of $old is not in $out/$source.def exactly once"
   }
   set def [string replace $def $at [expr {$at + [string length $pattern] - 1}] "- $name $new "]
 }
