@@ -705,6 +705,31 @@ derated by 10%, and is an estimate. A blank means the stage did not produce the 
      -
      - 511.54 x 341.01
      - closure
+   * - run 23
+     - run 22's, the top's closure from run 22's route at c680053 and 2fc3ada (``runs/run23.rst``)
+     - hold stage: 2 slew repeaters, 1 M2 short left by its rounds, full route (setup -31.2 ps); closure again
+       after it: setup +14.1 ps, hold +26.8 ps; SIGNOFF PASS (29 checks), sign-off setup +2.2 ps, hold +21.2 ps,
+       worst data slew 307.9 ps; ``test_mode`` tree at most 82.1 ps
+     - 30,218
+     - +2.2
+     - 0
+     - +21.2
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - routed
+   * - run 23 ECO
+     - run 23's base top with run 22's ECO slice, by the recipe commands
+     - ECO stage (nothing added): SIGNOFF PASS (30 checks), sign-off setup +8.2 ps, hold +21.2 ps, worst data
+       slew 307.9 ps
+     - 30,218
+     - +8.2
+     - 0
+     - +21.2
+     - 0
+     - 0
+     - 511.54 x 341.01
+     - routed
 
 Run 3 repeated run 2 with the same settings and gave the same figures to the last digit. Runs 5 and T2 were made
 from a clean checkout of commit ebcbb28 in a build folder of their own.
@@ -752,3 +777,5 @@ Records
 - ``run22.rst``: run 22, the test_mode tree built again with every net within 100 um of its driver, from an empty
   folder: both slices pass sign-off with run 20's figures; the top's hold stage stopped on an upsized driver's
   nets without a guide, and no top was signed off.
+- ``run23.rst``: run 23, the top closed with the test_mode tree of 2d75c8e on run 22's folder: repeaters on two
+  wire-bound nets, the full route of the hold stage and the closure's swaps after it; both tops pass sign-off.

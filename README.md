@@ -9,7 +9,7 @@ is ASAP7 at 1.0 GHz.
 
 ![Routed top](runs/npa_top_closed.png)
 
-The picture is the closed top of run 20 (signed off; run 21 adds 12 hold buffers to it): two columns of four slices facing the spine, which holds the top's own
+The picture is the closed top of run 23 (signed off): two columns of four slices facing the spine, which holds the top's own
 logic, with the sample and tap pins on the north edge. `runs/npa_top_place_cells.png` shows the spine's own cells
 at placement (registers red, logic blue, hold buffers yellow; T10d's placement, which runs 12 to 16 repeat byte for
 byte), and the routed slice of run 16 is in `runs/npa_slice_closed.png`.
@@ -51,34 +51,32 @@ The current commit differs from release 1.0 in three ways:
 - The specification, the interface and the integration notes state twelve more points of reset, event, framing
   and data-word behaviour that they left open or gave wrongly.
 
-Runs 17 to 21 laid this RTL out (`runs/run17.rst` to `runs/run21.rst`). The figures below come from runs 20 and
-21, on run 19's build folder and a copy of it, each stage by its recipe commands. Run 20 (at 67e92ea) ran the top's
-closure again from run 19's route (threshold swaps, the chain-end move of `flow/scan_ends.tcl`, the hold stage),
-built the ECO revision on it and signed off all four configurations; its flat check missed hold at `tap_data[15]`
-by 0.6 ps. Run 21 ran the hold stage of a11f2ac, which holds the core outputs 5 ps beyond its estimate of the
-whole design's mean clock arrival, again on a copy of run 20's closed top (12 hold buffers), built the ECO top on
-it and signed off both tops; the slices are run 20's. Both tops have the `test_mode` tree of before 2d75c8e,
-whose slew read 315 ps in run 20's sign-off. Run 22's slices, built again from an empty folder, gave the same
-sign-off figures as run 20's. No `make signoff` from a clean checkout has run at this commit (Open, below).
+Runs 17 to 23 laid this RTL out (`runs/run17.rst` to `runs/run23.rst`). The slices' figures below come from
+run 20 (at 67e92ea, on run 19's build folder, each stage by its recipe commands); run 22 built both slices again
+from an empty folder at a2102c8 and gave the same sign-off figures to the last digit. The tops' figures come from
+run 23, on run 22's build folder: the closure from run 22's routed top at c680053 by `make top-closure`, then, at
+2fc3ada, the closure's swaps again after the hold stage's full route, the top's views, the ECO top and the
+sign-off of both tops, by their recipe commands (`runs/run23.rst`). No `make signoff` from a clean checkout has run
+at this commit (Open, below).
 
-| level | revision | runs 20 and 21 |
+| level | revision | runs 20 and 23 |
 |---|---|---|
-| `npa_slice` | base | run 20: SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells (the database of runs 17 to 19) |
-| `npa_top` | base | run 21: SIGNOFF PASS, 29 checks: setup +13.2 ps at SS, hold +32.5 ps at FF, 201.4 mW, IR 1.94% (VDD) and 1.89% (VSS); flat timing met in both modes at SS and FF (func FF hold +3.8 ps) |
-| `npa_slice` | ECO | run 20: SIGNOFF PASS, 29 checks: setup +6.3 ps at SS, hold +5.1 ps at FF, 24.0 mW; 159 cells added, 8 removed, 0 moved (sign-off goals: at most 300 and 1,000) |
-| `npa_top` | ECO | run 21: SIGNOFF PASS, 30 checks: setup +10.3 ps at SS, hold +23.3 ps at FF, 201.9 mW; the base top's database with the ECO slice, 0 cells added (frozen); flat timing met in both modes at SS and FF (func FF hold +1.5 ps) |
+| `npa_slice` | base | run 20: SIGNOFF PASS, 28 checks: setup +6.3 ps at SS, hold +3.8 ps at FF, 23.9 mW, 36,472 cells (the database of runs 17 to 19; run 22 the same) |
+| `npa_top` | base | run 23: SIGNOFF PASS, 29 checks: setup +2.2 ps at SS, hold +21.2 ps at FF, 201.5 mW, IR 1.94% (VDD) and 1.89% (VSS); worst data slew 307.9 ps at SS (`_40228_/A1`, limit 320 ps) |
+| `npa_slice` | ECO | run 20: SIGNOFF PASS, 29 checks: setup +6.3 ps at SS, hold +5.1 ps at FF, 24.0 mW; 159 cells added, 8 removed, 0 moved (sign-off goals: at most 300 and 1,000; run 22: 157 added, 6 removed, the same sign-off figures) |
+| `npa_top` | ECO | run 23: SIGNOFF PASS, 30 checks: setup +8.2 ps at SS, hold +21.2 ps at FF, 202.0 mW, IR 1.94% (VDD) and 1.89% (VSS); the base top's database with the ECO slice, 0 cells added (frozen); worst data slew 307.9 ps at SS |
 
-A `make signoff` of a2102c8 from a clean checkout failed sign-off of both tops on the SS slew limit at one pin of
-the `test_mode` tree, `porttree_test_mode_1_1/A`, 334.7 ps against 320 ps, in both modes. `test_mode` is held by
-case analysis in both sign-off modes, so no stage after the floorplan mends the slew of its nets. Since 2d75c8e the
-floorplan builds that tree with branch 2 and BUFx8 buffers, the root at the middle of its loads and a chain of
-repeaters from the port, every net within 100 um of its driver and every buffer FIRM on a row site
-(`flow/port_trees.tcl`). Run 22 built both levels from an empty folder with it (`runs/run22.rst`): both slices
-pass sign-off with run 20's figures, and the tree's worst slew at SS is 81.6 ps on the route stage's SPEF (slice
-pins 65.0 to 72.5 ps). The top's closure then stopped in its hold stage, whose incremental global route gave the
-detailed router no guide for the nets of a driver upsized in place (DRT-0626); db8ec5b routes every net globally
-again in that case, and with it the router had guides again, but the stage had not finished when the run ended.
-No top has been signed off with the new tree (Open, below).
+The floorplan builds the `test_mode` tree with branch 2 and BUFx8 buffers, the root at the middle of its loads and
+a chain of repeaters from the port, every net within 100 um of its driver and every buffer FIRM on a row site
+(`flow/port_trees.tcl`). `test_mode` is held by case analysis in both sign-off modes, so no later stage mends the
+slew of its nets. On run 23's closed top the tree's pins read 16.2 to 82.1 ps of slew at SS on the flow's
+extraction (`porttree_test_mode_1_1/A` 69.9 ps) and the slices' `test_mode` pins 56.3 to 67.9 ps, and both tops
+pass sign-off's slew items. Where a net's wire, not its driver, sets its slew, the closure's hold stage puts
+repeaters on that wire (`flow/closure_hold.tcl`): on run 23's top, `net1283` and `net1290` (155 and 148 um of M3
+into `g_slice[7].u_decoder.word[8]` and `word[1]`, 350.8 and 292.4 ps at SS) took one BUFx8 each. Where the hold
+stage's routing ends in the full route of `flow/route_full.tcl`, the closure's threshold swaps run once more on the
+rerouted database (`closure_after_full` in the Makefile): run 23's full route left setup at -31.2 ps at SS, and
+the second closure +14.1 ps.
 
 The ECO patch (`scripts/eco_patch.py`) now proves with z3 every net that it reuses from the routed slice where the
 net has another structure than the ECO synthesis; run 19's patch had matched 15 such nets on simulation words
@@ -137,21 +135,28 @@ compare a database with a copy of itself.
 
 Open, each in `signoff/pending` with its figure and cause where it is a check's miss:
 
-- Neither top has been signed off with the `test_mode` tree of 2d75c8e. The last sign-off of a top with the old
-  tree failed `electrical` (slew/func/SS and slew/shift/SS, 334.7 ps at `porttree_test_mode_1_1/A`, limit 320 ps)
-  in both revisions. Run 22 reached the top's closure (setup +1.1 ps at SS, hold +55.0 ps at FF) and stopped in
-  the hold stage; with db8ec5b the stage's router had its guides again, and its second routing round was still
-  running (42 violations) when the run ended, so no closed top has come of it. The ECO top, the own checks and
-  the hand-off have not run on the new tree either.
-- The closure's extraction read the top 7.8 ps kinder than sign-off: an extraction in the session that read the
-  routed DEF gave run 20's closed top setup +21.0 ps at SS, and the same database read by read_db +13.2 ps, as
-  sign-off. 383b989 extracts the closed database in a session of its own (`flow/closure_extract.tcl`); no top has
-  been closed with it. On run 19's slice both sessions give the same figures. Why the DEF session differs on the
-  top (its SPEF has 4% fewer resistors for the same capacitance) is not examined.
-- No `make signoff` from a clean checkout has run at the current commit. The figures of runs 20 and 21 come from
-  stages run by their recipe commands on run 19's build folder and a copy of it, at the commits that their
-  records name; run 20's hold stage wrote its routing request in the format of 67e92ea by hand, and no top has
-  been closed with 383b989's extraction (`runs/run20.rst`, `runs/run21.rst`).
+- The own checks (`make check-own`, `make eco-check`, flat timing and the flat clock check among them) and `make
+  handoff` have not run on run 23's tops. Their last figures are run 21's, on a top with the `test_mode` tree of
+  before 2d75c8e.
+- The hold stage's routing rounds did not clear one M2 short at `g_slice[7].u_decoder.word[1]$_DFF_P_/D` (against
+  `net15145` on its SI pin) in four rounds on run 23's top, and the full route that followed moved setup from
+  +0.3 to -31.2 ps at SS before the second closure. Routing only the named nets again in a session of their own,
+  as the full route's session is, was started as a probe and stopped at its first iteration, so whether it routes
+  clean is not known.
+- After the hold stage's full route the second closure swaps for the SDC's slew limit, not the hold stage's
+  288 ps target, which is applied only before that route: sign-off's worst data slew on run 23's top is 307.9 ps
+  at SS (`_40228_/A1`, limit 320 ps), where run 16's was 285 ps.
+- The closure's extraction reads the top kinder than sign-off. An extraction in the session that read the routed
+  DEF gave run 20's closed top setup +21.0 ps at SS, and the same database read by read_db +13.2 ps, as sign-off;
+  since 383b989 the closed database is extracted in a session of its own (`flow/closure_extract.tcl`). On run 23's
+  top that session reads setup +14.1 ps at SS, and sign-off +2.2 ps (`u_ctx_engine.words[38]` into slice 4's
+  `ctx_req_wdata[38]`); the 15 ps closure margin for paths into slice pins covered it. Neither difference is
+  examined (the DEF session's SPEF has 4% fewer resistors for the same capacitance).
+- No `make signoff` from a clean checkout has run at the current commit. Run 23's top stages ran on run 22's build
+  folder, from c680053's closure on, and 2fc3ada's stages by their recipe commands with make's `-o` on the closed
+  top and the ECO slice: 2fc3ada changes `flow/closure.tcl`, an input of every closure stage, so a `make` there
+  would have built both slices' closures again. Without `CLOSURE_SOURCE` the script runs as before, and the
+  slices' databases are run 22's, built at a2102c8 and 2d75c8e (`runs/run22.rst`, `runs/run23.rst`).
 - The ECO slice's rtl check rests on `[[retimed]]` for six registers of the ECO RTL that synthesis folds or drops
   (`signoff/npa_slice_eco.toml`): 125 of its 15,110 points rest on the check's random runs, among them
   `diagonal_fits_s16`, and in a trial those runs passed run 19's wrong patch. equiv proves the layout against the
@@ -182,7 +187,7 @@ Open, each in `signoff/pending` with its figure and cause where it is a check's 
   earlier than on global routes, and the closure's balance, which works at SS only, slows the register tree back;
   the earliest FF sink is a top register (`g_slice[0].tap_word[19]`, 289.4 ps) and the latest is in slice 3
   (406.9 ps). It is the one own check that fails, and why `make check-own` and `make eco-check` fail.
-- The slices' inputs reached up to 510 ps of slew at SS in runs before run 22 (`scan_in`, `test_mode`, `ctx_req_wdata` of slices 0 and 4; `test_mode` now 65.0 to 72.5 ps on run 22's route-stage SPEF)
+- The slices' inputs reach up to 493 ps of slew at SS on run 23's closed top by the flow's extraction (`scan_in[1]`, `ctx_req_wdata[0]` and `scan_in[0]` of slice 4 from 493.0 to 428.7 ps, `ctx_req_wdata[0]` of slice 5 400.7 ps; `test_mode` 56.3 to 67.9 ps)
   while the slice views tabulate their check arcs only up to 200 ps of input slew, so the top extrapolates there;
   flat timing times those pins at their real slews.
 - T13's estimate of the whole design's mean clock arrival is the flow's own: it weights each slice's view window by
