@@ -99,8 +99,17 @@ Not run
 =======
 
 - ``make check-own``, ``make eco-check`` and ``make handoff`` did not run: under ``make`` their stages would have
-  built the closed top again, whose closure's inputs 2fc3ada changed. The flat timing and flat clock figures in
-  the README remain run 21's.
+  built the closed top again, whose closure's inputs 2fc3ada changed. Two of the own checks ran by themselves,
+  with the same ``-o`` flags, on the base top::
+
+      PASS flat timing func/ss: setup WNS 6.2 ps (TNS 0.0 ps), hold WNS 23.9 ps, 45065 clock sinks
+      PASS flat timing func/ff: setup WNS 221.9 ps (TNS 0.0 ps), hold WNS 3.8 ps, 45065 clock sinks
+      PASS flat timing shift/ss: setup WNS 344.0 ps (TNS 0.0 ps), hold WNS 23.9 ps, 45065 clock sinks
+      PASS flat timing shift/ff: setup WNS 596.3 ps (TNS 0.0 ps), hold WNS 3.8 ps, 45065 clock sinks
+      PASS clock flat clk_core (SS): 44566 sinks, insertion 485.7 to 557.9 ps, skew 72.2 ps
+      FAIL clock flat clk_core (FF): 44566 sinks, insertion 286.2 to 399.8 ps, skew 113.6 ps (limit 100 ps)
+
+  The FF skew is the pending miss of the README (run 21: 117.5 ps).
 - A routing session of its own for the nets of the hold stage's last short, in place of the full route, was
   started as a probe on a copy of the stage's database and stopped at its first iteration (12 violations) once the
   full route had ended clean; whether it would have routed clean is not known.

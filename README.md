@@ -135,9 +135,10 @@ compare a database with a copy of itself.
 
 Open, each in `signoff/pending` with its figure and cause where it is a check's miss:
 
-- The own checks (`make check-own`, `make eco-check`, flat timing and the flat clock check among them) and `make
-  handoff` have not run on run 23's tops. Their last figures are run 21's, on a top with the `test_mode` tree of
-  before 2d75c8e.
+- Of the own checks, only `check-flat-timing` and `check-clock-flat` ran on run 23's base top (by make with `-o` on
+  the closed top, as its other stages). Flat timing is met in both modes at SS and FF (func SS setup +6.2 ps,
+  hold +23.9 ps; func FF hold +3.8 ps); the flat clock check passes at SS (72.2 ps of skew) and misses at FF
+  (113.6 ps, below). The other own checks, `make eco-check` and `make handoff` have not run on run 23's tops.
 - The hold stage's routing rounds did not clear one M2 short at `g_slice[7].u_decoder.word[1]$_DFF_P_/D` (against
   `net15145` on its SI pin) in four rounds on run 23's top, and the full route that followed moved setup from
   +0.3 to -31.2 ps at SS before the second closure. Routing only the named nets again in a session of their own,
@@ -180,7 +181,7 @@ Open, each in `signoff/pending` with its figure and cause where it is a check's 
   `write_timing_model` picks its pin (by the sum with a block's own tree, writing the top's part alone), taken
   from trials on run 17's synthesized, placed and clock-tree tops; on run 18's trial top, closed, the check passed
   at all three corners.
-- Flat clock skew at FF: 117.5 ps over all 44,566 core clock pins on run 21's closed top (ECO revision 124.0 ps
+- Flat clock skew at FF: 113.6 ps over all 44,566 core clock pins on run 23's closed top (286.2 to 399.8 ps), 117.5 ps on run 21's closed top (ECO revision 124.0 ps
   over 44,582; best 106.6 ps in run 18; limit 100 ps), with 71.3 ps at SS. Three attempts have been made: chains
   balanced at SS (T9), 75 um repeaters judged at global route (4 ps gained for 8 ps more insertion, not taken) and
   the two-corner register shift on global routes (T11). After detailed routing the registers come 50 to 85 ps
